@@ -70,7 +70,7 @@ Top-level ports
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - apb_pclk
-     - APB 2.0 (AMBA 3 APB with PREADY and PSLVERR) control.
+     - AMBA 3 APB control (with PREADY and PSLVERR).
    * - ``apb_paddr[11:0]``
      - in
      - apb_pclk
@@ -180,8 +180,9 @@ positive inside the primitive.
 
 The setup unit computes the bounding box as every pixel that the primitive
 touches: xmin = ceil(min x) - 1, xmax = floor(max x), likewise in y, each
-then clamped to the scissor rectangle, which lies within 0 and 32767. A pixel
-that the edge tests pass but that lies outside the box is not flagged.
+then intersected with the scissor rectangle, which lies within 0 and 32767.
+An empty intersection is sent with xmin > xmax. A pixel that the edge tests
+pass but that lies outside the box is not flagged.
 
 Quad record
 -----------
@@ -352,6 +353,9 @@ The counters are 32 bits wide and wrap. Unused bits read 0.
 
 Resets
 ------
+
+Both reset pins are sampled by synchronizers on their own clocks, so both
+clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported only the faults that they could show. A second review
+of the revised plan added S1 to S4. Every fix below is part of the
+Specification, and the last column names the testbench run, or the record in
+runs/, that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Valid flags and ``win_active`` sat behind isolated or gated registers.
+       A 16-quad window followed by a one-tile primitive left the east pair's
+       active bits stale, so eight quads were sent twice. A culled primitive
+       after a one-window primitive left a stage valid, and its quad was sent
+       again in every cycle. With each stage gated by its own valid instead,
+       the first window after reset never reached stage 3.
+     - serious
+     - Valid flags and ``win_active`` load in every cycle without ``hold``,
+       so a bubble writes 0. Only data registers are gated, by the arriving
+       valid and not ``hold``, and the tile's root gate also opens on
+       ``win_active``.
+     - edges (a full window, a one-tile and a culled primitive), random with
+       seeds 1 and 2
+   * - R2
+     - The send decision came one stage after selection. A 5-quad window had
+       its first four quads selected again from stale masks and sent twice.
+       With credits running out, a selected group was blocked after its
+       record register had moved on, and its quads were lost.
+     - serious
+     - The group is decided at selection, credits included. The masks and
+       counters update in the same cycle, and the selection registers hold
+       exactly the next group.
+     - random with seeds 1 and 2 (credits withheld and released at random)
+   * - R3
+     - A west-first merge across windows let a newer window overtake. A
+       window of 3 west and 3 east quads followed by one of 4 west quads sent
+       the second window's quads before the first window's last two east
+       quads.
+     - serious
+     - A group never mixes windows. The next window waits until the last
+       group of the current one is selected.
+     - the order check of every run
+   * - R4
+     - Windows whose quad count is not a multiple of four leave lanes idle (a
+       stream of 5-quad windows gives 2.5 quads per cycle), and neither load
+       run would show it.
+     - serious
+     - The rate is stated as max(1, ceil(q/4)) cycles per window, with
+       windows never sharing a group, and the testbench checks the cycle
+       count of a steady stream exactly.
+     - mixed
+   * - R5
+     - Counted to its last group, a 16-quad window took 10 cycles, 11 with
+       the depth test's slot, against the latency limit of 9.
+     - minor
+     - Latency is defined to the window's first group, with no ``hold`` in
+       force and credits available. Later groups count as contention.
+     - the ideal schedule in full, partial and mixed
+   * - R6
+     - A core reset restored the credit counts while the shader launch still
+       held quads, so its buffers overflowed by up to eight per lane.
+     - serious
+     - Both ends of the credit link share the core reset. The shader launch
+       empties its lane buffers while ``rst_n`` is low, and the testbench's
+       shader model does the same.
+     - core_reset (lanes full when the reset arrives, overflow check)
+   * - R7
+     - A core-side copy of the APB configuration had no workable reset. Reset
+       by ``rst_n`` it disagreed with APB, reset by ``apb_presetn`` an APB
+       reset changed live traffic, and without reset it came up unknown.
+     - serious
+     - The configuration registers exist once, in the core domain, behind
+       the handshake. ``enable`` resets to 0, so software sets the credits
+       again after a core reset.
+     - core_reset (credits reprogrammed to 4, no overflow), apb_reset
+       (traffic unchanged)
+   * - R8
+     - Rounding to 24 or 16 bits before the clamp wrapped values out of
+       range. A barycentric of -0.125 became 0.875, a depth of -1000 became
+       zmax, and a tie at 2^24 - 0.5 wrapped to 0.
+     - serious
+     - Each value is rounded at full width with its sign and carry, then
+       clamped, then cut.
+     - edges, model unit tests
+   * - R9
+     - The handshakes were reset from one side. After an APB reset alone, a
+       request toggle looked new and loaded reset values. A write just
+       before a core reset was carried out after it. A core reset of 3.8 ns
+       could pass unseen by the APB side.
+     - serious
+     - Either reset clears the handshake state of both sides. Each reset
+       lasts at least three ``apb_pclk`` periods. Accesses end with
+       ``apb_pslverr`` until the APB side sees the core reset end, and the
+       outcome of the first access after each reset is stated.
+     - core_reset and apb_reset (accesses during each reset and in the first
+       cycle after it)
+   * - R10
+     - The tile array was split by 20 um spines of top logic, against plain
+       channels of at most 12 um between tiles.
+     - serious
+     - All space between tiles is plain channel of 11.88 um, holding only
+       repeaters, clock buffers and tie cells. The top logic lies in bands
+       and strips outside the array.
+     - the floorplan check in CI, the first floorplan's record in runs/
+   * - R11
+     - The worst cut carried about 2,340 wires, not 1,760, and the router
+       derates every layer by a quarter. The south band's merge alone needs
+       1,088 horizontal wires.
+     - serious
+     - The cut counts are restated with the derate for the floorplan. A
+       global route of the top with tile abstracts must show no overflow
+       before the floorplan is accepted. The stated fallback (per-window
+       constants out of the tile record) is now taken.
+     - the top's global route, recorded in runs/
+   * - R12
+     - Partial-load power came to 57 to 73% of full load. Full load holds
+       the tiles three cycles in four, while partial load pays for the link,
+       the skid, the walker and a broadcast in every cycle.
+     - serious
+     - The partial load is defined (two quads on average, a primitive every
+       two cycles). The skid is written only on a stall, each pair has its
+       own window register, and the tile input and plane registers are
+       isolated. An early estimate of both loads is made on the first placed
+       netlist.
+     - full and partial, with their power figures in runs/
+   * - R13
+     - At SS, 25% SLVT makes idle leakage alone 15 to 19% of full load.
+     - minor
+     - The power figures are judged at SS and reported at TT. SLVT is aimed
+       at 10% of cells or less and swapped by slack after routing.
+     - idle and full, with the power figures at SS and TT and the SLVT share
+       in runs/
+   * - R14
+     - With the top's registers balanced to the tile pins, the tile flops
+       clock 150 to 200 ps later, and hold at FF on 1,380 broadcast bits is
+       about 50 ps short.
+     - minor
+     - The top's registers that exchange data with tiles are balanced to
+       the arrival at the tile flops.
+     - flat hold timing at FF across the hierarchy, recorded in runs/
+   * - R15
+     - The 97% throughput bound could be read as a relaxation of one window
+       or four quads per cycle.
+     - minor
+     - The design has no steady-state bubble. The testbench checks the exact
+       ideal cycle count, and the 97% figure is a floor over runs long
+       enough that the fill costs less than 1%.
+     - full, partial and mixed (exact schedule and figure)
+   * - S1
+     - Uncovered pixels of a sent quad carried stale depth and barycentrics,
+       because the per-pixel plane registers were gated by each pixel's own
+       outer bit.
+     - serious
+     - The plane registers are gated by the quad's covered flag, so all four
+       pixels of a sent quad are loaded, and the testbench compares all four.
+     - edges, random with seeds 1 and 2
+   * - S2
+     - The bounding-box rule was undefined, and the usual floor and floor
+       rounding loses pixels that are only touched. The triangle (8,2),
+       (12,2), (8,6) touches pixel (7,3), which a box starting at
+       floor(8) = 8 leaves out.
+     - serious
+     - The box runs from ceil(min) - 1 to floor(max), intersected with the
+       scissor. The testbench derives its boxes from the vertices.
+     - edges, random with seeds 1 and 2, model unit tests
+   * - S3
+     - With all tile pins on the edge facing the pair channel, about 1,238
+       wires had to enter a 12 um channel whose ends give at most about
+       1,150 tracks.
+     - serious
+     - Broadcast pins are on the tile's north edge and record pins on its
+       south edge, on M3 and M5, reached from M7 over the tiles. The quad
+       position and the tag travel beside the tiles instead of in the
+       record. Each channel end is budgeted.
+     - the top's global route with tile abstracts, recorded in runs/
+   * - S4
+     - Loading a lane's credit count while credits were outstanding
+       overflowed the shader launch.
+     - serious
+     - The counters are loaded only at the first write of ``enable`` = 1
+       after a core reset. Later ``CREDITS`` writes are refused with
+       ``apb_pslverr`` and no effect, and changes of ``enable`` leave the
+       counters alone.
+     - core_reset, apb
