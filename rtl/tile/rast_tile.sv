@@ -63,6 +63,15 @@ module rast_tile (
   logic clk_s4;
   logic covered;
 
+  // straps registered once, so the quad offset logic starts at a flop and not at a port
+  logic [1:0] strap_row;
+  logic [1:0] strap_col;
+
+  always_ff @(posedge clk) begin
+    strap_row <= tile_row;
+    strap_col <= tile_col;
+  end
+
   // rst_n is already synchronous; one register inside the tile
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
@@ -134,8 +143,8 @@ module rast_tile (
   rast_tile_edge u_edge0 (
     .clk_s1   (clk_s1),
     .clk_s2   (clk_s2),
-    .tile_col (tile_col),
-    .tile_row (tile_row),
+    .tile_col (strap_col),
+    .tile_row (strap_row),
     .win_e    (win_e0),
     .win_ea   (win_ea0),
     .win_eb   (win_eb0),
@@ -146,8 +155,8 @@ module rast_tile (
   rast_tile_edge u_edge1 (
     .clk_s1   (clk_s1),
     .clk_s2   (clk_s2),
-    .tile_col (tile_col),
-    .tile_row (tile_row),
+    .tile_col (strap_col),
+    .tile_row (strap_row),
     .win_e    (win_e1),
     .win_ea   (win_ea1),
     .win_eb   (win_eb1),
@@ -158,8 +167,8 @@ module rast_tile (
   rast_tile_edge u_edge2 (
     .clk_s1   (clk_s1),
     .clk_s2   (clk_s2),
-    .tile_col (tile_col),
-    .tile_row (tile_row),
+    .tile_col (strap_col),
+    .tile_row (strap_row),
     .win_e    (win_e2),
     .win_ea   (win_ea2),
     .win_eb   (win_eb2),
@@ -175,8 +184,8 @@ module rast_tile (
   logic [3:0] in_box_s2;
 
   always_ff @(posedge clk_s1) begin
-    cols_s1 <= win_cols[{tile_col, 1'b0} +: 2];
-    rows_s1 <= win_rows[{tile_row, 1'b0} +: 2];
+    cols_s1 <= win_cols[{strap_col, 1'b0} +: 2];
+    rows_s1 <= win_rows[{strap_row, 1'b0} +: 2];
   end
 
   assign in_box_d[0] = cols_s1[0] & rows_s1[0];
@@ -227,8 +236,8 @@ module rast_tile (
     .clk_s1   (clk_s1),
     .clk_s2   (clk_s2),
     .clk_s3   (clk_s3),
-    .tile_col (tile_col),
-    .tile_row (tile_row),
+    .tile_col (strap_col),
+    .tile_row (strap_row),
     .win_base (win_depth),
     .win_dx   (win_depth_dx),
     .win_dy   (win_depth_dy),
@@ -246,8 +255,8 @@ module rast_tile (
     .clk_s1   (clk_s1),
     .clk_s2   (clk_s2),
     .clk_s3   (clk_s3),
-    .tile_col (tile_col),
-    .tile_row (tile_row),
+    .tile_col (strap_col),
+    .tile_row (strap_row),
     .win_base (win_bary0),
     .win_dx   (win_bary0_dx),
     .win_dy   (win_bary0_dy),
@@ -264,8 +273,8 @@ module rast_tile (
     .clk_s1   (clk_s1),
     .clk_s2   (clk_s2),
     .clk_s3   (clk_s3),
-    .tile_col (tile_col),
-    .tile_row (tile_row),
+    .tile_col (strap_col),
+    .tile_row (strap_row),
     .win_base (win_bary1),
     .win_dx   (win_bary1_dx),
     .win_dy   (win_bary1_dy),

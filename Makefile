@@ -1,0 +1,29 @@
+include tools/tools.mk
+include flow/flow.mk
+-include flow/top.mk
+
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 8
+LEVELS := rast_tile rast_top
+
+# model unit tests
+model-test:
+	python3 -m pytest -q model
+
+# testbench and design description at each level, as sign-off judges them
+front-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/front_$*
+
+# constraints and taps before routing
+early-rast_tile: build/rast_tile/3_4_resize.def
+	$(SIGNOFF) run signoff/rast_tile.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_rast_tile
+
+early-rast_top: build/rast_top/1_synth.v
+	$(SIGNOFF) run signoff/rast_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_rast_top
+
+# the landing gate
+ci: model-test $(addprefix front-,$(LEVELS)) place check-floorplan equiv-rast_tile $(addprefix early-,$(LEVELS))
+
+test: ci
+
+.PHONY: model-test ci test $(addprefix front-,$(LEVELS)) $(addprefix early-,$(LEVELS))
