@@ -11,7 +11,7 @@ model-test:
 	python3 -m pytest -q model
 
 # testbench and design description at each level, as sign-off judges them
-front-%:
+$(addprefix front-,$(LEVELS)): front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/front_$*
 
 # constraints and taps before routing
