@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include signoff/checks/checks.mk
 -include flow/top.mk
 
 SIGNOFF := signoff

@@ -1,0 +1,11 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+r01,2026-12-21,rast_tile,placed,37.9,0,,,,,,straps with no input delay; early sign-off refused the zero budget
+r02,2026-12-21,rast_tile,placed,-8.88,-48.21,-7.58,,,,1865,straps at 0.10 ns; worst paths from the straps
+r02,2026-12-21,rast_tile,clock tree,27.16,0,10.00,,,,2082,1318 hold buffers on win_* with a zero minimum delay
+r02,2026-12-21,rast_tile,global route,8.65,0,11.82,0,,,,
+r02,2026-12-21,rast_tile,routed,23.2,0,9.9,0,0,14639,2077.9,sign-off slack and electrical only; SS setup and FF hold
+r03,2026-12-21,rast_top,synthesis,-908,,,,,,,reset pins timed with a 2.0 ns input delay against a 943 ps bound
+r04,2026-12-21,rast_top,synthesis,-186,-45153,,,,27631,4467.8,normal effort; walker plane adders mapped as ripple chains
+r05,2026-12-21,rast_top,synthesis,-12,,,,,27437,4464.6,high effort; worst path the walker's barycentric column step
+r06,2026-12-21,rast_tile,placed,-32.89,-712.16,-7.36,,,10397,1554.6,high effort synthesis; worst paths from the straps through the stage-2 sums
+r07,2026-12-21,rast_tile,placed,28.77,0,-5.89,,,10563,1559.3,straps registered in the tile; worst path a stage-2 barycentric sum

@@ -1,0 +1,167 @@
+CHECKS := build/checks
+CHECK_SCRIPTS := signoff/checks
+export CHECK_THREADS := 4
+
+# targets that the sign-off command does not judge
+GATED_FLOPS_MIN_PCT := 90
+SLVT_MAX_PCT := 25
+SLVT_AIM_PCT := 10
+INSERTION_MAX_PS := 595
+IDLE_MAX_PCT := 15
+PARTIAL_MAX_PCT := 45
+TILE_UTILIZATION_PCT := 58
+MAX_ASPECT := 1.2
+MAX_CHANNEL_UM := 12
+
+# margins of the checks
+# The utilization tolerance is that of the floorplan check, and the activity share is the sign-off command's own
+# bar for a power run.
+UTILIZATION_TOLERANCE := 2
+ACTIVITY_MIN_PCT := 95
+
+# levels and the blocks that each holds
+BLOCKS_rast_tile :=
+BLOCKS_rast_top := rast_tile
+XPROP_BENCH_rast_tile := xprop_tile_tb
+XPROP_BENCH_rast_top := xprop_top_tb
+UTILIZATION_rast_tile := $(TILE_UTILIZATION_PCT)
+UTILIZATION_rast_top :=
+OUTLINE_LAYOUT_rast_tile ?= build/rast_tile/3_4_resize.odb
+OUTLINE_LAYOUT_rast_top ?= build/rast_top/5_2_route.odb
+SCAN_APB_CLOCK_rast_top := --apb-clock
+
+# kit views read by the text checks and the simulations
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+liberty = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
+    SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz,$(NLDM)/asap7sc7p5t_$(group))
+LIBERTY := $(call liberty,RVT) $(call liberty,LVT) $(call liberty,SLVT)
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+RTL_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+bench_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+    print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
+clock_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+    designs/$(1).json)
+
+need = for file in $(1); do test -r $$file || { echo "FAIL: cannot read $$file"; echo "0 passed, 1 failed"; exit 1; }; done
+
+# The kit has simulation models of its regular threshold cells only, so the simulations read copies of the
+# netlists in which every cell is renamed to its regular twin.
+model_names = mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# stages that the checks read; a level is read with its blocks as routed, except where a check compares stages
+SYNTH_STAGE ?= 1_synth
+PLACED_STAGE ?= 3_4_resize
+ROUTED_STAGE ?= 5_2_route
+stage_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(2).v)
+level_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(ROUTED_STAGE).v)
+block_entries = $(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/$(ROUTED_STAGE).v=build/$(block)/$(ROUTED_STAGE).spef)
+copy_name = $(CHECKS)/$(1)/$(2)/$(notdir $(patsubst %/,%,$(dir $(3))))
+
+# clock-gated flops on the synthesized and placed netlists
+check-gated-flops-%:
+	@$(call need,$(call stage_files,$*,$(SYNTH_STAGE)) $(call stage_files,$*,$(PLACED_STAGE)))
+	@python3 $(CHECK_SCRIPTS)/gated_flops.py --top $* --liberty $(LIBERTY) --min-pct $(GATED_FLOPS_MIN_PCT) \
+	    --netlist $(call stage_files,$*,$(SYNTH_STAGE)) --netlist $(call stage_files,$*,$(PLACED_STAGE))
+
+# super-low threshold share over the level and every block below it
+check-slvt-%:
+	@$(call need,$(call stage_files,$*,$(ROUTED_STAGE)))
+	@python3 $(CHECK_SCRIPTS)/slvt_share.py --top $* --netlist $(call stage_files,$*,$(ROUTED_STAGE)) \
+	    --liberty $(call liberty,RVT) $(call liberty,LVT) --slvt-liberty $(call liberty,SLVT) \
+	    --max-pct $(SLVT_MAX_PCT) --aim-pct $(SLVT_AIM_PCT)
+
+# no unknown control output after reset, on the RTL and on the placed netlist
+check-xprop-%:
+	@$(call need,$(call level_files,$*,$(PLACED_STAGE)))
+	@$(foreach file,$(call level_files,$*,$(PLACED_STAGE)),$(call model_names,$(file),$(call copy_name,$*,xprop,$(file)).v) &&) true
+	@tools/checks_sim.sh '$(SIM)' $(XPROP_BENCH_$*) $(CHECKS)/$*/xprop/rtl.log $(RTL_CELL_MODELS) $(SOURCES_$*) \
+	    $(CHECK_SCRIPTS)/$(XPROP_BENCH_$*).sv +label=rtl
+	@tools/checks_sim.sh '$(SIM)' $(XPROP_BENCH_$*) $(CHECKS)/$*/xprop/netlist.log $(CELL_MODELS) \
+	    $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/xprop/$(level).v) $(CHECK_SCRIPTS)/$(XPROP_BENCH_$*).sv \
+	    +label=netlist
+
+# every chain of the placed netlist traced and shifted
+check-scan-%:
+	@$(call need,$(call level_files,$*,$(PLACED_STAGE)))
+	@$(foreach file,$(call level_files,$*,$(PLACED_STAGE)),$(call model_names,$(file),$(call copy_name,$*,scan,$(file)).v) &&) true
+	@python3 $(CHECK_SCRIPTS)/scan_chains.py --top $* --liberty $(LIBERTY) --models $(CELL_MODELS) \
+	    --netlist $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/scan/$(level).v) --bench $(CHECK_SCRIPTS)/scan_tb.sv \
+	    --simulator "tools/checks_sim.sh $(SIM)" --work $(CHECKS)/$*/scan $(SCAN_APB_CLOCK_$*)
+
+# a layout session prints its items, and its log keeps the rest
+run_session = $(PNR) -log $(1) $(2) > /dev/null; status=$$?; \
+    grep -E '^(pass|FAIL|note|FIGURE)[: ]|^[0-9]+ passed, [0-9]+ failed$$' $(1); \
+    grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1) || { echo "FAIL: the session stopped, see $(1)"; echo "0 passed, 1 failed"; }; \
+    test $$status -eq 0
+
+# die and block outlines, utilization, channels between blocks
+check-outline-%:
+	@mkdir -p $(CHECKS)/$*
+	@CHECK_LAYOUT=$(OUTLINE_LAYOUT_$*) CHECK_UTILIZATION=$(UTILIZATION_$*) \
+	    CHECK_UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) CHECK_MAX_ASPECT=$(MAX_ASPECT) \
+	    CHECK_MAX_CHANNEL_UM=$(MAX_CHANNEL_UM) $(call run_session,$(CHECKS)/$*/outline.log,$(CHECK_SCRIPTS)/outline.tcl)
+
+# The flat checks read the routed netlist and parasitics of the level and of each block. At a level with blocks
+# they read copies in which the block instances have plain names (see tools/checks_flat_names.py).
+flat_netlist = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,build/$(1))/$(ROUTED_STAGE).v
+flat_spef = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,build/$(1))/$(ROUTED_STAGE).spef
+flat_copies = $(if $(BLOCKS_$(1)),python3 tools/checks_flat_names.py --blocks $(BLOCKS_$(1)) \
+    --netlist build/$(1)/$(ROUTED_STAGE).v --other build/$(1)/$(ROUTED_STAGE).spef $(2) --out $(CHECKS)/$(1)/flat,true)
+flat_session = CHECK_TOP=$(1) CHECK_NETLIST=$(call flat_netlist,$(1)) CHECK_SPEF=$(call flat_spef,$(1)) \
+    CHECK_BLOCKS="$(call block_entries,$(1))"
+
+# clock arrival at every flop of the tile, through the top's tree at the top
+check-insertion-%:
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE)) build/$*/$(ROUTED_STAGE).spef)
+	@mkdir -p $(CHECKS)/$*
+	@$(call flat_copies,$*)
+	@$(call flat_session,$*) CHECK_SDC=constraints/$*_func.sdc CHECK_INSERTION_PS=$(INSERTION_MAX_PS) \
+	    $(call run_session,$(CHECKS)/$*/insertion.log,$(CHECK_SCRIPTS)/insertion.tcl)
+
+# setup and hold over the whole hierarchy, in each mode at the slow and fast corners
+check-flat-timing-%:
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE)) build/$*/$(ROUTED_STAGE).spef)
+	@mkdir -p $(CHECKS)/$*
+	@$(call flat_copies,$*)
+	@$(call flat_session,$*) CHECK_MODE=func CHECK_SDC=constraints/$*_func.sdc \
+	    $(call run_session,$(CHECKS)/$*/flat_timing_func.log,$(CHECK_SCRIPTS)/flat_timing.tcl)
+	@$(call flat_session,$*) CHECK_MODE=shift CHECK_SDC=constraints/$*_shift.sdc \
+	    $(call run_session,$(CHECKS)/$*/flat_timing_shift.log,$(CHECK_SCRIPTS)/flat_timing.tcl)
+
+# power at full, partial and idle load, from the testbench's runs on the routed netlists
+LOADS := full partial idle
+ACTIVITY_SCOPE_rast_tile = rast_tb.$(call bench_field,rast_tile,instance)
+ACTIVITY_SCOPE_rast_top = rast_tb.dut
+
+# the dump takes the nets of the level's scope and, at a level with blocks, those of every block instance
+activity_scopes = { printf '`define ACTIVITY_SCOPES $(ACTIVITY_SCOPE_$(1))'; \
+    $(foreach block,$(BLOCKS_$(1)),grep -oE '^\s*$(block)\s+\S+' build/$(1)/$(ROUTED_STAGE).v | \
+    awk '{ printf ", $(ACTIVITY_SCOPE_$(1)).%s ", $$2 }';) echo; } > $(2)
+
+check-power-%:
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE)) build/$*/$(ROUTED_STAGE).spef)
+	@$(foreach file,$(call level_files,$*,$(ROUTED_STAGE)),$(call model_names,$(file),$(call copy_name,$*,power,$(file)).v) &&) true
+	@$(call activity_scopes,$*,$(CHECKS)/$*/power/scopes.svh)
+	@$(foreach load,$(LOADS),tools/checks_bench.sh '$(SIM)' $(call bench_field,$*,top),activity_dump \
+	    $(CHECKS)/$*/power/$(load).log $(CELL_MODELS) $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/power/$(level).v) \
+	    $(call bench_field,$*,files) $(CHECKS)/$*/power/scopes.svh $(CHECK_SCRIPTS)/activity_dump.sv \
+	    +test=$(load) +period_ns=$(call clock_period,$*) +activity_vcd=$(CHECKS)/$*/power/$(load).vcd &&) true
+	@$(call flat_copies,$*,$(foreach load,$(LOADS),$(CHECKS)/$*/power/$(load).vcd))
+	@$(call flat_session,$*) CHECK_SDC=constraints/$*_func.sdc CHECK_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE_$*)) \
+	    CHECK_ACTIVITY="$(foreach load,$(LOADS),$(load)=$(if $(BLOCKS_$*),$(CHECKS)/$*/flat,$(CHECKS)/$*/power)/$(load).vcd=$(CHECKS)/$*/power/$(load).log)" \
+	    CHECK_MIN_ANNOTATED_PCT=$(ACTIVITY_MIN_PCT) CHECK_IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+	    CHECK_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) \
+	    $(call run_session,$(CHECKS)/$*/power/power.log,$(CHECK_SCRIPTS)/power.tcl)
+
+# the block-wide figures are those of the top
+check-slvt: check-slvt-rast_top
+check-power: check-power-rast_top
+check-insertion: check-insertion-rast_top
+check-flat-timing: check-flat-timing-rast_top
+check-outline: check-outline-rast_top
+
+CHECK_NAMES := gated-flops slvt xprop scan outline insertion flat-timing power
+checks: $(foreach level,rast_tile rast_top,$(foreach name,$(CHECK_NAMES),check-$(name)-$(level)))
+
+.PHONY: checks check-slvt check-power check-insertion check-flat-timing check-outline
