@@ -11,9 +11,9 @@ LEVELS := rast_tile rast_top
 model-test:
 	python3 -m pytest -q model
 
-# testbench and design description at each level, as sign-off judges them
+# testbench, its mutants and the design description at each level, as sign-off judges them
 $(addprefix front-,$(LEVELS)): front-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/front_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/front_$*
 
 # constraints and taps before routing
 early-rast_tile: build/rast_tile/3_4_resize.def
@@ -28,3 +28,8 @@ ci: model-test $(addprefix front-,$(LEVELS)) place check-floorplan equiv-rast_ti
 test: ci
 
 .PHONY: model-test ci test $(addprefix front-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+# layout pictures for the documents, made small from the flow's pictures
+doc/images/%_routed.png: build/%/images/5_2_route.png
+	@mkdir -p $(@D)
+	convert $< -resize 360x360 -colors 32 -strip $@

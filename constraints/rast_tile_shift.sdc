@@ -23,5 +23,7 @@ set outside [at_mean_arrival clk]
 # tester ports
 set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# the window operands come from the north band's scan flops on the same clock, at least their fast clock-to-output late
+set_input_delay {*}$outside -min 25 [get_ports win_*]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
