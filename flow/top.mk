@@ -1,0 +1,89 @@
+include tools/top_pnr.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+TOP := build/rast_top
+TOP_SCRIPTS := flow/top
+TOP_SDC := constraints/rast_top_func.sdc
+TILE_LAYOUT ?= build/rast_tile/3_4_resize.odb
+TILE_LEF ?= $(if $(wildcard build/rast_tile/views/rast_tile.lef),build/rast_tile/views/rast_tile.lef,$(TOP)/rast_tile.lef)
+TILE_LIB ?= $(wildcard build/rast_tile/views/rast_tile_ss.lib)
+
+top_env = TOP_BUILD=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LAYOUT=$(TILE_LAYOUT) TILE_LIB=$(TILE_LIB) \
+    TOP_NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC)
+
+# A stage runs again only when the content of one of its inputs changes. Its key holds their hashes, with the
+# previous stage's key in place of that stage's database, and is rewritten only when they differ. Databases
+# of earlier stages are order-only, so their dates never start a stage.
+$(TOP)/%.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+FORCE:
+
+define top_stage
+	@mkdir -p $(TOP)/logs
+	$(top_env) $(TOP_PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
+endef
+
+# provisional tile abstract, from the tile floorplan, until the tile's own LEF exists
+$(TOP)/0_abstract.key: $(TOP_SCRIPTS)/tile_abstract.tcl $(TILE_LAYOUT)
+$(TOP)/rast_tile.lef: $(TOP)/0_abstract.key
+	$(call top_stage,tile_abstract)
+
+# floorplan and bands
+$(TOP)/1_floorplan.key: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/platform.tcl $(TILE_LEF) $(TOP)/1_synth.v
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.key
+	$(call top_stage,floorplan)
+
+# tile array, channels and taps
+$(TOP)/2_tiles.key: $(TOP_SCRIPTS)/tiles.tcl $(TOP)/1_floorplan.key
+$(TOP)/2_tiles.odb: $(TOP)/2_tiles.key | $(TOP)/1_floorplan.odb
+	$(call top_stage,tiles)
+
+# ports
+$(TOP)/3_pins.key: $(TOP_SCRIPTS)/pins.tcl $(TOP)/2_tiles.key
+$(TOP)/3_pins.odb: $(TOP)/3_pins.key | $(TOP)/2_tiles.odb
+	$(call top_stage,pins)
+
+# power grid
+$(TOP)/4_pdn.key: $(TOP_SCRIPTS)/pdn.tcl $(TOP)/3_pins.key
+$(TOP)/4_pdn.odb: $(TOP)/4_pdn.key | $(TOP)/3_pins.odb
+	$(call top_stage,pdn)
+
+# column trunks, record repeaters and global placement with the tiles fixed
+$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TOP)/4_pdn.key
+$(TOP)/5_place.odb: $(TOP)/5_place.key | $(TOP)/4_pdn.odb
+	$(call top_stage,place)
+
+$(TOP)/5_place.def: $(TOP)/5_place.odb ;
+
+# placed timing at the slow corner
+$(TOP)/5_timing.key: $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/5_place.key
+$(TOP)/5_timing.rpt: $(TOP)/5_timing.key | $(TOP)/5_place.odb
+	$(call top_stage,timing)
+
+# global route with tile abstracts
+$(TOP)/6_route.key: $(TOP_SCRIPTS)/route.tcl $(TOP)/5_place.key
+$(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_place.odb
+	$(call top_stage,route)
+
+$(TOP)/6_route.guide $(TOP)/6_overflow.rpt: $(TOP)/6_route.odb ;
+
+# The route passes only without overflow, so the check runs every time and keeps no stamp.
+top-congestion: $(TOP)/6_route.odb
+	$(call top_stage,congestion)
+
+top-image: $(TOP)/5_place.def
+	@mkdir -p $(TOP)/logs
+	$(top_env) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP)/logs/image.log 2>&1
+
+top-floorplan: $(TOP)/4_pdn.odb
+top-place: $(TOP)/5_place.odb
+top-timing: $(TOP)/5_timing.rpt
+top-route: top-congestion
+
+.PRECIOUS: $(TOP)/%.key $(TOP)/%.odb $(TOP)/rast_tile.lef
+.PHONY: top-floorplan top-place top-timing top-route top-congestion top-image FORCE

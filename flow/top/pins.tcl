@@ -1,0 +1,45 @@
+set build $::env(TOP_BUILD)
+
+read_db $build/2_tiles.odb
+source $build/floorplan_sizes.tcl
+
+# Bus pins are spread evenly in bit order over the edge that the plan gives them, keeping the middle of the
+# north edge for the clock and core reset. Clustered pins sent every bus bit sideways through its band.
+proc spread {names layer y gap} {
+    global die_width
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pitch [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
+    set margin 2.0
+    set usable [expr {$die_width - 2 * $margin - $gap}]
+    set step [expr {$usable / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set x [expr {$margin + ($index + 0.5) * $step}]
+        if {$x > ($die_width - $gap) / 2} {
+            set x [expr {$x + $gap}]
+        }
+        set x [expr {round($x / $pitch) * $pitch + 0.009}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+}
+
+proc ports {pattern} {
+    return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+}
+
+# north edge
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list [expr {$middle - 0.48 + 0.009}] $die_height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 0.48 + 0.009}] $die_height] -force_to_die_boundary
+spread [concat [ports tri_data*] [ports tri_valid] [ports tri_ready]] M5 $die_height 4.0
+
+# south edge
+spread [concat [ports lane_data*] [ports lane_valid*] [ports lane_credit*]] M5 0.0 0.0
+
+# west and east edges
+set_io_pin_constraint -pin_names [ports apb_*] -region left:*
+set_io_pin_constraint -pin_names [concat [ports scan_*] [ports test_mode]] -region right:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+write_db $build/3_pins.odb
