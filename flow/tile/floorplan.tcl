@@ -44,6 +44,12 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# M5 tracks share the M3 offset, so that the top's mirrored tiles keep their pins on its tracks
+set block [ord::get_db_block]
+set m5 [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+odb::dbTrackGrid_destroy $m5
+make_tracks M5 -x_offset 0.009 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
 # taps and row ends
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
