@@ -193,15 +193,21 @@ Throughput and latency
 
 A window with q sent quads occupies o = max(1, ceil(q/4)) consecutive cycles.
 A window with no sent quad still takes its issue cycle, and windows never
-share a group. The block has no bubble of its own, so while credits are never
-short the time of every group follows from the edges at which the live
-primitives are taken:
+share a group. While a window drains, ``hold`` freezes every stage behind the
+packer, empty ones too, so a bubble already in the pipeline is kept and not
+squeezed out. Times are therefore counted in unheld edges. A window with o
+groups that reaches the record registers at edge R holds edges R + 1 to
+R + o - 1, and u(T) is the number of unheld edges up to edge T. While credits
+are never short the time of every group follows from the edges at which the
+live primitives are taken:
 
-* The first window of a live primitive taken at edge T issues at edge
-  max(T + 3, I + o), where I and o belong to the last window of the live
-  primitive before it (T + 3 when there is none).
-* Each later window issues at I + o of the window before it.
-* Group g of a window (g from 0) is on the lanes after edge I + 6 + g.
+* The first window of a live primitive taken at edge T issues at unheld
+  edge max(u(T) + 3, V + 1), where V is the issue of the window before it.
+* Each later window of the primitive issues one unheld edge after the one
+  before it.
+* A window issued at unheld edge V reaches the record registers at the real
+  edge R = V + 4 + the sum of o - 1 over every earlier window, and its group
+  g (from 0) is on the lanes after edge R + 2 + g.
 
 For a stream offered back to back (``tri_valid`` always 1), with no degenerate
 primitive, credits never short and q > 0 in the last window, let D be the sum

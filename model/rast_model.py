@@ -19,7 +19,8 @@ PIXEL_BITS = 58
 
 # clock edges after a primitive is taken and after a window issues
 ISSUE_AFTER_TAKE = 3
-LANES_AFTER_ISSUE = 6
+RECORD_AFTER_ISSUE = 4
+LANES_AFTER_RECORD = 2
 
 WEST_ORDER = tuple((row, column) for row in range(TILE_ROWS) for column in (0, 1))
 EAST_ORDER = tuple((row, column) for row in range(TILE_ROWS) for column in (2, 3))
@@ -441,19 +442,37 @@ def ideal_cycles(primitives):
 
 
 def lane_schedule(primitives, taken_edges):
+    # While a window drains, hold freezes every stage behind the packer, empty ones too, so a bubble in the
+    # pipeline is kept and not squeezed out. Times are therefore counted in unheld edges (virtual time) and
+    # mapped back: window w with o groups enters the record registers at edge R and holds edges R+1 to R+o-1.
+    issued = []
     schedule = []
     next_issue = None
+
+    def real_edge(virtual):
+        return virtual + sum(cycles - 1 for start, cycles in issued if start + RECORD_AFTER_ISSUE < virtual)
+
+    def unheld_edges(edge):
+        held = 0
+        for start, cycles in issued:
+            record = real_edge(start + RECORD_AFTER_ISSUE)
+            held += max(0, min(edge, record + cycles - 1) - record)
+        return edge - held
+
     for index, (primitive, taken) in enumerate(zip(primitives, taken_edges)):
         if is_degenerate(primitive):
             continue
-        earliest = taken + ISSUE_AFTER_TAKE
+        earliest = unheld_edges(taken) + ISSUE_AFTER_TAKE
         issue = earliest if next_issue is None else max(earliest, next_issue)
         for wx, wy in windows(primitive):
             groups = window_groups(primitive, wx, wy)
+            cycles = window_cycles(sum(len(quads) for quads in groups))
+            record = real_edge(issue + RECORD_AFTER_ISSUE)
             for offset, quads in enumerate(groups):
-                schedule.append(Group(edge=issue + LANES_AFTER_ISSUE + offset,
+                schedule.append(Group(edge=record + LANES_AFTER_RECORD + offset,
                                       primitive=index, window=(wx, wy), quads=quads))
-            issue += window_cycles(sum(len(quads) for quads in groups))
+            issued.append((issue, cycles))
+            issue += 1
         next_issue = issue
     return schedule
 

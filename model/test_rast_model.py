@@ -218,9 +218,17 @@ def test_back_to_back_schedule():
     ideal = rm.ideal_cycles(stream)
     assert ideal == 4 + 1 + 1
     schedule = rm.lane_schedule(stream, taken_edges=[100, 101, 102, 103])
-    assert [group.edge for group in schedule] == [109, 110, 111, 112, 113, 114]
-    assert schedule[-1].edge == 100 + 8 + ideal
+    # the culled primitive leaves the walker idle for one edge, and that bubble is held while the full window drains
+    assert [group.edge for group in schedule] == [109, 110, 111, 112, 113, 115]
+    assert schedule[-1].edge == 100 + 8 + ideal + 1
     assert [group.primitive for group in schedule] == [0, 0, 0, 0, 1, 3]
+
+
+def test_bubble_held_behind_a_draining_window():
+    # a one-window primitive two edges behind a 16-quad window: the bubble between them is held, not squeezed
+    stream = [triangle("full_window"), triangle("one_tile")]
+    schedule = rm.lane_schedule(stream, taken_edges=[100, 102])
+    assert [group.edge for group in schedule] == [109, 110, 111, 112, 114]
 
 
 def test_spaced_schedule_keeps_nine_edges():
