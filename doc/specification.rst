@@ -690,7 +690,8 @@ setup and 5% OCV. They are replaced by the figures of the first placed top.
      - 180 + 60 + 20 + 13 = 273 ps
    * - ``tile_row``, ``tile_col``
      - in 0.10 ns
-     - tie cells beside the tile, timed as a register beside it
+     - tie cells beside the tile, timed as a register beside it; the tile
+       registers them once before use
      - no exception needed
 
 The tile's own part fits in what is left. An input reaches the input
@@ -701,9 +702,14 @@ ps. Against that early clock its required time is 943 - 135 - 28 - 30 = 750
 ps after the mean arrival, which leaves 300 ps after the 0.45 ns budget for
 the buffers to the gates and the AND with each stage's valid. An output
 leaves the record register through a pin driver, about 80 ps, against 943 -
-550 - 28 = 365 ps. Every minimum delay is 0, because hold across the
-boundary is checked on the flat top at FF with the registers balanced as
-above.
+550 - 28 = 365 ps.
+
+The minimum delay of the window inputs is 25 ps in both modes, the fast
+clock-to-output of the north band's window registers, which clock with the
+tile flops in functional and shift mode alike. Without it the tile's hold
+repair padded all 670 window inputs (1,318 buffers, against 159 with it).
+Every other minimum delay is 0. Hold across the boundary is checked on the
+flat top at FF with the registers balanced as above.
 
 Power
 -----

@@ -10,3 +10,5 @@ r05,2026-12-21,rast_top,synthesis,-12,,,,,27437,4464.6,high effort; worst path t
 r06,2026-12-21,rast_tile,placed,-32.89,-712.16,-7.36,,,10397,1554.6,high effort synthesis; worst paths from the straps through the stage-2 sums
 r07,2026-12-21,rast_tile,placed,28.77,0,-5.89,,,10563,1559.3,straps registered in the tile; worst path a stage-2 barycentric sum
 r08,2026-12-21,rast_tile,signed off,22.7,0,8.4,0,0,10563,1867.2,whole sign-off run: SIGNOFF PASS; first run failed shift-mode hold by 16.6 ps on win_* inputs
+r09,2026-12-21,rast_top,global route,-834.5,-1070800,-19.7,0,,,,tile abstract with M5 pins moved; M7 derate 0.2; column trunks and record repeaters; no timing repair
+r10,2026-12-21,rast_top,global route,,,,1,,,,tile's own LEF with M5 on the M3 offset; netlist from high-effort synthesis
