@@ -181,8 +181,12 @@ runs/, that covers it.
      - Broadcast pins are on the tile's north edge and record pins on its
        south edge, on M3 and M5, reached from M7 over the tiles. The quad
        position and the tag travel beside the tiles instead of in the
-       record. Each channel end is budgeted.
-     - the top's global route with tile abstracts, recorded in runs/
+       record. Each channel end is budgeted. With columns 0 and 2 mirrored
+       the broadcast runs as one trunk per tile column, and the records of
+       tile rows 0 and 1 leave sideways through repeaters into the channels
+       and strips.
+     - the top's global route with tile abstracts (runs r09 and r10 in
+       runs/: 0 and 1 tracks of overflow); not yet routed in detail
    * - S4
      - Loading a lane's credit count while credits were outstanding
        overflowed the shader launch.
