@@ -76,6 +76,7 @@ module rast_walker (
   logic        next_last_row;
 
   logic        last_window;
+  logic        take_select;
   logic        step;
   logic        new_row;
   logic        constant_clk;
@@ -100,7 +101,10 @@ module rast_walker (
 
   // walk control
   assign last_window = last_column & last_row;
-  assign walker_take = !hold & primitive_valid & (!window_valid | last_window);
+  // hold reaches only the clock gate enables and the valid flag; the wide next-window selects use the unheld
+  // take, because hold arrives late from the south band and every selected register is gated off under it
+  assign take_select = primitive_valid & (!window_valid | last_window);
+  assign walker_take = !hold & take_select;
   assign step = !hold & window_valid & !last_window;
   assign new_row = step & last_column;
 
@@ -170,7 +174,7 @@ module rast_walker (
 
   // next window
   always_comb begin
-    if (walker_take) begin
+    if (take_select) begin
       next_edge = start_edge;
       next_depth = start_depth;
       next_bary = start_bary;
@@ -204,7 +208,7 @@ module rast_walker (
   end
 
   always_comb begin
-    if (walker_take) begin
+    if (take_select) begin
       next_lower_edge = start_lower_edge;
       next_lower_depth = start_lower_depth;
       next_lower_bary = start_lower_bary;
