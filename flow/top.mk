@@ -53,9 +53,14 @@ $(TOP)/4_pdn.key: $(TOP_SCRIPTS)/pdn.tcl $(TOP)/3_pins.key
 $(TOP)/4_pdn.odb: $(TOP)/4_pdn.key | $(TOP)/3_pins.odb
 	$(call top_stage,pdn)
 
-# column trunks, record repeaters and global placement with the tiles fixed
-$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TOP)/4_pdn.key
-$(TOP)/5_place.odb: $(TOP)/5_place.key | $(TOP)/4_pdn.odb
+# scan flops
+$(TOP)/4_scan.key: $(TOP_SCRIPTS)/scan.tcl $(TOP)/4_pdn.key
+$(TOP)/4_scan.odb: $(TOP)/4_scan.key | $(TOP)/4_pdn.odb
+	$(call top_stage,scan)
+
+# column trunks, record repeaters, global placement with the tiles fixed, repair against the tile's timing view
+$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/4_scan.key
+$(TOP)/5_place.odb: $(TOP)/5_place.key | $(TOP)/4_scan.odb
 	$(call top_stage,place)
 
 $(TOP)/5_place.def: $(TOP)/5_place.odb ;

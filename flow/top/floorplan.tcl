@@ -89,6 +89,12 @@ set band_modules {
     north {u_core_reset_sync.* u_skid.* u_cull.* u_walker.* u_issue.* u_regs.*}
     south {u_sideband.* u_packer.*}
 }
+
+# The packer's sent count feeds only the QUADS counter, so it is placed beside that counter. Its input is a small
+# sum of two registers that can cross the die in the same cycle, where the counter's carry chain can't.
+set band_exceptions {
+    north {u_packer.quads_sent*}
+}
 set band_of {}
 set unsorted {}
 foreach inst [$block getInsts] {
@@ -97,10 +103,12 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set band free
-    dict for {label patterns} $band_modules {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set band $label
+    foreach rules [list $band_modules $band_exceptions] {
+        dict for {label patterns} $rules {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set band $label
+                }
             }
         }
     }

@@ -2,9 +2,12 @@ source [file dirname [info script]]/platform.tcl
 
 set build $::env(TOP_BUILD)
 
-read_db $build/4_pdn.odb
+read_db $build/4_scan.odb
 foreach lib $slow_libs {
     read_liberty $lib
+}
+if {$::env(TILE_LIB) ne ""} {
+    read_liberty $::env(TILE_LIB)
 }
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
@@ -179,26 +182,68 @@ puts "record repeaters: $count"
 foreach net $kept {
     $net setDoNotTouch 1
 }
+foreach inst [$block getInsts] {
+    if {[string match record_* [$inst getName]] || [string match column_trunk_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 global_connect
 
 # global placement
 # Band cells stay in their fences. Tiles are fixed.
 global_placement -routability_driven -density 0.6
 
+# Trunk and record repeaters are legalized once, with little around them, and then stay where they are.
+set moved 0.0
+set hand_placed {}
 foreach inst [$block getInsts] {
     if {[string match record_* [$inst getName]] || [string match column_trunk_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
+        lappend hand_placed $inst [$inst getLocation]
     }
 }
+detailed_placement
+foreach {inst location} $hand_placed {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {max($moved, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
+    $inst setPlacementStatus FIRM
+}
+puts [format "hand-placed repeaters: %d, largest move %.2f um" [expr {[llength $hand_placed] / 2}] $moved]
 
 # ties beside each tile
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 
+# The tile's timing view is loaded, but the record nets keep the short hop to their own repeater. Left open to
+# repair, they were buffered against the view's pin limits into the row channels, which then overflowed. Of the nets
+# at the tile pins, only the hold, reset, early and valid bits, which have no repeaters placed by hand, are repaired.
+foreach tile $tiles {
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match quad_data* [[$iterm getMTerm] getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # repeaters
 estimate_parasitics -placement
 repair_design
+detailed_placement
 
+# scan enable tree
+# Functional case analysis holds scan_en and test_mode at 0, and their nets are left unbuffered under it, so it is
+# lifted for one more slew and load repair and then set again. Shift runs at 10 ns and needs no timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -7,9 +7,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 
-# Placement repairs without the tile's timing view, whose pin limits had it buffer every record and operand
-# net into the channels. Timing reads it when it exists, else paths into and out of the tiles end
-# unconstrained and only top paths count.
+# Without the tile's timing view, paths into and out of the tiles end unconstrained and only top paths count.
 if {$::env(TILE_LIB) ne ""} {
     read_liberty $::env(TILE_LIB)
 }
