@@ -42,3 +42,9 @@ repair, clock latency 157 ps and skew 12 ps at SS, static drop 0.11%, power
 violation beyond the kit's stock markers. The run took 12 minutes on 8
 cores. Antenna rules do not exist in the kit, and nothing was frozen, so
 those checks were not applicable.
+
+After the M5 tracks of the tile moved onto the M3 offset (so that the top can
+place mirrored tiles) and the top's walker selects lost their hold term, the
+whole run was repeated (r12). It passed again, with setup slack of +32.3 ps at
+SS, hold of +8.5 ps at FF, 12,285 placed cells, a static drop of 0.11% and
+1.24 mW on the full-load run, and recorded its figures.

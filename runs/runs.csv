@@ -12,3 +12,5 @@ r07,2026-12-21,rast_tile,placed,28.77,0,-5.89,,,10563,1559.3,straps registered i
 r08,2026-12-21,rast_tile,signed off,22.7,0,8.4,0,0,10563,1867.2,whole sign-off run: SIGNOFF PASS; first run failed shift-mode hold by 16.6 ps on win_* inputs
 r09,2026-12-21,rast_top,global route,-834.5,-1070800,-19.7,0,,,,tile abstract with M5 pins moved; M7 derate 0.2; column trunks and record repeaters; no timing repair
 r10,2026-12-21,rast_top,global route,,,,1,,,,tile's own LEF with M5 on the M3 offset; netlist from high-effort synthesis
+r11,2026-12-21,rast_top,placed,-603.04,-122045,-6.71,1951,,,,scan flops, repair with the tile's slow view, walker selects free of hold; ideal clocks; worst paths quad_early to the hold registers
+r12,2026-12-21,rast_tile,signed off,32.3,0,8.5,0,0,10563,1866.0,whole sign-off run after the M5 track offset and the walker change in the bench's RTL: SIGNOFF PASS
