@@ -154,8 +154,12 @@ Packer
 ~~~~~~
 
 In cycle t the mask of the window in the record registers is the remaining
-mask register if ``hold`` was 1 in cycle t-1, and the tiles' ``quad_valid``
-bits otherwise. The west pair takes min(4, its count) quads in row-major
+mask register if ``hold`` was 1 in cycle t-1. Otherwise it is the arrival
+mask register, which loads the tiles' ``quad_early`` bits in every cycle. A
+window enters the record registers only at an edge without ``hold``, so the
+arrival mask then equals the tiles' ``quad_valid`` bits, and the group
+decision starts from a register in the south band instead of the long wires
+from the tiles. The top does not read ``quad_valid``. The west pair takes min(4, its count) quads in row-major
 order, tiles (0,0), (0,1), (1,0), (1,1), (2,0) and so on. The east pair takes
 min(4 - west taken, its count) quads in row-major order, tiles (0,2), (0,3),
 (1,2) and so on. A group of n quads is taken only if lanes 0 to n-1 each have

@@ -6,7 +6,6 @@ module rast_packer #(
   input  logic                   early_rst_n,
   input  logic                   test_mode,
   input  logic [4*TILE_ROWS-1:0] quad_early,
-  input  logic [4*TILE_ROWS-1:0] quad_valid,
   input  logic [231:0]           quad_data [4*TILE_ROWS],
   input  logic [11:0]            record_tag,
   input  logic [11:0]            record_x,
@@ -29,6 +28,7 @@ module rast_packer #(
 
   logic                   held_over;
   logic [Tiles-1:0]       remaining_mask;
+  logic [Tiles-1:0]       arrived_mask;
   logic [Tiles-1:0]       mask;
   logic [Tiles-1:0]       taken;
   logic [PairSources-1:0] west_mask;
@@ -76,7 +76,10 @@ module rast_packer #(
   logic [3:0]             lane_clk;
 
   // window mask
-  assign mask = held_over ? remaining_mask : quad_valid;
+  // A window enters the record registers only at an edge without hold, so its quad_valid bits are the quad_early
+  // bits of the cycle before. They are taken from a register here, which keeps the long wires from the tiles out
+  // of the group decision.
+  assign mask = held_over ? remaining_mask : arrived_mask;
 
   // pair order
   always_comb begin
@@ -161,6 +164,7 @@ module rast_packer #(
     if (!rst_n) begin
       held_over <= 1'b0;
       remaining_mask <= '0;
+      arrived_mask <= '0;
       loaded <= 1'b0;
       credit_return <= 4'h0;
       credit_count <= '{default: 4'd0};
@@ -171,6 +175,7 @@ module rast_packer #(
     end else begin
       held_over <= hold_south;
       remaining_mask <= mask & ~taken;
+      arrived_mask <= quad_early;
       loaded <= loaded | credit_load;
       credit_return <= lane_credit;
       credit_count <= next_credit;

@@ -101,7 +101,10 @@ module rast_top (
 
   // tiles and packer
   logic [Tiles-1:0] quad_early;
+  // the packer takes each window's mask from its own register of quad_early
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [Tiles-1:0] quad_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [231:0]     quad_data [Tiles];
   logic [11:0]      record_tag;
   logic [11:0]      record_x;
@@ -327,7 +330,6 @@ module rast_top (
     .early_rst_n  (core_reset_n),
     .test_mode    (test_mode),
     .quad_early   (quad_early),
-    .quad_valid   (quad_valid),
     .quad_data    (quad_data),
     .record_tag   (record_tag),
     .record_x     (record_x),

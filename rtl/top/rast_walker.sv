@@ -52,15 +52,17 @@ module rast_walker (
   logic [41:0] start_edge [3];
   logic [48:0] start_depth;
   logic [48:0] start_bary [2];
-  logic [41:0] start_lower_edge [3];
-  logic [48:0] start_lower_depth;
-  logic [48:0] start_lower_bary [2];
-  logic [41:0] column_edge [3];
-  logic [48:0] column_depth;
-  logic [48:0] column_bary [2];
-  logic [41:0] step_lower_edge [3];
-  logic [48:0] step_lower_depth;
-  logic [48:0] step_lower_bary [2];
+  // Each step sum is kept whole. Synthesis otherwise shares one adder between the sums that a select chooses,
+  // which puts the select, fanned out to every operand bit, ahead of the carry chain.
+  (* keep *) logic [41:0] start_lower_edge [3];
+  (* keep *) logic [48:0] start_lower_depth;
+  (* keep *) logic [48:0] start_lower_bary [2];
+  (* keep *) logic [41:0] column_edge [3];
+  (* keep *) logic [48:0] column_depth;
+  (* keep *) logic [48:0] column_bary [2];
+  (* keep *) logic [41:0] step_lower_edge [3];
+  (* keep *) logic [48:0] step_lower_depth;
+  (* keep *) logic [48:0] step_lower_bary [2];
 
   logic [41:0] next_edge [3];
   logic [48:0] next_depth;
