@@ -90,11 +90,6 @@ set band_modules {
     south {u_sideband.* u_packer.*}
 }
 
-# The packer's sent count feeds only the QUADS counter, so it is placed beside that counter. Its input is a small
-# sum of two registers that can cross the die in the same cycle, where the counter's carry chain can't.
-set band_exceptions {
-    north {u_packer.quads_sent*}
-}
 set band_of {}
 set unsorted {}
 foreach inst [$block getInsts] {
@@ -103,12 +98,10 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set band free
-    foreach rules [list $band_modules $band_exceptions] {
-        dict for {label patterns} $rules {
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} {
-                    set band $label
-                }
+    dict for {label patterns} $band_modules {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set band $label
             }
         }
     }

@@ -120,9 +120,10 @@ foreach inst $tiles {
     }
 }
 
-# Each record gets two repeaters, one beside the tile and one at the south end of the same gap, so that later
-# buffering follows the gap too. Repeaters beside a tile spread over the row channel's height and the gap's
-# width, since their inputs arrive sideways.
+# Each record gets two repeaters, one beside the tile and one in the south band below the same gap, so that the
+# record follows the gap. Repeaters beside a tile spread over the row channel's height and the gap's width, since
+# their inputs arrive sideways. Those below a gap spread over three times its width. Stacked inside a channel's
+# foot, their inputs and outputs crossed the same channel and overflowed it.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set channel_dbu [expr {round($channel * $dbu)}]
 set row_dbu 270
@@ -151,8 +152,10 @@ dict for {key iterms} $repeaters {
     set per_column [expr {($y_top - $y_low) / $row_dbu + 1}]
     set columns [expr {([llength $iterms] + $per_column - 1) / $per_column}]
     set x_step [expr {max(1, ($x1 - $x0) / $columns)}]
+    set far_x0 [expr {max(round($core_margin * $dbu), $x0 - ($x1 - $x0)) / 54 * 54}]
+    set far_x1 [expr {min(round(($die_width - $core_margin) * $dbu) - $margin, $x1 + ($x1 - $x0))}]
     if {![dict exists $bottom_slots $gap]} {
-        dict set bottom_slots $gap [list $x0 [expr {$array_bottom + $margin}]]
+        dict set bottom_slots $gap [list $far_x0 [expr {$array_bottom - 3 * $row_dbu}]]
     }
     foreach iterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms] {
         set net [$iterm getNet]
@@ -170,9 +173,9 @@ dict for {key iterms} $repeaters {
             set x [expr {$x + $x_step}]
         }
         set bottom_x [expr {$bottom_x + $width + 54}]
-        if {$bottom_x + $width > $x1} {
-            set bottom_x $x0
-            set bottom_y [expr {$bottom_y + $row_dbu}]
+        if {$bottom_x + $width > $far_x1} {
+            set bottom_x $far_x0
+            set bottom_y [expr {$bottom_y - $row_dbu}]
         }
         dict set bottom_slots $gap [list $bottom_x $bottom_y]
         incr count

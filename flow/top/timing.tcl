@@ -13,6 +13,10 @@ if {$::env(TILE_LIB) ne ""} {
 }
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
+
+# With ideal clocks the timer takes the tile's own insertion, the clock tree arcs of its view (about 150 ps at SS),
+# off the tile's clock pin, so the tile flops and the top's registers clock together. The tree is to balance the
+# registers that exchange data with the tiles to the tile flops, so no latency is set before it is built.
 estimate_parasitics -placement
 
 set report $build/5_timing.rpt
