@@ -466,10 +466,7 @@ are registers.
    * - ``quad_early``
      - out
      - the quad now in the tile's third stage will be sent; one cycle ahead
-       of ``quad_valid``
-   * - ``quad_valid``
-     - out
-     - ``quad_data`` holds a quad to be sent
+       of its record in ``quad_data``
    * - ``quad_data[231:0]``
      - out
      - the four pixels of the quad record (bits 231:0 of the quad record)
@@ -486,10 +483,12 @@ the packer.
 
 The tile's pipeline advances in every cycle without ``hold``. While ``hold`` is
 1 every register of the tile, valid flags included, keeps its value, and
-``quad_valid``, ``quad_early`` and ``quad_data`` do not change.
+``quad_early`` and ``quad_data`` do not change.
 
 Counting only cycles without ``hold``, a window presented on ``win_*`` and
 ``win_active`` in cycle 0 is in the tile's input register in cycle 1, in its
-quad base register in cycle 2, gives ``quad_early`` in cycle 3, and gives
-``quad_valid`` and ``quad_data`` in cycle 4. ``quad_valid`` and ``quad_early``
-are 0 for a window whose ``win_active`` was 0, and for a bubble.
+quad base register in cycle 2, gives ``quad_early`` in cycle 3, and gives its
+record on ``quad_data`` in cycle 4. ``quad_early`` is 0 for a window whose
+``win_active`` was 0, and for a bubble. The record register loads only for a
+quad that is sent, so ``quad_data`` holds the last sent record otherwise, and
+the top knows which records are new from ``quad_early`` of the cycle before.

@@ -117,7 +117,7 @@ and credits available. A primitive is taken at edge n.
        ``quad_early`` valid
      - 3
    * - n+7
-     - tile record register, ``quad_valid`` and ``quad_data`` valid
+     - tile record register, ``quad_data`` valid
      - 4
    * - n+8
      - selection registers, holding the window's first group
@@ -157,9 +157,10 @@ In cycle t the mask of the window in the record registers is the remaining
 mask register if ``hold`` was 1 in cycle t-1. Otherwise it is the arrival
 mask register, which loads the tiles' ``quad_early`` bits in every cycle. A
 window enters the record registers only at an edge without ``hold``, so the
-arrival mask then equals the tiles' ``quad_valid`` bits, and the group
-decision starts from a register in the south band instead of the long wires
-from the tiles. The top does not read ``quad_valid``. The west pair takes min(4, its count) quads in row-major
+arrival mask then marks exactly the tiles whose record registers hold the
+window, and the group decision starts from a register in the south band
+instead of the long wires from the tiles. The tile therefore has no record
+valid output. The west pair takes min(4, its count) quads in row-major
 order, tiles (0,0), (0,1), (1,0), (1,1), (2,0) and so on. The east pair takes
 min(4 - west taken, its count) quads in row-major order, tiles (0,2), (0,3),
 (1,2) and so on. A group of n quads is taken only if lanes 0 to n-1 each have
@@ -443,9 +444,9 @@ Floorplan
 
 The data flow runs north to south. Operands leave the north band, cross the
 array to the tiles and return as records to the south band, where the lanes
-leave the die. Every size in this section is an estimate from the expected cell counts
-(22,000 for a tile, 20,000 for the top) and is replaced by the figures of the
-first synthesis.
+leave the die. The sizes below were first derived from the expected cell
+counts (22,000 for a tile, 20,000 for the top). The figures of the built
+floorplan follow them under As built.
 
 .. code-block:: text
 
@@ -490,8 +491,8 @@ The tile's pins are placed by the direction of their wires:
      - 673
      - north, M3 and M5
      - Reached straight down from the pair's bus on M7 over the tiles above.
-   * - ``quad_early``, ``quad_valid``, ``quad_data``
-     - 234
+   * - ``quad_early``, ``quad_data``
+     - 233
      - south, M3 and M5
      - Leave straight down on M7 over the tiles below, or sideways into a
        channel or strip.
@@ -607,6 +608,54 @@ The die, with a core margin of 1.08 um, is then
 an aspect of 1.14. A global route of the top with tile abstracts must show no
 overflow before this floorplan is accepted, and the run is recorded in runs/.
 
+As built
+~~~~~~~~
+
+The first synthesis gave 10,563 cells for the tile, about half the estimate,
+so the tile is 58.212 x 58.320 um and every count above that rests on a
+79.65 um tile is too generous. The floorplan script derives the sizes from
+the tile's abstract, the pin counts and the bands' cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Item
+     - Size
+     - Derivation
+   * - channels
+     - 11.88 um
+     - the widest multiple of two cell rows within 12 um
+   * - array
+     - 268.5 x 268.9 um
+     - four tiles and three channels each way
+   * - strips
+     - 21.6 um
+     - worst cut of a pair, 2 x 673 + 6 x 234 = 2,750 wires, against
+       2 x 668 M7 tracks over the tiles and 1.5 channels, at 85% use
+   * - north band
+     - 46.98 um
+     - 2 x 673 wires at a pair's axis, at 60% use of the horizontal tracks
+   * - south band
+     - 51.30 um
+     - 4 x 234 + 1,088 / 2 = 1,480 wires, at 60% use
+   * - die
+     - 313.8 x 369.4 um
+     - aspect 1.18, core margin 1.08 um
+
+Over the smaller tile M7 has 909 tracks, 668 after the straps and a quarter's
+derate, fewer than the 673 wires of one column's bus. The records of tile
+rows 0 and 1 therefore leave sideways through repeaters, the outer columns'
+into the strips and the inner columns' into the pair and centre channels. The
+global router rounds each cell's tracks down after the derate, and M7 has
+fewer than nine tracks a cell, so the global route is run with M7 derated by
+0.2, which removes about 23% of its tracks. At a nominal 0.25 the route
+overflows by about 25,000 tracks. The floorplan therefore rests on a derate
+slightly below the quarter that the plan assumed, and detailed routing over
+the tiles is the main risk (runs r09 to r14). A wider tile within the 1.2
+aspect limit gives M7 more tracks but shortens nothing in the row channels
+that the sideways records cross, and in one trial it overflowed more.
+
 Supply
 ~~~~~~
 
@@ -687,7 +736,7 @@ setup and 5% OCV. They are replaced by the figures of the first placed top.
      - south pins of tile (0,0) through the strip to the middle of the south
        band, about 490 um, then the hold logic and the hold register's setup
      - 220 + 200 + 20 + 22 = 462 ps
-   * - ``quad_valid``, ``quad_data``
+   * - ``quad_data``
      - out 0.55 ns
      - the same route to the west pair-packer, about 400 um, then the slot
        multiplexer and the selection register's setup

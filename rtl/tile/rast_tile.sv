@@ -30,7 +30,6 @@ module rast_tile (
   input  logic [23:0]  win_zmin,
   input  logic [23:0]  win_zmax,
   output logic         quad_early,
-  output logic         quad_valid,
   output logic [231:0] quad_data,
   input  logic         scan_en,
   input  logic         test_mode,
@@ -78,7 +77,7 @@ module rast_tile (
   end
 
   // hold reaches every gate enable through one gate
-  assign any_busy = win_active | s1_valid | s2_valid | quad_early | quad_valid | ~rst_q;
+  assign any_busy = win_active | s1_valid | s2_valid | quad_early | ~rst_q;
   assign en_root = any_busy & ~hold;
   assign en_s1 = win_active & ~hold;
   assign en_s2 = s1_valid & ~hold;
@@ -126,12 +125,10 @@ module rast_tile (
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       quad_early <= 1'b0;
-      quad_valid <= 1'b0;
     end else begin
       s1_valid <= win_active;
       s2_valid <= s1_valid;
       quad_early <= s2_valid & covered;
-      quad_valid <= quad_early;
     end
   end
 

@@ -76,7 +76,7 @@ module rast_packer #(
   logic [3:0]             lane_clk;
 
   // window mask
-  // A window enters the record registers only at an edge without hold, so its quad_valid bits are the quad_early
+  // A window enters the record registers only at an edge without hold, so its record's valid bits are the quad_early
   // bits of the cycle before. They are taken from a register here, which keeps the long wires from the tiles out
   // of the group decision.
   assign mask = held_over ? remaining_mask : arrived_mask;

@@ -101,10 +101,6 @@ module rast_top (
 
   // tiles and packer
   logic [Tiles-1:0] quad_early;
-  // the packer takes each window's mask from its own register of quad_early
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [Tiles-1:0] quad_valid;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [231:0]     quad_data [Tiles];
   logic [11:0]      record_tag;
   logic [11:0]      record_x;
@@ -296,7 +292,6 @@ module rast_top (
         .win_zmin     (pair_zmin[Pair]),
         .win_zmax     (pair_zmax[Pair]),
         .quad_early   (quad_early[Index]),
-        .quad_valid   (quad_valid[Index]),
         .quad_data    (quad_data[Index]),
         .scan_en      (scan_en),
         .test_mode    (test_mode),

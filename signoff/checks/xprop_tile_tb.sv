@@ -21,7 +21,6 @@ module xprop_tile_tb;
   logic [23:0] win_zmax = 'x;
   logic [1:0] scan_in = 'x;
   wire quad_early;
-  wire quad_valid;
   wire [231:0] quad_data;
   wire [1:0] scan_out;
 
@@ -56,7 +55,6 @@ module xprop_tile_tb;
     .win_zmin     (win_zmin),
     .win_zmax     (win_zmax),
     .quad_early   (quad_early),
-    .quad_valid   (quad_valid),
     .quad_data    (quad_data),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
@@ -69,7 +67,6 @@ module xprop_tile_tb;
   bit watching = 1'b0;
   int cycles = 0;
   int unknown_early = 0;
-  int unknown_valid = 0;
   int passed = 0;
   int failed = 0;
 
@@ -77,7 +74,6 @@ module xprop_tile_tb;
     if (watching) begin
       cycles++;
       unknown_early += $isunknown(quad_early);
-      unknown_valid += $isunknown(quad_valid);
     end
   end
 
@@ -125,8 +121,6 @@ module xprop_tile_tb;
 
     judge(unknown_early == 0 && cycles > 0,
           $sformatf("quad_early unknown in %0d of %0d cycles from reset on", unknown_early, cycles));
-    judge(unknown_valid == 0 && cycles > 0,
-          $sformatf("quad_valid unknown in %0d of %0d cycles from reset on", unknown_valid, cycles));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $fatal(1);
