@@ -4,9 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases
 through it and reported only the faults that they could show. A second review
-of the revised plan added S1 to S4. Every fix below is part of the
-Specification, and the last column names the testbench run, or the record in
-runs/, that covers it.
+of the revised plan added S1 to S4. The changes that the implementation made
+to the plan (the record without position and tag, the packer's arrival mask,
+held bubbles in the schedule, the tile pin edges and column trunks, the link
+register, the window inputs' minimum delay) were reviewed the same way, which
+added A1 to A4. Every fix below is part of the Specification, and the last
+column names the testbench run, or the record in runs/, that covers it. A1
+and A2 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +200,39 @@ runs/, that covers it.
        ``apb_pslverr`` and no effect, and changes of ``enable`` leave the
        counters alone.
      - core_reset, apb
+   * - A1
+     - One tile column's bus (673 wires) needs 101 to 105% of the M7 tracks
+       over the built 58.2 um tile at a quarter's derate, before any other
+       wire; the global route was clean only at a derate of 0.2.
+     - serious
+     - Open. The derate of 0.2 removes about 23% of M7 after the router's
+       rounding and is written with its reason in the route script. A wider
+       tile within the 1.2 aspect limit, or moving the quietest bus bits to
+       another tile edge, are the candidates; the wider tile overflowed more
+       in one trial.
+     - runs r09 to r14; detailed routing of the top, not yet run
+   * - A2
+     - With each pair's window register at the pair's axis, the north band
+       carries every operand bit twice across that axis (1,346 wires), and
+       the south band 1,480 wires, more than M4 and M6 give in the bands as
+       sized.
+     - minor
+     - Open. The band heights count M2 as well; fencing each pair's window
+       register at the inner end of its pair would cross each bit once.
+     - top global route, r14
+   * - A3
+     - Once the packer's mask came from a register of ``quad_early``, the
+       tile's ``quad_valid`` output was read by nothing, so its flop and pin
+       driver served no function.
+     - minor
+     - The output and its flop were removed; the records are 233 wires.
+     - all runs; tile sign-off
+   * - A4
+     - The interface said that ``tri_ready`` stays 1 until both skid
+       entries are full, but it falls when one entry and the link register
+       are occupied.
+     - minor
+     - The interface states the rule: ``tri_ready`` is 1 in cycle t exactly
+       when the block is enabled, not in reset, and the skid entries and the
+       link register hold at most one primitive together.
+     - random, apb_reset (primitives offered while a window drains)
