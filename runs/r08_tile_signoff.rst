@@ -48,3 +48,9 @@ place mirrored tiles) and the top's walker selects lost their hold term, the
 whole run was repeated (r12). It passed again, with setup slack of +32.3 ps at
 SS, hold of +8.5 ps at FF, 12,285 placed cells, a static drop of 0.11% and
 1.24 mW on the full-load run, and recorded its figures.
+
+Without the tile's ``quad_valid`` output the whole run was made once more at
+commit 227a43c (r15). It passed, with +25.7 ps setup at SS, +6.7 ps hold at
+FF, 12,668 placed cells on 1,891 um2, utilization 61.8% after the clock tree
+and repair, a clock latency of 159 ps, a static drop of 0.10% and 1.23 mW on
+the full-load run.

@@ -16,3 +16,4 @@ r11,2026-12-21,rast_top,placed,-603.04,-122045,-6.71,1951,,,,scan flops, repair 
 r12,2026-12-21,rast_tile,signed off,32.3,0,8.5,0,0,10563,1866.0,whole sign-off run after the M5 track offset and the walker change in the bench's RTL: SIGNOFF PASS
 r13,2026-12-21,rast_top,placed,-40.4,-133,-6.63,2613,,60138,6759,arrival mask from quad_early and whole walker step sums; quads_sent back in the south band
 r14,2026-12-21,rast_top,placed,-104.1,-16367,-6.71,478,,,6575,as r13 with second record repeaters spread below the gaps; another placement draw
+r15,2026-12-21,rast_tile,signed off,25.7,0,6.7,0,0,10580,1891.2,whole sign-off run without the quad_valid output, at commit 227a43c: SIGNOFF PASS
