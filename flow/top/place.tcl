@@ -124,14 +124,20 @@ foreach inst $tiles {
 # record follows the gap. Repeaters beside a tile spread over the row channel's height and the gap's width, since
 # their inputs arrive sideways. Those below a gap spread over three times its width. Stacked inside a channel's
 # foot, their inputs and outputs crossed the same channel and overflowed it.
+# The repeaters below the gaps join the south band's fence. The legalizer keeps cells of no fence out of it, and
+# repair gives each new buffer its driver's fence, so outside it these repeaters and every buffer behind them on the
+# way to the pair-packers were pushed up into the channels and strips.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set channel_dbu [expr {round($channel * $dbu)}]
 set row_dbu 270
 set margin 500
 set array_bottom [expr {round($array_y0 * $dbu)}]
 proc repeater {name input output x y} {
-    global block buffer_master
+    global block buffer_master array_bottom
     set buffer [odb::dbInst_create $block $buffer_master $name]
+    if {$y < $array_bottom} {
+        [$block findGroup south_band] addInst $buffer
+    }
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
@@ -191,6 +197,42 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
+
+# scan enable split
+# Repaired as one net from its port, which lies in no fence, scan_en had its buffers kept out of the bands and
+# put into the channels and strips. The net is split first into one for each band, whose driver joins that band's
+# fence, and one for each pair's tiles, so that repair buffers each band's part inside the band.
+set enable_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set parts {}
+foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set x [[$inst getBBox] xMin]
+        set part [expr {$x < [lindex $column_edges 2] ? "west_tiles" : "east_tiles"}]
+    } elseif {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "south_band"} {
+        set part south
+    } else {
+        set part north
+    }
+    dict lappend parts $part $iterm
+}
+dict for {part iterms} $parts {
+    set name scan_enable_$part
+    set driver [odb::dbInst_create $block $enable_master $name]
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$driver findITerm A] connect $scan_enable
+    [$driver findITerm Y] connect $net
+    if {$part in {north south}} {
+        [$block findGroup ${part}_band] addInst $driver
+    }
+    $driver setDoNotTouch 1
+    puts "scan enable $part: [llength $iterms] loads"
+}
 
 # global placement
 # Band cells stay in their fences. Tiles are fixed.
