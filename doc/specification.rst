@@ -770,9 +770,10 @@ Power
 Every tile has a clock gate at its root, enabled while any of its stages
 holds a valid window or one is arriving (``win_active``), and gates on its
 stage data registers, loaded by the arriving valid and not ``hold``. The
-third stage's plane registers and the record's data are also gated by the
-quad's covered flag, so an unsent quad moves no plane value, while all four
-pixels of a sent quad are loaded. At least 90% of the flops are behind
+record register is also gated by the quad's covered flag (``quad_early``),
+so an unsent quad never reaches the record, while all four pixels of a sent
+quad are loaded. The third stage's plane registers load for every valid
+window, covered or not. At least 90% of the flops are behind
 gates. With no primitives the walker, the bands' data registers and the
 tiles are gated off, so idle power is the clock trunk and leakage.
 

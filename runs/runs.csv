@@ -18,4 +18,4 @@ r13,2026-12-21,rast_top,placed,-40.4,-133,-6.63,2613,,60138,6759,arrival mask fr
 r14,2026-12-21,rast_top,placed,-104.1,-16367,-6.71,478,,,6575,as r13 with second record repeaters spread below the gaps; another placement draw
 r15,2026-12-21,rast_tile,signed off,25.7,0,6.7,0,0,10580,1891.2,whole sign-off run without the quad_valid output, at commit 227a43c: SIGNOFF PASS
 r16,2026-12-21,rast_top,global route,-2.7,-4.3,-6.6,0,,47206,7279,record repeaters in the south band's fence and scan enable split by band; placement draw 1 of the committed flow; draws 2 to 5 gave -5.3 to +17.3 ps and 0 to 8 tracks; 7749 slew violations left
-r17,2026-12-21,rast_tile,power estimate,,,,,,,,tile (0,0) at SS: full 1.181 mW; partial 65.1%; idle 6.5% of full; synthesized top with routed tiles and no top wires: partial 88.8% of full
+r17,2026-12-21,rast_top,power estimate,,,,,,,,placed top of r16 with routed tiles at SS: full 31.62 mW; partial 86.2%; idle 5.0% of full (no clock tree); tile (0,0) alone: partial 65.1%; idle 6.5%

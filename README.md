@@ -37,8 +37,8 @@ and no detailed route, so most of its targets are still open.
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile as limited (signed off); top global route only | r15, r16 |
 | Static IR drop | 3% per rail, 1% in the tile | 0.10% in the tile; top not analysed | r15 |
 | Flops behind clock gates | 90% | 99.75% tile, 99.48% top (synthesized) | `make check-gated-flops-rast_tile` and `-rast_top` |
-| Idle power | 15% of full | 6.5% on the tile alone; top open | `make check-power-rast_tile` |
-| Partial-load power | 45% of full | 65.1% on the tile alone, about 89% on the synthesized top without wires; open | `make check-power-rast_tile` |
+| Idle power | 15% of full | 5.0% of full on the placed top at SS (31.6 mW full), no clock tree | r17 |
+| Partial-load power | 45% of full | 86.2% of full on the placed top at SS; open | r17 |
 | Maximum slew at the top | Liberty limits | 7,749 violations after placement; open | r16 |
 
 ## Status
