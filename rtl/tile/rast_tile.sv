@@ -76,23 +76,10 @@ module rast_tile (
     rst_q <= rst_n;
   end
 
-  // operand isolation
-  // A window that leaves this tile's quad outside the box can cover nothing here, so the tile takes no operands
-  // and its clocks stay off. At partial load most tiles are outside the small triangles' boxes.
-  logic [1:0] box_cols;
-  logic [1:0] box_rows;
-  logic quad_in_box;
-  logic take;
-
-  assign box_cols = win_cols[{strap_col, 1'b0} +: 2];
-  assign box_rows = win_rows[{strap_row, 1'b0} +: 2];
-  assign quad_in_box = |box_cols & |box_rows;
-  assign take = win_active & quad_in_box;
-
   // hold reaches every gate enable through one gate
-  assign any_busy = take | s1_valid | s2_valid | quad_early | ~rst_q;
+  assign any_busy = win_active | s1_valid | s2_valid | quad_early | ~rst_q;
   assign en_root = any_busy & ~hold;
-  assign en_s1 = take & ~hold;
+  assign en_s1 = win_active & ~hold;
   assign en_s2 = s1_valid & ~hold;
   assign en_s3 = s2_valid & ~hold;
   assign en_s4 = quad_early & ~hold;
@@ -139,7 +126,7 @@ module rast_tile (
       s2_valid <= 1'b0;
       quad_early <= 1'b0;
     end else begin
-      s1_valid <= take;
+      s1_valid <= win_active;
       s2_valid <= s1_valid;
       quad_early <= s2_valid & covered;
     end
@@ -194,8 +181,8 @@ module rast_tile (
   logic [3:0] in_box_s2;
 
   always_ff @(posedge clk_s1) begin
-    cols_s1 <= box_cols;
-    rows_s1 <= box_rows;
+    cols_s1 <= win_cols[{strap_col, 1'b0} +: 2];
+    rows_s1 <= win_rows[{strap_row, 1'b0} +: 2];
   end
 
   assign in_box_d[0] = cols_s1[0] & rows_s1[0];
