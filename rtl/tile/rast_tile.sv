@@ -44,6 +44,55 @@ module rast_tile (
 
   assign unused_scan = ^{scan_en, scan_in};
 
+  // operand isolation
+  // The broadcast changes whenever another tile of the pair takes a window. Operands are forced to zero while
+  // this tile takes none, so that its input registers and their fan-in see no toggles at partial load.
+  logic [41:0] op_e0;
+  logic [41:0] op_e1;
+  logic [41:0] op_e2;
+  logic [23:0] op_ea0;
+  logic [23:0] op_ea1;
+  logic [23:0] op_ea2;
+  logic [23:0] op_eb0;
+  logic [23:0] op_eb1;
+  logic [23:0] op_eb2;
+  logic [48:0] op_depth;
+  logic [31:0] op_depth_dx;
+  logic [31:0] op_depth_dy;
+  logic [48:0] op_bary0;
+  logic [48:0] op_bary1;
+  logic [31:0] op_bary0_dx;
+  logic [31:0] op_bary0_dy;
+  logic [31:0] op_bary1_dx;
+  logic [31:0] op_bary1_dy;
+  logic [7:0] op_cols;
+  logic [7:0] op_rows;
+  logic [23:0] op_zmin;
+  logic [23:0] op_zmax;
+
+  assign op_e0 = win_e0 & {42{win_active}};
+  assign op_e1 = win_e1 & {42{win_active}};
+  assign op_e2 = win_e2 & {42{win_active}};
+  assign op_ea0 = win_ea0 & {24{win_active}};
+  assign op_ea1 = win_ea1 & {24{win_active}};
+  assign op_ea2 = win_ea2 & {24{win_active}};
+  assign op_eb0 = win_eb0 & {24{win_active}};
+  assign op_eb1 = win_eb1 & {24{win_active}};
+  assign op_eb2 = win_eb2 & {24{win_active}};
+  assign op_depth = win_depth & {49{win_active}};
+  assign op_depth_dx = win_depth_dx & {32{win_active}};
+  assign op_depth_dy = win_depth_dy & {32{win_active}};
+  assign op_bary0 = win_bary0 & {49{win_active}};
+  assign op_bary1 = win_bary1 & {49{win_active}};
+  assign op_bary0_dx = win_bary0_dx & {32{win_active}};
+  assign op_bary0_dy = win_bary0_dy & {32{win_active}};
+  assign op_bary1_dx = win_bary1_dx & {32{win_active}};
+  assign op_bary1_dy = win_bary1_dy & {32{win_active}};
+  assign op_cols = win_cols & {8{win_active}};
+  assign op_rows = win_rows & {8{win_active}};
+  assign op_zmin = win_zmin & {24{win_active}};
+  assign op_zmax = win_zmax & {24{win_active}};
+
   // reset, valid flags and clock gates
 
   logic rst_q;
@@ -142,9 +191,9 @@ module rast_tile (
     .clk_s2   (clk_s2),
     .tile_col (strap_col),
     .tile_row (strap_row),
-    .win_e    (win_e0),
-    .win_ea   (win_ea0),
-    .win_eb   (win_eb0),
+    .win_e    (op_e0),
+    .win_ea   (op_ea0),
+    .win_eb   (op_eb0),
     .max_ok   (max_ok[0]),
     .min_ok   (min_ok[0])
   );
@@ -154,9 +203,9 @@ module rast_tile (
     .clk_s2   (clk_s2),
     .tile_col (strap_col),
     .tile_row (strap_row),
-    .win_e    (win_e1),
-    .win_ea   (win_ea1),
-    .win_eb   (win_eb1),
+    .win_e    (op_e1),
+    .win_ea   (op_ea1),
+    .win_eb   (op_eb1),
     .max_ok   (max_ok[1]),
     .min_ok   (min_ok[1])
   );
@@ -166,9 +215,9 @@ module rast_tile (
     .clk_s2   (clk_s2),
     .tile_col (strap_col),
     .tile_row (strap_row),
-    .win_e    (win_e2),
-    .win_ea   (win_ea2),
-    .win_eb   (win_eb2),
+    .win_e    (op_e2),
+    .win_ea   (op_ea2),
+    .win_eb   (op_eb2),
     .max_ok   (max_ok[2]),
     .min_ok   (min_ok[2])
   );
@@ -181,8 +230,8 @@ module rast_tile (
   logic [3:0] in_box_s2;
 
   always_ff @(posedge clk_s1) begin
-    cols_s1 <= win_cols[{strap_col, 1'b0} +: 2];
-    rows_s1 <= win_rows[{strap_row, 1'b0} +: 2];
+    cols_s1 <= op_cols[{strap_col, 1'b0} +: 2];
+    rows_s1 <= op_rows[{strap_row, 1'b0} +: 2];
   end
 
   assign in_box_d[0] = cols_s1[0] & rows_s1[0];
@@ -235,9 +284,9 @@ module rast_tile (
     .clk_s3   (clk_s3),
     .tile_col (strap_col),
     .tile_row (strap_row),
-    .win_base (win_depth),
-    .win_dx   (win_depth_dx),
-    .win_dy   (win_depth_dy),
+    .win_base (op_depth),
+    .win_dx   (op_depth_dx),
+    .win_dy   (op_depth_dy),
     .pix_t    (depth_t),
     .pix_inc  (depth_inc),
     .pix_neg  (depth_neg),
@@ -254,9 +303,9 @@ module rast_tile (
     .clk_s3   (clk_s3),
     .tile_col (strap_col),
     .tile_row (strap_row),
-    .win_base (win_bary0),
-    .win_dx   (win_bary0_dx),
-    .win_dy   (win_bary0_dy),
+    .win_base (op_bary0),
+    .win_dx   (op_bary0_dx),
+    .win_dy   (op_bary0_dy),
     .pix_t    (bary0_t),
     .pix_inc  (bary0_inc),
     .pix_neg  (bary0_neg),
@@ -272,9 +321,9 @@ module rast_tile (
     .clk_s3   (clk_s3),
     .tile_col (strap_col),
     .tile_row (strap_row),
-    .win_base (win_bary1),
-    .win_dx   (win_bary1_dx),
-    .win_dy   (win_bary1_dy),
+    .win_base (op_bary1),
+    .win_dx   (op_bary1_dx),
+    .win_dy   (op_bary1_dy),
     .pix_t    (bary1_t),
     .pix_inc  (bary1_inc),
     .pix_neg  (bary1_neg),
@@ -290,8 +339,8 @@ module rast_tile (
   logic [23:0] zmax_s3;
 
   always_ff @(posedge clk_s1) begin
-    zmin_s1 <= win_zmin;
-    zmax_s1 <= win_zmax;
+    zmin_s1 <= op_zmin;
+    zmax_s1 <= op_zmax;
   end
 
   always_ff @(posedge clk_s2) begin
