@@ -19,3 +19,4 @@ r14,2026-12-21,rast_top,placed,-104.1,-16367,-6.71,478,,,6575,as r13 with second
 r15,2026-12-21,rast_tile,signed off,25.7,0,6.7,0,0,10580,1891.2,whole sign-off run without the quad_valid output, at commit 227a43c: SIGNOFF PASS
 r16,2026-12-21,rast_top,global route,-2.7,-4.3,-6.6,0,,47206,7279,record repeaters in the south band's fence and scan enable split by band; placement draw 1 of the committed flow; draws 2 to 5 gave -5.3 to +17.3 ps and 0 to 8 tracks; 7749 slew violations left
 r17,2026-12-21,rast_top,power estimate,,,,,,,,placed top of r16 with routed tiles at SS: full 31.62 mW; partial 86.2%; idle 5.0% of full (no clock tree); tile (0,0) alone: partial 65.1%; idle 6.5%
+r18,2026-12-21,rast_tile,signed off,28.1,0,11.2,0,0,11263,1923.0,operand isolation at the tile's broadcast inputs; tile (0,0) partial load 52.8% of full at SS (55.7% before); whole sign-off run: SIGNOFF PASS after the recorded figures were updated
