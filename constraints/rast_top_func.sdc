@@ -46,10 +46,28 @@ set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # test ports
-set_input_delay {*}$core -max 380 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 380 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 7 holds the APB flops, so its scan ports are timed on that clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 380 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 380 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 380 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
+
+# lockup latches
+# A lockup latch passes chain data on the falling edge into a tile's scan input or to a scan output. With scan_en
+# held at 0 no flop selects its scan input, so these paths carry no functional value. Shift mode times them. The
+# latches exist from scan stitching on, so the netlists before it have none.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups] > 0} {
+    set_false_path -through $lockups
+}
 
 # asynchronous resets
 # Each reset pin feeds a two-flop synchronizer in its own domain and has no input delay. The bound keeps the wire

@@ -25,16 +25,30 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
 
 # tester ports on the apb clock
-set_input_delay {*}$apb -max 3000 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$apb -min 0 [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay {*}$apb -max 3000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# Chain 7 holds the APB flops, so its scan ports are timed on that clock.
+set_input_delay {*}$apb -max 3000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[7]}]
+set_output_delay {*}$apb -max 3000 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[7]}]
 
 # tester ports on the core clock
-set_input_delay {*}$core -max 3000 [get_ports {rst_n tri_valid tri_data* lane_credit* scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n tri_valid tri_data* lane_credit* scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 3000 [get_ports {tri_ready lane_valid* lane_data* scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {tri_ready lane_valid* lane_data* scan_out*}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 3000 [get_ports {tri_valid tri_data* lane_credit* scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {tri_valid tri_data* lane_credit* scan_en test_mode}]
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 [get_ports {tri_ready lane_valid* lane_data*}]
+set_output_delay {*}$core -min 0 [get_ports {tri_ready lane_valid* lane_data*}]
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# asynchronous resets
+# As in functional mode, each reset pin has no input delay and a bound of one core period to its synchronizers.
+# With an input delay on the apb clock, apb_presetn's path to the core domain's synchronizer fell under the crossing
+# bound below and missed it by 2.2 ns.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # apb and core crossings
 # Chains keep to one clock domain, so no shift path crosses. The functional crossings stay bounded as in functional
