@@ -8,9 +8,11 @@ TOP_SDC := constraints/rast_top_func.sdc
 TILE_LAYOUT ?= build/rast_tile/3_4_resize.odb
 TILE_LEF ?= $(if $(wildcard build/rast_tile/views/rast_tile.lef),build/rast_tile/views/rast_tile.lef,$(TOP)/rast_tile.lef)
 TILE_LIB ?= $(wildcard build/rast_tile/views/rast_tile_ss.lib)
+TILE_FAST_LIB ?= $(wildcard build/rast_tile/views/rast_tile_ff.lib)
+TILE_GDS ?= build/rast_tile/6_final.gds
 
 top_env = TOP_BUILD=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LAYOUT=$(TILE_LAYOUT) TILE_LIB=$(TILE_LIB) \
-    TOP_NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC)
+    TILE_FAST_LIB=$(TILE_FAST_LIB) TOP_NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC)
 
 # A stage runs again only when the content of one of its inputs changes. Its key holds their hashes, with the
 # previous stage's key in place of that stage's database, and is rewritten only when they differ. Databases
@@ -65,14 +67,35 @@ $(TOP)/5_place.odb: $(TOP)/5_place.key | $(TOP)/4_scan.odb
 
 $(TOP)/5_place.def: $(TOP)/5_place.odb ;
 
+# scan chains through the top's flops and the tiles' chains, with lockup latches
+TILE_NETLIST ?= build/rast_tile/5_2_route.v
+$(TOP)/5_stitch.key: $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TILE_NETLIST) \
+    $(TOP)/5_place.key
+$(TOP)/5_stitch.odb: private top_env += TILE_NETLIST=$(TILE_NETLIST)
+$(TOP)/5_stitch.odb: $(TOP)/5_stitch.key | $(TOP)/5_place.odb
+	$(call top_stage,scan_stitch)
+
+$(TOP)/5_stitch.v: $(TOP)/5_stitch.odb ;
+
+top-stitch: $(TOP)/5_stitch.odb
+.PHONY: top-stitch
+
 # placed timing at the slow corner
 $(TOP)/5_timing.key: $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/5_place.key
 $(TOP)/5_timing.rpt: $(TOP)/5_timing.key | $(TOP)/5_place.odb
 	$(call top_stage,timing)
 
+# clock trees, balance, repair with propagated clocks at SS and FF
+$(TOP)/6_cts.key: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) \
+    $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/5_stitch.key
+$(TOP)/6_cts.odb: $(TOP)/6_cts.key | $(TOP)/5_stitch.odb
+	$(call top_stage,cts)
+
+$(TOP)/6_cts.rpt: $(TOP)/6_cts.odb ;
+
 # global route with tile abstracts
-$(TOP)/6_route.key: $(TOP_SCRIPTS)/route.tcl $(TOP)/5_place.key
-$(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_place.odb
+$(TOP)/6_route.key: $(TOP_SCRIPTS)/route.tcl $(TOP)/6_cts.key
+$(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/6_cts.odb
 	$(call top_stage,route)
 
 $(TOP)/6_route.guide $(TOP)/6_overflow.rpt: $(TOP)/6_route.odb ;
@@ -81,6 +104,38 @@ $(TOP)/6_route.guide $(TOP)/6_overflow.rpt: $(TOP)/6_route.odb ;
 top-congestion: $(TOP)/6_route.odb
 	$(call top_stage,congestion)
 
+# detailed route, fill and extraction
+# The congestion check is not a prerequisite. Its overflow is counted against the derated tracks, and the detailed
+# router has closed routes that overflowed only those (run r19).
+$(TOP)/7_route.key: $(TOP_SCRIPTS)/detail_route.tcl $(TOP)/6_route.key
+$(TOP)/7_route.odb: $(TOP)/7_route.key | $(TOP)/6_route.odb
+	$(call top_stage,detail_route)
+
+$(TOP)/7_route.def $(TOP)/7_route.v $(TOP)/7_route.spef: $(TOP)/7_route.odb ;
+
+# repair of the last violations on the routed database
+$(TOP)/8_eco.key: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) \
+    $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/7_route.key
+$(TOP)/8_eco.odb: $(TOP)/8_eco.key | $(TOP)/7_route.odb
+	$(call top_stage,eco)
+
+$(TOP)/8_eco.def $(TOP)/8_eco.v $(TOP)/8_eco.spef $(TOP)/8_eco.rpt: $(TOP)/8_eco.odb ;
+
+# stream of the routed top with the tile's own stream
+$(TOP)/9_final.key: flow/scripts/gds.py $(TILE_LEF) $(TILE_GDS) $(TOP)/8_eco.key
+$(TOP)/9_final.gds: $(TOP)/9_final.key | $(TOP)/8_eco.def
+	klayout -b -r flow/scripts/gds.py -rd def_file=$(TOP)/8_eco.def -rd design=rast_top -rd gds_file=$@ \
+	    -rd blocks=$(TILE_LEF)=$(TILE_GDS) > $(TOP)/logs/9_final.log 2>&1 || { tail -5 $(TOP)/logs/9_final.log; exit 1; }
+
+# abstract and timing views for integration, one session for each corner
+$(TOP)/views.key: $(TOP_SCRIPTS)/views.tcl $(TOP_SDC) $(wildcard $(dir $(TILE_LIB))rast_tile_*.lib) $(TOP)/8_eco.key
+$(TOP)/views/rast_top.lef: $(TOP)/views.key | $(TOP)/8_eco.odb
+	@mkdir -p $(TOP)/logs
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner TILE_VIEWS=$(dir $(TILE_LIB)) $(top_env) $(TOP_PNR) $(TOP_SCRIPTS)/views.tcl \
+	        > $(TOP)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP)/logs/views_$$corner.log; exit 1; }; \
+	done
+
 top-image: $(TOP)/5_place.def
 	@mkdir -p $(TOP)/logs
 	$(top_env) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP)/logs/image.log 2>&1
@@ -88,7 +143,13 @@ top-image: $(TOP)/5_place.def
 top-floorplan: $(TOP)/4_pdn.odb
 top-place: $(TOP)/5_place.odb
 top-timing: $(TOP)/5_timing.rpt
+top-cts: $(TOP)/6_cts.odb
 top-route: top-congestion
+top-detail-route: $(TOP)/7_route.odb
+top-eco: $(TOP)/8_eco.odb
+top-gds: $(TOP)/9_final.gds
+top-views: $(TOP)/views/rast_top.lef
 
 .PRECIOUS: $(TOP)/%.key $(TOP)/%.odb $(TOP)/rast_tile.lef
-.PHONY: top-floorplan top-place top-timing top-route top-congestion top-image FORCE
+.PHONY: top-floorplan top-place top-timing top-cts top-route top-congestion top-detail-route top-eco top-gds top-views \
+    top-image FORCE

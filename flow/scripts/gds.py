@@ -11,6 +11,10 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+
+# hardened blocks, each as LEF=GDS
+blocks = [entry.split("=") for entry in globals().get("blocks", "").split()]
+options.lefdef_config.lef_files += [os.path.abspath(lef) for lef, _ in blocks]
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
@@ -23,6 +27,12 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in ("R", "L"):
     layout.read(os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt))
+
+# A block's stream holds its own copies of the kit's cells, which replace the equal ones read above.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for _, stream in blocks:
+    layout.read(stream, block_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

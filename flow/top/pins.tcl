@@ -37,9 +37,25 @@ spread [concat [ports tri_data*] [ports tri_valid] [ports tri_ready]] M5 $die_he
 # south edge
 spread [concat [ports lane_data*] [ports lane_valid*] [ports lane_credit*]] M5 0.0 0.0
 
+# scan inputs, east edge
+# The south band and the last tile row fill two chains, and the north band with the other three rows five, so the
+# first two scan inputs stand at the south end of the edge and the rest, the APB chain's too, at the north end.
+# Stitching takes each chain's side from its input.
+set m4_pitch 0.096
+set m4_offset 0.012
+foreach index {0 1 2 3 4 5 6 7} {
+    if {$index < 2} {
+        set y [expr {2.0 + $index * $m4_pitch}]
+    } else {
+        set y [expr {$die_height - 2.0 - (7 - $index) * $m4_pitch}]
+    }
+    set y [expr {round(($y - $m4_offset) / $m4_pitch) * $m4_pitch + $m4_offset}]
+    place_pin -pin_name "scan_in\[$index\]" -layer M4 -location [list $die_width $y] -force_to_die_boundary
+}
+
 # west and east edges
 set_io_pin_constraint -pin_names [ports apb_*] -region left:*
-set_io_pin_constraint -pin_names [concat [ports scan_*] [ports test_mode]] -region right:*
+set_io_pin_constraint -pin_names [concat [ports scan_en] [ports scan_out*] [ports test_mode]] -region right:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 write_db $build/3_pins.odb
