@@ -3,8 +3,8 @@ design = "designs/rast_top.json"
 
 [files]
 synth = "build/rast_top/1_synth.v"
-def = "build/rast_top/5_2_route.def"
-gds = "build/rast_top/6_final.gds"
+def = "build/rast_top/8_eco.def"
+gds = "build/rast_top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,6 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different tiles and clock branches, transparent while the clock is low"
 
 [power]
 workload = "test=full"

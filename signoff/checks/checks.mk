@@ -27,7 +27,7 @@ XPROP_BENCH_rast_top := xprop_top_tb
 UTILIZATION_rast_tile := $(TILE_UTILIZATION_PCT)
 UTILIZATION_rast_top :=
 OUTLINE_LAYOUT_rast_tile ?= build/rast_tile/3_4_resize.odb
-OUTLINE_LAYOUT_rast_top ?= build/rast_top/5_2_route.odb
+OUTLINE_LAYOUT_rast_top ?= build/rast_top/8_eco.odb
 SCAN_APB_CLOCK_rast_top := --apb-clock
 
 # kit views read by the text checks and the simulations
@@ -51,40 +51,46 @@ model_names = mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R
 
 # stages that the checks read; a level is read with its blocks as routed, except where a check compares stages
 SYNTH_STAGE ?= 1_synth
-PLACED_STAGE ?= 3_4_resize
-ROUTED_STAGE ?= 5_2_route
+PLACED_STAGE_rast_tile ?= 3_4_resize
+PLACED_STAGE_rast_top ?= 5_stitch
+ROUTED_STAGE_rast_tile ?= 5_2_route
+ROUTED_STAGE_rast_top ?= 8_eco
 stage_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(2).v)
-level_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(ROUTED_STAGE).v)
-block_entries = $(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/$(ROUTED_STAGE).v=build/$(block)/$(ROUTED_STAGE).spef)
+placed_files = build/$(1)/$(PLACED_STAGE_$(1)).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(PLACED_STAGE_$(block)).v)
+level_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(ROUTED_STAGE_$(block)).v)
+block_entries = $(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/$(ROUTED_STAGE_$(block)).v=build/$(block)/$(ROUTED_STAGE_$(block)).spef)
 copy_name = $(CHECKS)/$(1)/$(2)/$(notdir $(patsubst %/,%,$(dir $(3))))
 
 # clock-gated flops on the synthesized and placed netlists
 check-gated-flops-%:
-	@$(call need,$(call stage_files,$*,$(SYNTH_STAGE)) $(call stage_files,$*,$(PLACED_STAGE)))
+	@$(call need,$(call stage_files,$*,$(SYNTH_STAGE)) $(call placed_files,$*))
 	@python3 $(CHECK_SCRIPTS)/gated_flops.py --top $* --liberty $(LIBERTY) --min-pct $(GATED_FLOPS_MIN_PCT) \
-	    --netlist $(call stage_files,$*,$(SYNTH_STAGE)) --netlist $(call stage_files,$*,$(PLACED_STAGE))
+	    --netlist $(call stage_files,$*,$(SYNTH_STAGE)) --netlist $(call placed_files,$*)
 
 # super-low threshold share over the level and every block below it
 check-slvt-%:
-	@$(call need,$(call stage_files,$*,$(ROUTED_STAGE)))
-	@python3 $(CHECK_SCRIPTS)/slvt_share.py --top $* --netlist $(call stage_files,$*,$(ROUTED_STAGE)) \
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)))
+	@python3 $(CHECK_SCRIPTS)/slvt_share.py --top $* --netlist $(call level_files,$*,$(ROUTED_STAGE_$*)) \
 	    --liberty $(call liberty,RVT) $(call liberty,LVT) --slvt-liberty $(call liberty,SLVT) \
 	    --max-pct $(SLVT_MAX_PCT) --aim-pct $(SLVT_AIM_PCT)
 
 # no unknown control output after reset, on the RTL and on the placed netlist
 check-xprop-%:
-	@$(call need,$(call level_files,$*,$(PLACED_STAGE)))
-	@$(foreach file,$(call level_files,$*,$(PLACED_STAGE)),$(call model_names,$(file),$(call copy_name,$*,xprop,$(file)).v) &&) true
+	@$(call need,$(call level_files,$*,$(PLACED_STAGE_$*)))
+	@$(foreach file,$(call level_files,$*,$(PLACED_STAGE_$*)),$(call model_names,$(file),$(call copy_name,$*,xprop,$(file)).v) &&) true
 	@tools/checks_sim.sh '$(SIM)' $(XPROP_BENCH_$*) $(CHECKS)/$*/xprop/rtl.log $(RTL_CELL_MODELS) $(SOURCES_$*) \
 	    $(CHECK_SCRIPTS)/$(XPROP_BENCH_$*).sv +label=rtl
 	@tools/checks_sim.sh '$(SIM)' $(XPROP_BENCH_$*) $(CHECKS)/$*/xprop/netlist.log $(CELL_MODELS) \
 	    $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/xprop/$(level).v) $(CHECK_SCRIPTS)/$(XPROP_BENCH_$*).sv \
 	    +label=netlist
 
-# every chain of the placed netlist traced and shifted
+# every chain traced and shifted on the routed netlists
+SCAN_STAGE_rast_tile ?= $(ROUTED_STAGE_rast_tile)
+SCAN_STAGE_rast_top ?= $(ROUTED_STAGE_rast_top)
+
 check-scan-%:
-	@$(call need,$(call level_files,$*,$(PLACED_STAGE)))
-	@$(foreach file,$(call level_files,$*,$(PLACED_STAGE)),$(call model_names,$(file),$(call copy_name,$*,scan,$(file)).v) &&) true
+	@$(call need,$(call level_files,$*,$(SCAN_STAGE_$*)))
+	@$(foreach file,$(call level_files,$*,$(SCAN_STAGE_$*)),$(call model_names,$(file),$(call copy_name,$*,scan,$(file)).v) &&) true
 	@python3 $(CHECK_SCRIPTS)/scan_chains.py --top $* --liberty $(LIBERTY) --models $(CELL_MODELS) \
 	    --netlist $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/scan/$(level).v) --bench $(CHECK_SCRIPTS)/scan_tb.sv \
 	    --simulator "tools/checks_sim.sh $(SIM)" --work $(CHECKS)/$*/scan $(SCAN_APB_CLOCK_$*)
@@ -104,16 +110,16 @@ check-outline-%:
 
 # The flat checks read the routed netlist and parasitics of the level and of each block. At a level with blocks
 # they read copies in which the block instances have plain names (see tools/checks_flat_names.py).
-flat_netlist = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,build/$(1))/$(ROUTED_STAGE).v
-flat_spef = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,build/$(1))/$(ROUTED_STAGE).spef
+flat_netlist = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,build/$(1))/$(ROUTED_STAGE_$(1)).v
+flat_spef = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,build/$(1))/$(ROUTED_STAGE_$(1)).spef
 flat_copies = $(if $(BLOCKS_$(1)),python3 tools/checks_flat_names.py --blocks $(BLOCKS_$(1)) \
-    --netlist build/$(1)/$(ROUTED_STAGE).v --other build/$(1)/$(ROUTED_STAGE).spef $(2) --out $(CHECKS)/$(1)/flat,true)
+    --netlist build/$(1)/$(ROUTED_STAGE_$(1)).v --other build/$(1)/$(ROUTED_STAGE_$(1)).spef $(2) --out $(CHECKS)/$(1)/flat,true)
 flat_session = CHECK_TOP=$(1) CHECK_NETLIST=$(call flat_netlist,$(1)) CHECK_SPEF=$(call flat_spef,$(1)) \
     CHECK_BLOCKS="$(call block_entries,$(1))"
 
 # clock arrival at every flop of the tile, through the top's tree at the top
 check-insertion-%:
-	@$(call need,$(call level_files,$*,$(ROUTED_STAGE)) build/$*/$(ROUTED_STAGE).spef)
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
 	@mkdir -p $(CHECKS)/$*
 	@$(call flat_copies,$*)
 	@$(call flat_session,$*) CHECK_SDC=constraints/$*_func.sdc CHECK_INSERTION_PS=$(INSERTION_MAX_PS) \
@@ -121,7 +127,7 @@ check-insertion-%:
 
 # setup and hold over the whole hierarchy, in each mode at the slow and fast corners
 check-flat-timing-%:
-	@$(call need,$(call level_files,$*,$(ROUTED_STAGE)) build/$*/$(ROUTED_STAGE).spef)
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
 	@mkdir -p $(CHECKS)/$*
 	@$(call flat_copies,$*)
 	@$(call flat_session,$*) CHECK_MODE=func CHECK_SDC=constraints/$*_func.sdc \
@@ -136,12 +142,12 @@ ACTIVITY_SCOPE_rast_top = rast_tb.dut
 
 # the dump takes the nets of the level's scope and, at a level with blocks, those of every block instance
 activity_scopes = { printf '`define ACTIVITY_SCOPES $(ACTIVITY_SCOPE_$(1))'; \
-    $(foreach block,$(BLOCKS_$(1)),grep -oE '^\s*$(block)\s+\S+' build/$(1)/$(ROUTED_STAGE).v | \
+    $(foreach block,$(BLOCKS_$(1)),grep -oE '^\s*$(block)\s+\S+' build/$(1)/$(ROUTED_STAGE_$(1)).v | \
     awk '{ printf ", $(ACTIVITY_SCOPE_$(1)).%s ", $$2 }';) echo; } > $(2)
 
 check-power-%:
-	@$(call need,$(call level_files,$*,$(ROUTED_STAGE)) build/$*/$(ROUTED_STAGE).spef)
-	@$(foreach file,$(call level_files,$*,$(ROUTED_STAGE)),$(call model_names,$(file),$(call copy_name,$*,power,$(file)).v) &&) true
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
+	@$(foreach file,$(call level_files,$*,$(ROUTED_STAGE_$*)),$(call model_names,$(file),$(call copy_name,$*,power,$(file)).v) &&) true
 	@$(call activity_scopes,$*,$(CHECKS)/$*/power/scopes.svh)
 	@$(foreach load,$(LOADS),tools/checks_bench.sh '$(SIM)' $(call bench_field,$*,top),activity_dump \
 	    $(CHECKS)/$*/power/$(load).log $(CELL_MODELS) $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/power/$(level).v) \
