@@ -65,7 +65,7 @@ proc place_cell {inst x y} {
 proc add_buffer {master name input x y} {
     global block
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     place_cell $buffer $x $y

@@ -51,7 +51,7 @@ foreach net [$block getNets] {
     dict for {column iterms} $columns {
         set name column_trunk_$trunks
         set buffer [odb::dbInst_create $block $trunk_master $name]
-        set trunk [odb::dbNet_create $block $name]
+        set trunk [odb::dbNet_create $block ${name}_out]
         lappend kept $trunk
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $trunk
@@ -165,8 +165,8 @@ dict for {key iterms} $repeaters {
     }
     foreach iterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms] {
         set net [$iterm getNet]
-        set first [odb::dbNet_create $block record_near_$count]
-        set second [odb::dbNet_create $block record_far_$count]
+        set first [odb::dbNet_create $block record_tile_$count]
+        set second [odb::dbNet_create $block record_mid_$count]
         lappend kept $second
         $iterm disconnect
         $iterm connect $first
@@ -220,7 +220,7 @@ foreach iterm [$scan_enable getITerms] {
 dict for {part iterms} $parts {
     set name scan_enable_$part
     set driver [odb::dbInst_create $block $enable_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net

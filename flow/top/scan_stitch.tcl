@@ -259,7 +259,7 @@ proc lockup {input clock x y group} {
     global block latch_master latches
     set name scan_lockup_$latches
     set latch [odb::dbInst_create $block $latch_master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$latch findITerm D] connect $input
     [$latch findITerm CLK] connect $clock
     [$latch findITerm Q] connect $output
@@ -295,7 +295,7 @@ proc split_link {net driver x y} {
     }
     set name scan_split_$splits
     set buffer [odb::dbInst_create $block $split_master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $buffer setLocation $driver_x $driver_y
