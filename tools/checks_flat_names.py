@@ -39,7 +39,8 @@ def main():
             text = stream.read()
         for name in names:
             text = text.replace("\\" + name + " ", plain(name) + " ")
-            text = text.replace(spef_escaped(name), plain(name))
+            # only the whole name: the tie cells beside a block are named after it, with _N appended
+            text = re.sub(re.escape(spef_escaped(name)) + r"(?![A-Za-z0-9_])", plain(name), text)
             text = text.replace(" " + name + " ", " " + plain(name) + " ")
         with open(os.path.join(arguments.out, os.path.basename(path)), "w") as stream:
             stream.write(text)
