@@ -14,7 +14,11 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  // scan drives the reset straight from the pin
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  // Scan drives the reset straight from the pin. The pin's term is kept as a
+  // gate of its own, so that with test_mode at 0 the pin reaches nothing but
+  // the first stage in the netlist too.
+  (* keep *) logic scan_rst_n;
+  assign scan_rst_n = test_mode & async_rst_n;
+  assign sync_rst_n = scan_rst_n | (!test_mode & second_stage);
 
 endmodule
