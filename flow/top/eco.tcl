@@ -38,7 +38,9 @@ if {[violations]} {
     remove_fillers
     repair_design
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin 5 -skip_last_gasp
+    # The reroute below moves wires that the repair could only estimate. With a margin of 5 ps hold went from
+    # +5.0 ps on the estimates to -7.0 ps on the rerouted wires (run r19), so the margin is 15 ps.
+    repair_timing -hold -hold_margin 15 -skip_last_gasp
     detailed_placement
     check_placement
 
