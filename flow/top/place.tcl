@@ -234,44 +234,6 @@ dict for {part iterms} $parts {
     puts "scan enable $part: [llength $iterms] loads"
 }
 
-# port buffers
-# Every signal port but the clocks gets a buffer. A buffer joins the fence at its port, since the bands reach the
-# north and south edges and the legalizer keeps cells of no fence out of a band.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
-buffer_ports
-set port_buffers 0
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        continue
-    }
-    incr port_buffers
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            # the port's place, moved onto the core
-            set core [$block getCoreArea]
-            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
-            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
-            foreach group [$block getGroups] {
-                foreach region_box [[$group getRegion] getBoundaries] {
-                    if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] \
-                            && $y <= [$region_box yMax] && [$inst getGroup] eq "NULL"} {
-                        $group addInst $inst
-                    }
-                }
-            }
-        }
-    }
-}
-puts "port buffers: $port_buffers"
-
 # global placement
 # Band cells stay in their fences. Tiles are fixed.
 global_placement -routability_driven -density 0.6
