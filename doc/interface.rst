@@ -70,7 +70,9 @@ Top-level ports
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - apb_pclk
-     - AMBA 3 APB control (with PREADY and PSLVERR).
+     - AMBA 3 APB control (with PREADY and PSLVERR). An access starts in
+       the setup phase, at ``apb_psel``, and ends with ``apb_pready``;
+       ``apb_penable`` is not read.
    * - ``apb_paddr[11:0]``
      - in
      - apb_pclk
@@ -78,7 +80,8 @@ Top-level ports
    * - ``apb_pwdata[31:0]``
      - in
      - apb_pclk
-     - Write data.
+     - Write data. Only bits 3:0 are read, since no register has a writable
+       field above bit 3.
    * - ``apb_prdata[31:0]``
      - out
      - apb_pclk

@@ -28,11 +28,22 @@ reason = "both reset pins are asynchronous and each is sampled by a two-flop res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.acknowledge", "u_core_reset_sync.*", "u_apb_reset_sync.*"]
-reason = "the APB request and the core acknowledge of the four-phase handshake, and each domain's reset seen by the other, pass two-flop synchronizers"
+from = ["u_apb.request", "u_regs.acknowledge", "north_reset_n", "u_apb_reset_sync.*"]
+gated_by = ["u_apb_reset_sync.second_stage", "north_reset_n"]
+reason = "the APB request and the core acknowledge of the four-phase handshake, and each domain's reset seen by the other (the core's from its north band reset register), pass two-flop synchronizers; the synchronizers of the handshake are cleared by their own domain's synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_write"]
+reason = "the APB side holds the request's address, data and direction from before it raises the request until the acknowledge falls; the core registers take them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "the core holds the response while it raises the acknowledge until the request falls; the APB side takes it only once the synchronized acknowledge is seen"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rast_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
@@ -41,6 +52,16 @@ reason = "scan flops and chains are put in by the layout flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different tiles and clock branches, transparent while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+    "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+    "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+    "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+    "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+    "apb_pwdata[31]"]
+reason = "the interface ignores address bits 1:0 (word registers), write data above bit 3 (no register has a writable field there) and PENABLE (an access starts at PSEL and ends with PREADY)"
 
 [power]
 workload = "test=full"
