@@ -82,12 +82,17 @@ set strip [expr {max(10.8, ($cut_demand / $fill - $cut_capacity) / $vertical_den
 set strip [expr {ceil($strip / $x_step) * $x_step}]
 
 # top logic by band
-# Registers keep their module's name, so they are sorted by it. Unnamed logic then joins the band of the
+# Registers keep their module's name, so they are sorted by it. The counters of sent quads and of held cycles
+# count events of the south band, so they stand there: from the north band their increments and clock gate
+# enables crossed the die in one cycle and missed setup by up to 229 ps after placement (run r23). Their values
+# cross it only on the way to the response register of an APB read. Patterns name them with and without the
+# backslashes that the database may keep in escaped names. Unnamed logic then joins the band of the
 # cells it is wired to, nearest first, skipping nets wide enough to span the die.
 set band_modules {
     apb {u_apb.* u_apb_reset_sync.*}
     north {u_core_reset_sync.* u_skid.* u_cull.* u_walker.* u_issue.* u_regs.*}
-    south {u_sideband.* u_packer.*}
+    south {u_sideband.* u_packer.* {u_regs.g_counter\[3\].*} {u_regs.g_counter\\\[3\\\].*}
+           {u_regs.g_counter\[4\].*} {u_regs.g_counter\\\[4\\\].*}}
 }
 
 set band_of {}
