@@ -46,3 +46,7 @@ signoff:
 doc/images/%_routed.png: build/%/images/5_2_route.png
 	@mkdir -p $(@D)
 	convert $< -resize 360x360 -colors 32 -strip $@
+
+doc/images/rast_top_routed.png: build/rast_top/images/8_ports.png
+	@mkdir -p $(@D)
+	convert $< -resize 420x420 -colors 32 -strip $@

@@ -121,24 +121,35 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.key | $(TOP)/7_route.odb
 
 $(TOP)/8_eco.def $(TOP)/8_eco.v $(TOP)/8_eco.spef $(TOP)/8_eco.rpt: $(TOP)/8_eco.odb ;
 
+# buffers at the input ports that still meet logic, routed alone
+$(TOP)/8_ports.key: $(TOP_SCRIPTS)/port_eco.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/8_eco.key
+$(TOP)/8_ports.odb: $(TOP)/8_ports.key | $(TOP)/8_eco.odb
+	$(call top_stage,port_eco)
+
+$(TOP)/8_ports.def $(TOP)/8_ports.v $(TOP)/8_ports.spef: $(TOP)/8_ports.odb ;
+
 # stream of the routed top with the tile's own stream
-$(TOP)/9_final.key: flow/scripts/gds.py $(TILE_LEF) $(TILE_GDS) $(TOP)/8_eco.key
-$(TOP)/9_final.gds: $(TOP)/9_final.key | $(TOP)/8_eco.def
-	klayout -b -r flow/scripts/gds.py -rd def_file=$(TOP)/8_eco.def -rd design=rast_top -rd gds_file=$@ \
+$(TOP)/9_final.key: flow/scripts/gds.py $(TILE_LEF) $(TILE_GDS) $(TOP)/8_ports.key
+$(TOP)/9_final.gds: $(TOP)/9_final.key | $(TOP)/8_ports.def
+	klayout -b -r flow/scripts/gds.py -rd def_file=$(TOP)/8_ports.def -rd design=rast_top -rd gds_file=$@ \
 	    -rd blocks=$(TILE_LEF)=$(TILE_GDS) > $(TOP)/logs/9_final.log 2>&1 || { tail -5 $(TOP)/logs/9_final.log; exit 1; }
 
 # abstract and timing views for integration, one session for each corner
-$(TOP)/views.key: $(TOP_SCRIPTS)/views.tcl $(TOP_SDC) $(wildcard $(dir $(TILE_LIB))rast_tile_*.lib) $(TOP)/8_eco.key
-$(TOP)/views/rast_top.lef: $(TOP)/views.key | $(TOP)/8_eco.odb
+$(TOP)/views.key: $(TOP_SCRIPTS)/views.tcl $(TOP_SDC) $(wildcard $(dir $(TILE_LIB))rast_tile_*.lib) $(TOP)/8_ports.key
+$(TOP)/views/rast_top.lef: $(TOP)/views.key | $(TOP)/8_ports.odb
 	@mkdir -p $(TOP)/logs
 	for corner in ss tt ff; do \
 	    VIEW_CORNER=$$corner TILE_VIEWS=$(dir $(TILE_LIB)) $(top_env) $(TOP_PNR) $(TOP_SCRIPTS)/views.tcl \
 	        > $(TOP)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-top-image: $(TOP)/5_place.def
-	@mkdir -p $(TOP)/logs
-	$(top_env) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP)/logs/image.log 2>&1
+# pictures of the placed and the routed top
+$(TOP)/images/%.png: $(TOP)/%.def $(TOP_SCRIPTS)/image.tcl
+	@mkdir -p $(@D) $(TOP)/logs
+	$(top_env) IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -threads 4 -exit $(TOP_SCRIPTS)/image.tcl > $(TOP)/logs/image_$*.log 2>&1
+
+top-image: $(TOP)/images/5_place.png $(TOP)/images/8_ports.png
 
 top-floorplan: $(TOP)/4_pdn.odb
 top-place: $(TOP)/5_place.odb
@@ -146,7 +157,7 @@ top-timing: $(TOP)/5_timing.rpt
 top-cts: $(TOP)/6_cts.odb
 top-route: top-congestion
 top-detail-route: $(TOP)/7_route.odb
-top-eco: $(TOP)/8_eco.odb
+top-eco: $(TOP)/8_ports.odb
 top-gds: $(TOP)/9_final.gds
 top-views: $(TOP)/views/rast_top.lef
 

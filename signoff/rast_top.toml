@@ -3,7 +3,7 @@ design = "designs/rast_top.json"
 
 [files]
 synth = "build/rast_top/1_synth.v"
-def = "build/rast_top/8_eco.def"
+def = "build/rast_top/8_ports.def"
 gds = "build/rast_top/9_final.gds"
 
 [[mode]]

@@ -13,7 +13,7 @@ foreach vt {RVT LVT} {
     }
 }
 read_liberty -corner $corner $::env(TILE_VIEWS)/rast_tile_$corner.lib
-read_db $build/8_eco.odb
+read_db $build/8_ports.odb
 set views $build/views
 
 # functional constraints without the ports' driving cells
@@ -28,7 +28,7 @@ close $file
 set ::clock_tree_built 1
 read_sdc $views/rast_top_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/8_eco.spef
+read_spef $build/8_ports.spef
 
 write_timing_model -corner $corner -library_name rast_top_$corner $views/rast_top_$corner.lib
 if {$corner eq "ss"} {

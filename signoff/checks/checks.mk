@@ -27,7 +27,7 @@ XPROP_BENCH_rast_top := xprop_top_tb
 UTILIZATION_rast_tile := $(TILE_UTILIZATION_PCT)
 UTILIZATION_rast_top :=
 OUTLINE_LAYOUT_rast_tile ?= build/rast_tile/3_4_resize.odb
-OUTLINE_LAYOUT_rast_top ?= build/rast_top/8_eco.odb
+OUTLINE_LAYOUT_rast_top ?= build/rast_top/8_ports.odb
 SCAN_APB_CLOCK_rast_top := --apb-clock
 
 # kit views read by the text checks and the simulations
@@ -54,7 +54,7 @@ SYNTH_STAGE ?= 1_synth
 PLACED_STAGE_rast_tile ?= 3_4_resize
 PLACED_STAGE_rast_top ?= 5_stitch
 ROUTED_STAGE_rast_tile ?= 5_2_route
-ROUTED_STAGE_rast_top ?= 8_eco
+ROUTED_STAGE_rast_top ?= 8_ports
 stage_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(2).v)
 placed_files = build/$(1)/$(PLACED_STAGE_$(1)).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(PLACED_STAGE_$(block)).v)
 level_files = build/$(1)/$(2).v $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(ROUTED_STAGE_$(block)).v)
