@@ -38,9 +38,11 @@ if {[violations]} {
     remove_fillers
     repair_design
     repair_timing -setup -skip_last_gasp
-    # The reroute below moves wires that the repair could only estimate. With a margin of 5 ps hold went from
-    # +5.0 ps on the estimates to -7.0 ps on the rerouted wires (run r19), so the margin is 15 ps.
-    repair_timing -hold -hold_margin 15 -skip_last_gasp
+    # The reroute below moves wires that the repair could only estimate: with a margin of 5 ps hold went from
+    # +5.0 ps on the estimates to -7.0 ps on the rerouted wires (run r19). A margin of 15 ps took 3,035 hold
+    # buffers instead of 456, and the reroute then left 50 shorts and spacing faults at the west pair channel's
+    # mouth into the north band (run r24), so the margin stays at 5 ps.
+    repair_timing -hold -hold_margin 5 -skip_last_gasp
     detailed_placement
     check_placement
 
