@@ -126,14 +126,17 @@ check-insertion-%:
 	    $(call run_session,$(CHECKS)/$*/insertion.log,$(CHECK_SCRIPTS)/insertion.tcl)
 
 # setup and hold over the whole hierarchy, in each mode at the slow and fast corners
+# Both modes run even where the first fails, and the check fails if either does.
 check-flat-timing-%:
 	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
 	@mkdir -p $(CHECKS)/$*
 	@$(call flat_copies,$*)
-	@$(call flat_session,$*) CHECK_MODE=func CHECK_SDC=constraints/$*_func.sdc \
-	    $(call run_session,$(CHECKS)/$*/flat_timing_func.log,$(CHECK_SCRIPTS)/flat_timing.tcl)
-	@$(call flat_session,$*) CHECK_MODE=shift CHECK_SDC=constraints/$*_shift.sdc \
-	    $(call run_session,$(CHECKS)/$*/flat_timing_shift.log,$(CHECK_SCRIPTS)/flat_timing.tcl)
+	@failed=0; \
+	{ $(call flat_session,$*) CHECK_MODE=func CHECK_SDC=constraints/$*_func.sdc \
+	    $(call run_session,$(CHECKS)/$*/flat_timing_func.log,$(CHECK_SCRIPTS)/flat_timing.tcl); } || failed=1; \
+	{ $(call flat_session,$*) CHECK_MODE=shift CHECK_SDC=constraints/$*_shift.sdc \
+	    $(call run_session,$(CHECKS)/$*/flat_timing_shift.log,$(CHECK_SCRIPTS)/flat_timing.tcl); } || failed=1; \
+	test $$failed -eq 0
 
 # power at full, partial and idle load, from the testbench's runs on the routed netlists
 LOADS := full partial idle
