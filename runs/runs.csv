@@ -20,3 +20,8 @@ r15,2026-12-21,rast_tile,signed off,25.7,0,6.7,0,0,10580,1891.2,whole sign-off r
 r16,2026-12-21,rast_top,global route,-2.7,-4.3,-6.6,0,,47206,7279,record repeaters in the south band's fence and scan enable split by band; placement draw 1 of the committed flow; draws 2 to 5 gave -5.3 to +17.3 ps and 0 to 8 tracks; 7749 slew violations left
 r17,2026-12-21,rast_top,power estimate,,,,,,,,placed top of r16 with routed tiles at SS: full 31.62 mW; partial 86.2%; idle 5.0% of full (no clock tree); tile (0,0) alone: partial 65.1%; idle 6.5%
 r18,2026-12-21,rast_tile,signed off,28.1,0,11.2,0,0,11263,1923.0,operand isolation at the tile's broadcast inputs; tile (0,0) partial load 52.8% of full at SS (55.7% before); whole sign-off run: SIGNOFF PASS after the recorded figures were updated
+r19,2026-12-21,rast_top,routed,-143.2,-8634,-7.0,1,0,59316,,first routed top at commit 93156c1: scan stitched with 39 lockup latches; H-tree and band balance; M7 derate 0.1; ECO with a whole reroute; worst paths window registers to tile win_* pins over the column trunks; sign-off stopped at its logic checks (instances and nets of one name)
+r20,2026-12-21,rast_top,trials,,,,,,,,four trials holding the pair registers at the pairs' axes (fences overlapping the bands: placed -856 ps; fences cut out of the bands: placed -1583 ps with 73065 repair buffers; flops set down before placement: -119 ps and 22003 tracks of overflow with the slots; -170 ps and 663 ps tile flop insertion with the window flops only); none kept
+r21,2026-12-21,rast_top,routed,-143.2,-8634,-7.0,1,0,59316,,as r19 at commit b1f861c with new nets named apart from their instances; the same layout figures; whole sign-off run (see its record)
+r22,2026-12-21,rast_top,routed,-433.0,,-17.4,,0,,,trial: a buffer at every port; placed -231 ps; tile pins' clock arrival 379 ps; routed figures before the ECO; not kept
+r23,2026-12-21,rast_top,routed,-282.1,,-22.6,,0,,,reset synchronizer's scan term as a gate of its own (commit 86f7117); placed -229 ps with the sent-quad counter's increment crossing the die; routed figures before the ECO
