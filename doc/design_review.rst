@@ -205,21 +205,25 @@ and A2 are still open.
        over the built 58.2 um tile at a quarter's derate, before any other
        wire; the global route was clean only at a derate of 0.2.
      - serious
-     - Open. The derate of 0.2 removes about 23% of M7 after the router's
-       rounding and is written with its reason in the route script. A wider
-       tile within the 1.2 aspect limit, or moving the quietest bus bits to
-       another tile edge, are the candidates; the wider tile overflowed more
-       in one trial.
-     - runs r09 to r14; detailed routing of the top, not yet run
+     - Open. At a derate of 0.2 the column trunks spilled into the pair
+       channels once the scan links were added; at 0.1 the global route
+       overflows one track and the detailed route closes with no violation
+       (run r19). The routed trunks, 220 um over four tiles with neighbours on
+       both sides, leave setup at SS 143 ps short on the broadcast. A
+       register stage at each column's trunk foot, which the latency budget
+       allows, is the candidate.
+     - runs r09 to r14, r19
    * - A2
      - With each pair's window register at the pair's axis, the north band
        carries every operand bit twice across that axis (1,346 wires), and
        the south band 1,480 wires, more than M4 and M6 give in the bands as
        sized.
      - minor
-     - Open. The band heights count M2 as well; fencing each pair's window
-       register at the inner end of its pair would cross each bit once.
-     - top global route, r14
+     - Open. The band heights count M2 as well. Placement put both pairs'
+       window registers near the die's middle, not at their axes (run r19);
+       holding them at the axes by fences or fixed blocks cost more in
+       placement, routing or the clock tree than it gained (run r20).
+     - top global route, r14; r19, r20
    * - A3
      - Once the packer's mask came from a register of ``quad_early``, the
        tile's ``quad_valid`` output was read by nothing, so its flop and pin

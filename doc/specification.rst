@@ -432,12 +432,81 @@ The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
 ``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 10 ns.
 Scan is full: every flop is a scan flop, and every clock gate takes
 ``test_mode`` on its test-enable pin, so gates are open during shift. A chain
-keeps to one clock domain. Of the top's eight chains, chain 7 holds only the
-APB-domain flops and chains 0 to 6 hold the core flops, with each tile's two
-chains kept whole. A lockup latch is placed wherever a chain passes from one
-tile to another or between a tile and the top's own flops, because the tiles'
-clock pins are reached at different times. Chain lengths are balanced by the
-stitching.
+keeps to one clock domain. The kit's scan flop has only a QN output, so the
+chains invert at every flop.
+
+The tile has two chains of 998 flops, stitched by place in the tile's own
+flow. Of the top's eight chains, chain 7 holds the 57 APB-domain flops and
+its scan ports are timed on ``apb_pclk``. Chains 0 to 6 hold the core flops
+of the bands and pass through the tiles' 32 chains, each tile chain whole.
+The scan inputs decide a chain's side of the die: chains 0 and 1 start at
+the south end of the east edge and take the south band and tile row 3, and
+chains 2 to 6 start at the north end and take the north band and tile rows 0
+to 2. That split gives the shortest longest chain. Each chain takes an equal
+share of its side's tile chains and is filled with band flops, from one
+slice of the band, up to the side's mean length. The scan outputs lie at the
+middle of the east edge, and no chain ends on a synchronizer's first stage.
+
+A lockup latch (DLLx1, transparent while its clock is low) follows every
+tile exit, and one stands between a chain's last band flop and its first
+tile. An exit latch is clocked from the tile's clock net and stands in the
+nearer band at the end of the pair channel, because the channels hold only
+repeaters, clock buffers and tie cells. The next element then has half a
+shift period of hold margin whatever the skew between tiles, and the latch's
+own input is covered by the tile's clock-to-output. In ``func`` every path
+through a lockup latch is false: it ends at a tile's scan input, at a band
+flop's scan input or at a scan output, and none of these carries a
+functional value while ``scan_en`` is 0. The functional constraints declare
+these paths false (the lockup paragraph of the top's functional SDC), and
+two equivalence proofs stand behind that: the tile's netlist with its scan
+chains, free scan inputs and ``scan_en`` at 0 is proved equal to the tile's
+RTL, which has no scan path (``make equiv-rast_tile``), so a tile's scan
+inputs reach none of its registers or outputs; and the sign-off's
+equivalence item proves the top's netlist equal to its RTL with ``scan_en``
+at 0 and the tiles' scan inputs held at 0, which the first proof allows, so
+no band flop's scan input reaches a register or an output either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Band flops
+     - Tile chains
+     - Lockup latches
+     - Length
+   * - 0
+     - ``clk``
+     - 1,611 (south band, west)
+     - 4 (tiles (3,0), (3,1))
+     - 5
+     - 5,603
+   * - 1
+     - ``clk``
+     - 1,612 (south band, east)
+     - 4 (tiles (3,2), (3,3))
+     - 5
+     - 5,604
+   * - 2 to 5
+     - ``clk``
+     - 869 or 870 (north band)
+     - 5 each (tile rows 0 to 2)
+     - 6
+     - 5,859 or 5,860
+   * - 6
+     - ``clk``
+     - 1,868 (north band, east end)
+     - 4 (tiles (0,2), (0,3))
+     - 5
+     - 5,860
+   * - 7
+     - ``apb_pclk``
+     - 57 (APB block)
+     - none
+     - 0
+     - 57
+
+A full load or unload takes 5,860 shift cycles, 58.6 us at 10 ns.
 
 Floorplan
 ---------
@@ -679,6 +748,38 @@ registers (the link register, ``tri_ready``, the lane registers and the
 credit return registers) are balanced to within 5% of the period of their
 clock's mean arrival.
 
+As built (run r19): a root buffer and three BUFx12f trunk stages run from
+the north clk pin down the centre channel, and the H-tree below them halves
+the tile pins along the longer side of their bounding box at each node, with
+every node standing in a channel. Each band has two taps, one for its clock gates and one for its
+registers without a gate, fed from the root (north band) or from the
+trunk's end (south band). The tree builder builds the tree below each tap
+and each gate, with a skew bound of 20 ps so that it does not spend skew on
+data paths. Each gate and each register tap is then delayed by BUFx2 cells
+until its registers' mean arrival at SS meets the tile pins' mean arrival
+plus the tile's own insertion of 157 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS, run r19
+     - Value
+   * - mean arrival at the tile clock pins
+     - 319.1 ps
+   * - mark for the band registers (pins plus 157 ps)
+     - 476.1 ps
+   * - band branches after balancing (33 gates and two taps)
+     - 466.9 to 502.8 ps mean arrival
+   * - delay buffers
+     - 104
+   * - hold buffers (about 4,000 on scan links)
+     - 6,272
+
+The tile pins are not yet balanced among themselves: tile (3,3) is reached
+at 268 ps, 51 ps before the mean, and single registers of a branch arrive up
+to 40 ps after its mean. Both cost setup on the broadcast (see the record of
+run r19 in runs/).
+
 Port budgets
 ------------
 
@@ -780,7 +881,10 @@ tiles are gated off, so idle power is the clock trunk and leakage.
 Operand isolation sits on the broadcast. Each pair's window register loads
 only when a tile of that pair is active, so the other pair's bus, which runs
 the height of the array, stays still. Each tile's input register loads only
-when its quad is in the box. The skid is written only on a stall.
+when its quad is in the box (``win_active``), and every operand input of the
+tile is forced to zero while ``win_active`` is low, so that the tiles of an
+active pair that take no window see no toggles behind their input pins. The
+skid is written only on a stall.
 
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
 leakage counts in idle. The three power figures are judged at SS, the
