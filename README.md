@@ -10,78 +10,104 @@ It is built on ASAP7 for a 943 ps core clock at SS, 0.63 V, 100 C, as
 sixteen hardened `rast_tile` instances in `rast_top`.
 
 ![routed tile](doc/images/rast_tile_routed.png)
+![routed top](doc/images/rast_top_routed.png)
 
-The picture shows the routed tile of run r15 (see runs/), made by
-`make doc/images/rast_tile_routed.png`.
+The pictures show the routed tile of run r15 and the routed top of run r25
+(see runs/), made by `make doc/images/rast_tile_routed.png` and
+`make doc/images/rast_top_routed.png`.
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.csv. The tile figures are from
-run r15 at commit 227a43c and the top's from run r16 at commit ebb9f9a. The
-tile is signed off. The top is placed and globally routed, with no clock tree
-and no detailed route, so most of its targets are still open.
+Figures are from the runs named in runs/runs.csv and the records beside it.
+The tile's are from run r18 at commit 80c0952, signed off there, and from its
+whole sign-off run again at commit f51f842 on the same layout. The top's
+layout figures are from run r25 (commit def9774), its first whole sign-off
+from run r21 (commit b1f861c, the same layout as r19) and the project's own
+checks from r25 unless named. The tile is signed off; the top is routed to
+GDS with views, and fails sign-off.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +25.7 ps setup slack, SIGNOFF PASS | r15 |
-| Hold at FF, tile | 8 ps uncertainty | +6.7 ps, both modes | r15 |
-| Core clock at SS, top | 943 ps | -2.7 ps placed, ideal clocks (-47.9 to +17.3 ps over five draws); no tree, no routing | r16 |
+| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps setup slack, SIGNOFF PASS | r18 |
+| Hold at FF, tile | 8 ps uncertainty | +11.2 ps, both modes | r18 |
+| Core clock at SS, top | 943 ps | -123.5 ps in the sign-off (r21); -144.1 ps after the ECO (r25); flat over the hierarchy -143.6 ps (r25) | r21, r25 |
+| Hold, top | 8 ps uncertainty | -9.6 ps at FF in the sign-off (r21); flat -46.5 ps at SS and -26.4 ps at FF at the link register (r25) | r21, r25 |
 | Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | testbench |
 | Throughput | one window per cycle, ceil(q/4) cycles a window, figure at least 97% | exact cycle count in the full, partial and mixed runs; 99.25% (full), 99.22% (partial), 99.20% (mixed) | testbench |
-| Clock insertion at a tile flop | 595 ps | 159 ps inside the tile at SS; the top's tree is not built | r15 |
-| SLVT share of cells | 25% (10% aimed) | 0% in the tile | `make check-slvt-rast_tile` |
-| Tile utilization and outline | 58%, aspect 1.2 | 58.8% placed (61.8% after the tree and repair), 58.2 x 58.3 um, aspect 1.00 | r15 |
-| Channels between tiles | 12 um, plain | 11.88 um drawn, repeaters, ties and taps only | r16 |
-| Die outline | near square | 313.8 x 369.4 um, aspect 1.18 | r16 |
-| Global route of the top | no overflow | none (M7 derated 0.2, see the specification's Floorplan) | r16 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile as limited (signed off); top global route only | r15, r16 |
-| Static IR drop | 3% per rail, 1% in the tile | 0.10% in the tile; top not analysed | r15 |
-| Flops behind clock gates | 90% | 99.75% tile, 99.48% top (synthesized) | `make check-gated-flops-rast_tile` and `-rast_top` |
-| Idle power | 15% of full | 5.0% of full on the placed top at SS (31.6 mW full), no clock tree | r17 |
-| Partial-load power | 45% of full | 86.2% of full on the placed top at SS; open | r17 |
-| Maximum slew at the top | Liberty limits | 7,749 violations after placement; open | r16 |
+| Clock insertion at a tile flop | 595 ps | 438.4 ps through the top's tree at SS (tile pins 319.4 ps) | r25, `make check-insertion-rast_top` |
+| SLVT share of cells | 25% (10% aimed) | 0% over all levels (273,113 cells) | `make check-slvt-rast_top` |
+| Tile utilization and outline | 58%, aspect 1.2 | 58.8% placed, 59.1 x 59.1 um abstract, aspect 1.00 | r18 |
+| Channels between tiles | 12 um, plain | 11.79 to 11.93 um; two logic cells left in them by the ECO's repair | r25, `make check-outline-rast_top` |
+| Die outline | aspect 1.2 | 316.4 x 372.6 um, aspect 1.18 | r25 |
+| Routing | tile M1 to M6, top M1 to M7, M8 and M9 power | both as limited; the top's detailed route ends with no violation; the sign-off's DRC and LVS pass, and routing but for a stale pending row | r18, r21, r25 |
+| Static IR drop | 3% per rail, 1% in the tile, 2% in the top | 0.10% in the tile; top 5.48% on VDD and 2.67% on VSS | r15, r21 |
+| Flops behind clock gates | 90% | 99.75% tile, 99.44% top | `make check-gated-flops-rast_tile` and `-rast_top` |
+| Scan | every flop on a chain | 40,561 flops on 8 chains, each traced and shifted on the routed netlists | r25, `make check-scan-rast_top` |
+| Idle power | 15% of full | 7.2% of full at SS (2.57 of 35.71 mW); at TT 1.80 of 43.17 mW; from the testbench's full, partial and idle runs | r25, `make check-power-rast_top` |
+| Partial-load power | 45% of full | 89.9% of full at SS (32.09 mW), 90.0% at TT (38.85 mW); open | r25 |
+| Maximum slew at the top | Liberty limits | 4,081 pins over at SS, most at the tiles' window inputs; open | r21 |
 
 ## Status
 
 Closed: the specification, interface and review table; the reference model
-and its 112 unit tests; the RTL of both levels; the self-checking testbench
-(ten runs, passing in both simulators, 30 of 30 mutants and 17 of 20 control
-mutants caught at the top); constraints for both modes at both levels; the
-tile's whole flow to GDS and its sign-off (SIGNOFF PASS, run r15); the top's
-floorplan, placement with scan flops and clock gates, and a global route
-with tile abstracts and no overflow (run r16), with placed slack at SS of
--2.7 ps.
+and its 112 unit tests; the RTL of both levels, frozen (runs/rtl_freeze.rst,
+checked by `make check-rtl-frozen`); the self-checking testbench (ten runs,
+passing in both simulators, with coverage and mutants judged by the sign-off
+command); constraints for both modes at both levels; the tile's whole flow
+to GDS and views and its sign-off (SIGNOFF PASS, run r18); the top's whole
+flow: floorplan, placement, scan chains stitched through the tiles with 39
+lockup latches, the H-tree with the band registers balanced to the tile
+flops, global and detailed routing with no violation, an ECO stage, a port
+buffer stage, the merged stream and views for three corners.
 
-Open, each with its figure in signoff/pending: the top's slew repair, clock
-tree (the planned H-tree is not built), detailed routing, power grid
-analysis, views and sign-off; the top's scan chains through the tiles with
-lockup latches; flat timing across the hierarchy; the partial-load power
-target, which the design misses as it stands; review rows A1 and A2 of
-doc/design_review.rst; RTL freeze. The project is not signed off.
+Open, each with its figure in signoff/pending: the top's setup and hold
+slack (the broadcast's column trunks, review row A1; a register stage at
+each trunk's foot is the candidate, which the frozen RTL would need an
+issue for), maximum slew, the top's static drop (no M7 strap in the strips),
+the partial-load power target, which the design misses as it stands, flat
+timing over the hierarchy, and the channels' contents after the ECO. The top
+is not signed off.
+
+Known weaknesses, found by the sign-off command or by reasoning here:
+three control mutants survive at the top (a tile's reset register stuck at
+1, the tile's own reset register stuck at 1, and ``u_apb.core_up`` stuck at
+1 in the read-data gate's enable). Each was reasoned to be unobservable at
+the ports under legal inputs (the tiles' stage valids are cleared without
+the reset, and the read data is cleared on every ready), so no test can
+kill them; that reasoning is not a proof. The flat hold figure at the link
+register (-46.5 ps) differs from the ECO stage's own figure on the same
+layout (-9.8 ps); the difference was not traced. The placement of the top
+varies strongly with small changes of the netlist (runs r16, r22 to r24).
 
 ## Use
 
 The test command is `make ci`. It runs the reference model's unit tests,
-the sign-off command's front-end checks on both levels (lock, design,
-testbench), the tile's layout flow through placement with its floorplan and
-scan check, the equivalence check of the placed tile against its RTL, and
-the early sign-off of both levels.
+the RTL freeze check, the sign-off command's front-end checks on both levels
+(lock, design, testbench, coverage, mutants), the tile's layout flow through
+placement with its floorplan and scan check, the equivalence check of the
+placed tile against its RTL, and the early sign-off of both levels.
 
 | Target | What it does |
 | --- | --- |
 | `make ci` | the landing checks above |
+| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks; fails if any step fails |
 | `make synth-rast_tile`, `make synth-rast_top` | synthesis of one level |
 | `make place`, `make cts`, `make route`, `make gds`, `make views` | the tile's layout stages |
+| `make top-place`, `top-stitch`, `top-cts`, `top-detail-route`, `top-eco`, `top-gds`, `top-views` | the top's layout stages, each rerun only when its inputs' content changes |
 | `make check-floorplan` | the tile's floorplan and scan targets |
 | `make equiv-rast_tile` | placed tile against RTL |
+| `make checks` | the project's own checks on both levels: flat timing, insertion delay, scan shift, four-state reset, SLVT share, outline and channels, gated flops, power |
+| `make check-rtl-frozen`, `make rtl-freeze` | the RTL against its frozen hashes; writing the hashes anew |
 | `make model-test` | reference model unit tests |
 
 Required tools: the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and
-the stream merge, Verilator, and Python 3 with pytest. `build/` holds every
-generated file and is never committed.
+the stream merge, Verilator, ImageMagick for the documents' pictures, and
+Python 3 with pytest. `build/` holds every generated file and is never
+committed. The top's whole sign-off takes about 95 minutes on six cores and
+about 11 GB.
 
 ## Documents
 
