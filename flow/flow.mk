@@ -86,10 +86,17 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
 	$(call run_stage,5_1_global_route,flow/tile/global_route.tcl)
 
 # detailed route and fill
-$(BUILD)/5_2_route.stamp: private SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS
-$(BUILD)/5_2_route.stamp: flow/tile/detail_route.tcl $(LOADER) $(BUILD)/5_1_global_route.odb
+$(BUILD)/5_2_detail.stamp: private SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS
+$(BUILD)/5_2_detail.stamp: flow/tile/detail_route.tcl $(LOADER) $(BUILD)/5_1_global_route.odb
+$(BUILD)/5_2_detail.odb: $(BUILD)/5_2_detail.stamp
+	$(call run_stage,5_2_detail,flow/tile/detail_route.tcl)
+
+# repair of the last violations on the routed database, whose result keeps the name of the routed stage
+$(BUILD)/5_2_route.stamp: private SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS \
+    HOLD_SLACK_MARGIN
+$(BUILD)/5_2_route.stamp: flow/tile/eco.tcl $(LOADER) $(BUILD)/5_2_detail.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
-	$(call run_stage,5_2_route,flow/tile/detail_route.tcl)
+	$(call run_stage,5_2_route,flow/tile/eco.tcl)
 
 # stream of the routed layout with the cells' own streams
 $(BUILD)/6_final.stamp: flow/scripts/gds.py $(BUILD)/5_2_route.def
@@ -118,7 +125,8 @@ $(BUILD)/5_2_route.def $(BUILD)/5_2_route.v: $(BUILD)/5_2_route.odb ;
 floorplan: $(BUILD)/2_4_pins.odb
 place: $(BUILD)/3_4_resize.odb
 cts: $(BUILD)/4_1_cts.odb
-route: $(BUILD)/5_2_route.odb
+route: $(BUILD)/5_2_detail.odb
+eco: $(BUILD)/5_2_route.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN).lef
 images: $(BUILD)/images/3_4_resize.png $(BUILD)/images/5_2_route.png
@@ -126,4 +134,4 @@ images: $(BUILD)/images/3_4_resize.png $(BUILD)/images/5_2_route.png
 check-floorplan: $(BUILD)/3_4_resize.odb
 	CHECK_LAYOUT=$(BUILD)/3_4_resize.odb $(PNR) flow/check_floorplan.tcl
 
-.PHONY: floorplan place cts route gds views images check-floorplan FORCE
+.PHONY: floorplan place cts route eco gds views images check-floorplan FORCE
