@@ -20,7 +20,8 @@ The pictures show the routed tile of run r15 and the routed top of run r25
 
 Figures are from the runs named in runs/runs.csv and the records beside it.
 The tile's are from run r18 at commit 80c0952, signed off there, and from its
-whole sign-off run again at commit f51f842 on the same layout. The top's
+whole sign-off run again at commit f51f842, whose RTL is the frozen one, on
+the same layout (SIGNOFF PASS). The top's
 layout figures are from run r25 (commit def9774), its first whole sign-off
 from run r21 (commit b1f861c, the same layout as r19) and the project's own
 checks from r25 unless named. The tile is signed off; the top is routed to
@@ -54,7 +55,9 @@ and its 112 unit tests; the RTL of both levels, frozen (runs/rtl_freeze.rst,
 checked by `make check-rtl-frozen`); the self-checking testbench (ten runs,
 passing in both simulators, with coverage and mutants judged by the sign-off
 command); constraints for both modes at both levels; the tile's whole flow
-to GDS and views and its sign-off (SIGNOFF PASS, run r18); the top's whole
+to GDS and views, with an ECO stage that found nothing to repair, and its
+sign-off (SIGNOFF PASS, run r18, and again on the same layout with the
+frozen RTL); the top's whole
 flow: floorplan, placement, scan chains stitched through the tiles with 39
 lockup latches, the H-tree with the band registers balanced to the tile
 flops, global and detailed routing with no violation, an ECO stage, a port
@@ -90,7 +93,7 @@ placed tile against its RTL, and the early sign-off of both levels.
 | Target | What it does |
 | --- | --- |
 | `make ci` | the landing checks above |
-| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks; fails if any step fails |
+| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks; fails if any step fails (its steps were run one by one for the figures above, not yet as one call) |
 | `make synth-rast_tile`, `make synth-rast_top` | synthesis of one level |
 | `make place`, `make cts`, `make route`, `make gds`, `make views` | the tile's layout stages |
 | `make top-place`, `top-stitch`, `top-cts`, `top-detail-route`, `top-eco`, `top-gds`, `top-views` | the top's layout stages, each rerun only when its inputs' content changes |
