@@ -51,8 +51,8 @@ GDS with views, and fails sign-off.
 ## Status
 
 Closed: the specification, interface and review table; the reference model
-and its 112 unit tests; the RTL of both levels, frozen (runs/rtl_freeze.rst,
-checked by `make check-rtl-frozen`); the self-checking testbench (ten runs,
+and its 112 unit tests; the RTL of both levels, frozen (the RTL freeze record
+in runs/, checked by `make check-rtl-frozen`); the self-checking testbench (ten runs,
 passing in both simulators, with coverage and mutants judged by the sign-off
 command); constraints for both modes at both levels; the tile's whole flow
 to GDS and views, with an ECO stage that found nothing to repair, and its
