@@ -1,16 +1,32 @@
 name,figure,value
 rast_tile,bench_load_end_ns,1123.1
-rast_tile,bench_load_start_ns,115.0
+rast_tile,bench_load_start_ns,115
 rast_tile,bench_throughput_pct,99.25
-rast_tile,cell_area_um2,1923.0291
-rast_tile,core_area_um2,3181.29768
-rast_tile,die_area_um2,3493.16388
+rast_tile,cell_area_um2,1923.03
+rast_tile,core_area_um2,3181.3
+rast_tile,die_area_um2,3493.16
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,4
 rast_tile,hold_slack_ns,0.011188
 rast_tile,period_ns,0.943
-rast_tile,power_mw,1.2275540788811088
+rast_tile,power_mw,1.22755
 rast_tile,setup_slack_ns,0.028071
 rast_tile,synth_cells,11263
 rast_tile,timed_endpoints,8464
-rast_tile,wire_length_um,53439.891
+rast_tile,wire_length_um,53439.9
+rast_top,bench_load_end_ns,1123.1
+rast_top,bench_load_start_ns,115
+rast_top,bench_throughput_pct,99.25
+rast_top,cell_area_um2,8886.39
+rast_top,core_area_um2,116422
+rast_top,die_area_um2,117906
+rast_top,excepted_endpoints,457
+rast_top,exceptions,17
+rast_top,hold_slack_ns,-0.011381
+rast_top,max_delays_ns,0.943
+rast_top,period_ns,0.943
+rast_top,power_mw,37.3179
+rast_top,setup_slack_ns,-0.140918
+rast_top,synth_cells,28488
+rast_top,timed_endpoints,58577
+rast_top,wire_length_um,2.13403e+06
