@@ -22,17 +22,19 @@ Figures are from the runs named in runs/runs.csv and the records beside it.
 The tile's are from run r18 at commit 80c0952, signed off there, and from its
 whole sign-off run again at commit f51f842, whose RTL is the frozen one, on
 the same layout (SIGNOFF PASS). The top's
-layout figures are from run r25 (commit def9774), its first whole sign-off
-from run r21 (commit b1f861c, the same layout as r19) and the project's own
-checks from r25 unless named. The tile is signed off; the top is routed to
-GDS with views, and fails sign-off.
+figures are from run r25: its layout from commit def9774, its whole sign-off
+at commit 7178e52 (SIGNOFF OPEN: 25 items pass, and slack, electrical and
+IR drop stay open under pending rows), and the project's own checks on it.
+The first whole sign-off of the top, run r21 at commit b1f861c, is recorded
+beside it. The tile is signed off; the top is routed to GDS with views, and
+is not.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps setup slack, SIGNOFF PASS | r18 |
 | Hold at FF, tile | 8 ps uncertainty | +11.2 ps, both modes | r18 |
-| Core clock at SS, top | 943 ps | -123.5 ps in the sign-off (r21); -144.1 ps after the ECO (r25); flat over the hierarchy -143.6 ps (r25) | r21, r25 |
-| Hold, top | 8 ps uncertainty | -9.6 ps at FF in the sign-off (r21); flat -46.5 ps at SS and -26.4 ps at FF at the link register (r25) | r21, r25 |
+| Core clock at SS, top | 943 ps | -140.9 ps in the sign-off, 529 endpoints; flat over the hierarchy -143.6 ps | r25 |
+| Hold, top | 8 ps uncertainty | -11.4 ps at SS and -10.0 ps at FF in the sign-off, on scan links; flat -46.5 ps at SS and -26.4 ps at FF at the link register | r25 |
 | Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | testbench |
 | Throughput | one window per cycle, ceil(q/4) cycles a window, figure at least 97% | exact cycle count in the full, partial and mixed runs; 99.25% (full), 99.22% (partial), 99.20% (mixed) | testbench |
 | Clock insertion at a tile flop | 595 ps | 438.4 ps through the top's tree at SS (tile pins 319.4 ps) | r25, `make check-insertion-rast_top` |
@@ -40,13 +42,13 @@ GDS with views, and fails sign-off.
 | Tile utilization and outline | 58%, aspect 1.2 | 58.8% placed, 59.1 x 59.1 um abstract, aspect 1.00 | r18 |
 | Channels between tiles | 12 um, plain | 11.79 to 11.93 um; two logic cells left in them by the ECO's repair | r25, `make check-outline-rast_top` |
 | Die outline | aspect 1.2 | 316.4 x 372.6 um, aspect 1.18 | r25 |
-| Routing | tile M1 to M6, top M1 to M7, M8 and M9 power | both as limited; the top's detailed route ends with no violation; the sign-off's DRC and LVS pass, and routing but for a stale pending row | r18, r21, r25 |
-| Static IR drop | 3% per rail, 1% in the tile, 2% in the top | 0.10% in the tile; top 5.48% on VDD and 2.67% on VSS | r15, r21 |
+| Routing | tile M1 to M6, top M1 to M7, M8 and M9 power | both as limited; the top's detailed route ends with no violation, and the sign-off's routing, DRC and LVS pass | r18, r25 |
+| Static IR drop | 3% per rail, 1% in the tile, 2% in the top | 0.10% in the tile; top 5.92% on VDD and 2.83% on VSS | r15, r25 |
 | Flops behind clock gates | 90% | 99.75% tile, 99.44% top | `make check-gated-flops-rast_tile` and `-rast_top` |
 | Scan | every flop on a chain | 40,561 flops on 8 chains, each traced and shifted on the routed netlists | r25, `make check-scan-rast_top` |
 | Idle power | 15% of full | 7.2% of full at SS (2.57 of 35.71 mW); at TT 1.80 of 43.17 mW; from the testbench's full, partial and idle runs | r25, `make check-power-rast_top` |
 | Partial-load power | 45% of full | 89.9% of full at SS (32.09 mW), 90.0% at TT (38.85 mW); open | r25 |
-| Maximum slew at the top | Liberty limits | 4,081 pins over at SS, most at the tiles' window inputs; open | r21 |
+| Maximum slew at the top | Liberty limits | 4,176 pins over at SS, most at the tiles' window inputs; open | r25 |
 
 ## Status
 
