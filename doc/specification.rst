@@ -477,28 +477,28 @@ no band flop's scan input reaches a register or an output either.
      - Length
    * - 0
      - ``clk``
-     - 1,611 (south band, west)
+     - 1,644 (south band, west)
      - 4 (tiles (3,0), (3,1))
      - 5
-     - 5,603
+     - 5,636
    * - 1
      - ``clk``
-     - 1,612 (south band, east)
+     - 1,645 (south band, east)
      - 4 (tiles (3,2), (3,3))
      - 5
-     - 5,604
+     - 5,637
    * - 2 to 5
      - ``clk``
-     - 869 or 870 (north band)
+     - 856 (north band)
      - 5 each (tile rows 0 to 2)
      - 6
-     - 5,859 or 5,860
+     - 5,846
    * - 6
      - ``clk``
-     - 1,868 (north band, east end)
+     - 1,855 (north band, east end)
      - 4 (tiles (0,2), (0,3))
      - 5
-     - 5,860
+     - 5,847
    * - 7
      - ``apb_pclk``
      - 57 (APB block)
@@ -506,7 +506,9 @@ no band flop's scan input reaches a register or an output either.
      - 0
      - 57
 
-A full load or unload takes 5,860 shift cycles, 58.6 us at 10 ns.
+A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
+lengths are those of run r25, traced by ``make check-scan-rast_top``; the
+counters of sent quads and held cycles moved to the south band in that run.
 
 Floorplan
 ---------
@@ -748,7 +750,7 @@ registers (the link register, ``tri_ready``, the lane registers and the
 credit return registers) are balanced to within 5% of the period of their
 clock's mean arrival.
 
-As built (run r19): a root buffer and three BUFx12f trunk stages run from
+As built (runs r19 and r25): a root buffer and three BUFx12f trunk stages run from
 the north clk pin down the centre channel, and the H-tree below them halves
 the tile pins along the longer side of their bounding box at each node, with
 every node standing in a channel. Each band has two taps, one for its clock gates and one for its
@@ -762,18 +764,28 @@ plus the tile's own insertion of 157 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, SS, run r19
-     - Value
+   * - Figure, SS
+     - Run r19
+     - Run r25
    * - mean arrival at the tile clock pins
      - 319.1 ps
+     - 319.4 ps
    * - mark for the band registers (pins plus 157 ps)
      - 476.1 ps
+     - 476.4 ps
    * - band branches after balancing (33 gates and two taps)
      - 466.9 to 502.8 ps mean arrival
+     - 466.6 to 552.9 ps mean arrival
    * - delay buffers
      - 104
-   * - hold buffers (about 4,000 on scan links)
+     - 123
+   * - hold buffers (most on scan links)
      - 6,272
+     - 10,127
+
+A branch that the tree builder makes later than the mark cannot be pulled
+back by delay buffers; in run r25 the lane registers' branches arrive up to
+77 ps late.
 
 The tile pins are not yet balanced among themselves: tile (3,3) is reached
 at 268 ps, 51 ps before the mean, and single registers of a branch arrive up
