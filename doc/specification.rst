@@ -750,10 +750,10 @@ registers (the link register, ``tri_ready``, the lane registers and the
 credit return registers) are balanced to within 5% of the period of their
 clock's mean arrival.
 
-As built (runs r19 and r25): a root buffer and three BUFx12f trunk stages run from
-the north clk pin down the centre channel, and the H-tree below them halves
-the tile pins along the longer side of their bounding box at each node, with
-every node standing in a channel. Each band has two taps, one for its clock gates and one for its
+As built (runs r19 and r25): a root buffer and three BUFx12f trunk stages
+run from the north clk pin down the centre channel, and the H-tree below
+them halves the tile pins along the longer side of their bounding box at
+each node, with every node standing in a channel. Each band has two taps, one for its clock gates and one for its
 registers without a gate, fed from the root (north band) or from the
 trunk's end (south band). The tree builder builds the tree below each tap
 and each gate, with a skew bound of 20 ps so that it does not spend skew on
