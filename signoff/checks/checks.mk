@@ -126,16 +126,30 @@ check-insertion-%:
 	    $(call run_session,$(CHECKS)/$*/insertion.log,$(CHECK_SCRIPTS)/insertion.tcl)
 
 # setup and hold over the whole hierarchy, in each mode at the slow and fast corners
-# Both modes run even where the first fails, and the check fails if either does.
+# Every mode and corner has a session of its own, and both modes run even where the first fails. At a level with
+# blocks the SDC is first read with the blocks by their abstracts, as the sign-off command reads it, and the flat
+# session times the constraints written there. Read on the flat netlist, the port budgets would count from a mean
+# clock arrival that takes in the blocks' own flops, 58 ps earlier at SS on the top of run r25.
+FLAT_CORNERS := ss ff
+FLAT_MODES := func shift
+SDC_DIR ?= constraints
+block_views = $(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/views/$(block).lef=build/$(block)/views/$(block)_$(2).lib)
+block_view_files = $(foreach block,$(BLOCKS_$(1)),build/$(block)/views/$(block).lef \
+    $(foreach corner,$(FLAT_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
+flat_sdc = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat_timing_$(2)_$(3).sdc,$(SDC_DIR)/$(1)_$(2).sdc)
+flat_constraints = $(if $(BLOCKS_$(1)),{ $(call flat_session,$(1)) CHECK_CORNER=$(3) CHECK_SDC=$(SDC_DIR)/$(1)_$(2).sdc \
+    CHECK_BLOCK_VIEWS="$(call block_views,$(1),$(3))" CHECK_WRITTEN_SDC=$(call flat_sdc,$(1),$(2),$(3)) \
+    $(call run_session,$(CHECKS)/$(1)/flat_constraints_$(2)_$(3).log,$(CHECK_SCRIPTS)/flat_constraints.tcl); } &&)
+flat_timing = { $(call flat_constraints,$(1),$(2),$(3)) { $(call flat_session,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+    CHECK_SDC=$(call flat_sdc,$(1),$(2),$(3)) \
+    $(call run_session,$(CHECKS)/$(1)/flat_timing_$(2)_$(3).log,$(CHECK_SCRIPTS)/flat_timing.tcl); }; } || failed=1;
+
 check-flat-timing-%:
-	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
+	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef $(call block_view_files,$*))
 	@mkdir -p $(CHECKS)/$*
 	@$(call flat_copies,$*)
 	@failed=0; \
-	{ $(call flat_session,$*) CHECK_MODE=func CHECK_SDC=constraints/$*_func.sdc \
-	    $(call run_session,$(CHECKS)/$*/flat_timing_func.log,$(CHECK_SCRIPTS)/flat_timing.tcl); } || failed=1; \
-	{ $(call flat_session,$*) CHECK_MODE=shift CHECK_SDC=constraints/$*_shift.sdc \
-	    $(call run_session,$(CHECKS)/$*/flat_timing_shift.log,$(CHECK_SCRIPTS)/flat_timing.tcl); } || failed=1; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$*,$(mode),$(corner)))) \
 	test $$failed -eq 0
 
 # power at full, partial and idle load, from the testbench's runs on the routed netlists
