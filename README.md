@@ -34,7 +34,7 @@ is not.
 | Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps setup slack, SIGNOFF PASS | r18 |
 | Hold at FF, tile | 8 ps uncertainty | +11.2 ps, both modes | r18 |
 | Core clock at SS, top | 943 ps | -140.9 ps in the sign-off, 529 endpoints; flat over the hierarchy -143.6 ps | r25 |
-| Hold, top | 8 ps uncertainty | -11.4 ps at SS and -10.0 ps at FF in the sign-off, on scan links; flat -46.5 ps at SS and -26.4 ps at FF at the link register | r25 |
+| Hold, top | 8 ps uncertainty | -11.4 ps at SS and -10.0 ps at FF in the sign-off, on scan links; flat -9.8 ps at SS and -9.6 ps at FF on the same links | r25 |
 | Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | testbench |
 | Throughput | one window per cycle, ceil(q/4) cycles a window, figure at least 97% | exact cycle count in the full, partial and mixed runs; 99.25% (full), 99.22% (partial), 99.20% (mixed) | testbench |
 | Clock insertion at a tile flop | 595 ps | 438.4 ps through the top's tree at SS (tile pins 319.4 ps) | r25, `make check-insertion-rast_top` |
@@ -79,9 +79,9 @@ three control mutants survive at the top (a tile's reset register stuck at
 1 in the read-data gate's enable). Each was reasoned to be unobservable at
 the ports under legal inputs (the tiles' stage valids are cleared without
 the reset, and the read data is cleared on every ready), so no test can
-kill them; that reasoning is not a proof. The flat hold figure at the link
-register (-46.5 ps) differs from the ECO stage's own figure on the same
-layout (-9.8 ps); the difference was not traced. The placement of the top
+kill them; that reasoning is not a proof. The ECO stage reads the SDC before
+the parasitics, so its port budgets count from another register than the
+sign-off's (runs/flat_hold_trace.rst). The placement of the top
 varies strongly with small changes of the netlist (runs r16, r22 to r24).
 
 ## Use
