@@ -12,8 +12,8 @@ ECO stage nor the sign-off command showed on the same layout:
    FAIL: func hold at FF: worst slack -26.42 ps at u_skid.link_data[93]$_DFF_P_/D
 
 The sessions were compared on ``8_ports`` of run r25 with the committed
-``rast_top_func.sdc``. Each session was run again with laypnr at four
-threads, except the sign-off, whose reports and effective SDC were read as
+``rast_top_func.sdc``. Each session was run again at four threads,
+except the sign-off, whose reports and effective SDC were read as
 it left them.
 
 Cause
@@ -21,8 +21,8 @@ Cause
 
 The capture clock of ``u_skid.link_data[32]`` arrives at 487.97 ps at SS in
 every session. The launch differs, because the input delay of ``tri_data``
-counts from the register that the constraints' helper picks as nearest the
-mean clock arrival. On the flat netlist the helper takes in the tiles'
+counts from the register that ``at_mean_arrival`` picks as nearest the
+mean clock arrival. On the flat netlist that procedure takes in the tiles'
 flops, which sit earlier on the tree than the top's registers:
 
 .. list-table::
@@ -45,7 +45,7 @@ flops, which sit earlier on the tree than the top's registers:
      - 413.0
      - 240.6
 
-With both corners loaded, the helper also picks one register for both. The
+With both corners loaded, it also picks one register for both. The
 old check took ``g_tile_row_2_g_tile_column_0_u_tile/quad_early`` and
 launched ``tri_data`` at 373.55 ps at SS:
 

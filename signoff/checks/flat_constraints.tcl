@@ -15,7 +15,7 @@ attempt "reading $::env(CHECK_NETLIST)" {read_verilog $::env(CHECK_NETLIST)}
 attempt "linking $::env(CHECK_TOP)" {link_design $::env(CHECK_TOP)}
 
 # The port budgets count from the mean clock arrival at the registers, so the wires are read before the SDC. Read
-# after it, the helper picks its reference pin on unloaded nets.
+# after it, at_mean_arrival picks its reference pin on unloaded nets.
 attempt "reading $::env(CHECK_SPEF)" {read_spef $::env(CHECK_SPEF)}
 read_routed_constraints $::env(CHECK_SDC)
 

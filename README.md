@@ -81,8 +81,9 @@ the ports under legal inputs (the tiles' stage valids are cleared without
 the reset, and the read data is cleared on every ready), so no test can
 kill them; that reasoning is not a proof. The ECO stage reads the SDC before
 the parasitics, so its port budgets count from another register than the
-sign-off's (runs/flat_hold_trace.rst). The placement of the top
-varies strongly with small changes of the netlist (runs r16, r22 to r24).
+sign-off's (see the run record "Flat hold at the link register"). The
+placement of the top varies strongly with small changes of the netlist
+(runs r16, r22 to r24).
 
 ## Use
 
