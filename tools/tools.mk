@@ -2,6 +2,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 SYNTH := gatesyn
 PNR := laypnr -threads 8 -no_splash -exit
+# hand-off sessions, on four threads beside the top's layout
+HANDOFF_PNR := laypnr -threads 4 -no_splash -exit
 SIM := poppy
 EQUIV := eqcheck
 
