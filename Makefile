@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include signoff/checks/checks.mk
 -include flow/top.mk
+include flow/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
