@@ -1,0 +1,387 @@
+Integration
+===========
+
+``rast_top`` is the conservative-rasterization fragment packer of one raster
+engine, a hard block of sixteen ``rast_tile`` instances and the top logic
+around them, built in ASAP7 for a 943 ps core clock at SS, 0.63 V and 100 C.
+The chip places it eight times. It takes set-up triangles on a 672-bit
+valid/ready link at its north edge and sends packed quads on four 272-bit
+credit-based lanes at its south edge. Its configuration registers are reached
+over APB at the west edge, and its scan ports lie at the east edge.
+
+The figures below are those of the current layout: run r25 for the top, and
+for the tile the layout of run r18, signed off again in run r26 with the
+frozen RTL. The top is not signed off (see Open items). The tile is.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 316.44 x 372.6 um with its origin at the lower
+left corner. Its abstract obstructs M1 to M9 over the whole outline, so no
+chip wire may cross it. The tile is 59.076 x 59.13 um and is only seen inside
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 10 38
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Position along the edge
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - M5
+     - near the middle, x = 157.7 and 158.7 um
+   * - ``tri_valid``, ``tri_ready``, ``tri_data[671:0]``
+     - 674
+     - north
+     - M5
+     - x = 2.2 to 314.2 um
+   * - ``lane_valid[3:0]``, ``lane_credit[3:0]``, ``lane_data[1087:0]``
+     - 1,096
+     - south
+     - M5
+     - x = 2.2 to 314.3 um, the valids and credits at the east end
+   * - ``apb_*`` (with ``apb_pclk`` and ``apb_presetn``)
+     - 83
+     - west
+     - M4
+     - control, clock, reset and read data at y = 327.6 to 334.6 um, write
+       data and address spread from y = 2.0 um
+   * - ``scan_en``, ``test_mode``, ``scan_out[7:0]``
+     - 10
+     - east
+     - M4
+     - y = 186.0 to 190.4 um
+   * - ``scan_in[7:0]``
+     - 8
+     - east
+     - M4
+     - ``scan_in[1:0]`` at the south end, ``scan_in[6:2]`` at the north end,
+       ``scan_in[7]`` beside them
+   * - ``VDD``, ``VSS``
+     - 2
+     - grid
+     - M9
+     - see Supply
+
+The port names, directions and record layouts are those of the Interface
+document, section "Top-level ports".
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 0.63 V (SS) with ``VSS``, and no power
+switch or isolation. Its grid is a mesh on M8 and M9, with M7 straps down to
+the tiles' M6 pins and to the rails of the bands. The block pins are the M9
+stripes: vertical, 1.6 um wide, 30 of each net at a pitch of 10.8 um, with
+``VDD`` and ``VSS`` 5.4 um apart, from y = 1.07 um to 371.5 um.
+
+The chip grid must connect to every M9 stripe along its length, from the
+layer above (Pad) or by straps on M9 that meet them at the block edges. The
+sign-off's static drop analysis feeds the nets at all of these pins, and even
+so the top's own drop is 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25,
+against a share of 2% (the tile keeps within its 1%). A chip grid that feeds
+fewer stripes adds to that drop.
+
+Clocks
+------
+
+``clk`` (943 ps) and ``apb_pclk`` (5 ns) are asynchronous to each other.
+Inside the block every crossing passes a request and acknowledge handshake
+with two-flop synchronizers, so the chip needs no relation between them.
+
+The top's tree is built from the north ``clk`` pin, down a trunk to the die's
+centre and then as an H-tree through the channels to the sixteen tile clock
+pins and to the bands. The band registers that exchange data with tiles are
+balanced to the tile flops, and the port registers to within 5% of the period
+of their clock's mean arrival. The insertion delays from the pin (run r25)
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk``: mean over the tile clock pins
+     - 319.4 ps
+     - --
+     - --
+   * - ``clk``: latest tile flop (limit 595 ps)
+     - 438.4 ps
+     - --
+     - --
+   * - ``clk``: register at the mean, early and late arrival
+     - 434.3 and 504.0 ps
+     - 316.9 and 365.6 ps
+     - 250.5 and 288.2 ps
+   * - ``apb_pclk``: register at the mean, early and late arrival
+     - 78.9 and 95.4 ps
+     - 55.8 and 66.7 ps
+     - 43.0 and 51.0 ps
+
+The first two rows are from ``make check-insertion-rast_top``, the others from
+the hand-off constraints of each corner, which name the register that they
+count from. The sign-off's mean clock latency of the core clock at SS is
+469.4 ps.
+
+The port budgets count from the mean arrival at the block's registers, not
+from the clock pin. The chip's clock tree must therefore reach the ``clk``
+pin about 470 ps (SS) before it reaches the setup unit's and the shader
+launch's registers on these links, or the difference comes out of the
+budgets. The same holds for ``apb_pclk`` with about 87 ps and the APB
+master's registers.
+
+Resets
+------
+
+Both reset pins are active low and are taken asynchronously. Each feeds a
+two-flop reset synchronizer on its own clock, and the synchronized core reset
+reaches the bands and the tiles through one register stage each.
+
+* ``rst_n`` and ``apb_presetn`` must each be held low for at least three
+  periods of ``apb_pclk`` (15 ns), with both clocks running, so that the
+  other domain's synchronizer sees the reset.
+* Either reset may be asserted alone. A core reset drops ``tri_ready`` and
+  ``lane_valid``, ignores ``lane_credit`` and returns the registers and
+  counters to their reset values. An APB reset leaves the core's registers and
+  traffic unchanged.
+* After a core reset, software must see an APB access end without
+  ``apb_pslverr`` before it programs the block.
+
+The outcome of each reset, and of an access in the first cycle after it, is
+given in the Interface document, section "Resets". The path from each pin to
+its synchronizer is bounded to 943 ps in both modes.
+
+Registers
+---------
+
+The register map (``CTRL``, ``CREDITS``, ``STATUS`` and five event counters,
+at byte addresses 0x000 to 0x020) is given in the Interface document, section
+"Configuration registers". An access takes several ``apb_pclk`` cycles
+because it crosses into the core domain, so the APB master must accept any
+number of wait states.
+
+Shader lanes and credits
+------------------------
+
+Each lane has a credit counter. A ``lane_valid`` bit uses a credit, and a
+one-cycle ``lane_credit`` pulse returns one. The shader launch must keep a
+buffer of at least the ``CREDITS`` value (reset value 8, 1 to 15) for each
+lane and return one pulse for each quad that it takes, never more than it
+has received. The counters are loaded when ``CTRL.enable`` is first written
+to 1 after a core reset.
+
+The shader launch must empty its lane buffers while ``rst_n`` is low, because
+that is the only point at which both ends of the credit count restart. A
+credit pulse during a core reset, or before the counters are loaded, is
+ignored. A round trip of six cycles lets a lane send in every cycle. The rule
+is given in full in the Interface document, section "Shader lanes and
+credits", and the round trip in the Specification, section "Credit link".
+
+Port budgets
+------------
+
+Each budget is the time that the chip's side of a path may take, counted from
+the mean clock arrival at the block's registers, each way. All inputs are
+timed with a ``BUFx4_ASAP7_75t_R`` driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 12 14 24
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+     - Load
+   * - ``tri_valid``, ``tri_data``, ``tri_ready``
+     - ``clk``
+     - 380 ps
+     - 3.0 ns
+     - 5 fF on ``tri_ready``
+   * - ``lane_valid``, ``lane_data``, ``lane_credit``
+     - ``clk``
+     - 470 ps
+     - 3.0 ns
+     - 10 fF (func), 5 fF (shift)
+   * - ``apb_*`` except the clock and reset
+     - ``apb_pclk``
+     - 2.0 ns
+     - 3.0 ns
+     - 5 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 380 ps
+     - 3.0 ns
+     - 5 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``apb_pclk``
+     - 2.0 ns
+     - 3.0 ns
+     - 5 fF
+   * - ``rst_n``, ``apb_presetn``
+     - none
+     - 943 ps to the synchronizer
+     - 943 ps
+     - --
+
+In ``shift`` both clocks run at 10 ns. The minimum delay is 0 on every port.
+
+Scan and test
+-------------
+
+Scan is full. ``test_mode`` at 1 holds every clock gate open and bypasses the
+reset synchronizers, and ``scan_en`` at 1 makes every flop take its scan
+input. Both are 0 in functional operation and both are 1 during shift. The
+chains are stitched through the tiles with lockup latches between segments,
+and a chain keeps to one clock. The kit's scan flop has only an inverted
+output, so a chain inverts its data when it holds an odd number of flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverting
+     - Contents
+   * - 0
+     - ``clk``
+     - 5,636
+     - no
+     - south band (west), tiles (3,0) and (3,1)
+   * - 1
+     - ``clk``
+     - 5,637
+     - yes
+     - south band (east), tiles (3,2) and (3,3)
+   * - 2 to 5
+     - ``clk``
+     - 5,846 each
+     - no
+     - north band, five tile chains each of rows 0 to 2
+   * - 6
+     - ``clk``
+     - 5,847
+     - yes
+     - north band (east end), tiles (0,2) and (0,3)
+   * - 7
+     - ``apb_pclk``
+     - 57
+     - yes
+     - APB block
+
+A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The chains
+were traced and shifted on the routed netlists of run r25 by
+``make check-scan-rast_top``. No test pattern generation has been run.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into
+``build/handoff/rast_top/`` and ``build/handoff/rast_tile/`` from the routed
+databases, and ``make handoff-check`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - stream of the routed layout merged with the kit's cell streams (the
+       top's with the tile's)
+   * - ``LEVEL.lef``
+     - abstract with the outline, signal pins, supply pins on M9 (tile M6)
+       and obstructions
+   * - ``LEVEL.v``
+     - routed gate-level netlist, the tile as a module of its own
+   * - ``LEVEL_pg.v``
+     - the same netlist with supply connections, for LVS and power-aware
+       simulation
+   * - ``LEVEL.spef``
+     - parasitics extracted with the kit's rules and via resistances. ASAP7
+       has one set of rules, so this file serves SS, TT and FF
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models, each written in its own session from the routed
+       database and the functional constraints without driving cells
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - plain SDC of mode ``func`` or ``shift`` at SS, TT or FF, with
+       propagated clocks and every port delay as a number that includes the
+       clock arrival at that corner
+   * - ``rast_top/power.txt``
+     - full, partial and idle power at SS and TT, with the testbench run of
+       each load
+
+The SDC is per corner because a port delay that counts from the registers'
+clock arrival differs between corners. In the block's own sign-off each port
+delay counts from a register near the mean, which also gives output paths
+the reconvergence credit of their shared clock path. A number cannot carry
+that credit, so output paths in the hand-off SDC are pessimistic. On the
+tile the worst setup at FF, an output path, reads back 17.5 ps below the
+sign-off's for that reason.
+
+Read back in OpenSTA against the sign-off of the same layout, the hand-off
+views give the top's setup slack at SS in ``func`` and its worst hold slack
+at SS and FF to within 0.01 ps. The figures are listed in the run record of
+the hand-off in runs/.
+
+Open items
+----------
+
+These stand as of run r25 (top) and runs r18 and r26 (tile). The block is not
+signed off. Each item is a row of the project's pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - setup slack at SS
+     - -140.9 ps at 529 of 28,142 endpoints, on ``win_active`` and the
+       broadcast's column trunks to the tiles and on the records into the
+       south band
+   * - hold slack
+     - -11.4 ps at SS and -10.0 ps at FF, on scan links
+   * - maximum slew
+     - 4,176 pins over the Liberty limit at SS, most at the tiles' window
+       inputs at the ends of the column trunks (up to 0.71 ns against 0.32
+       ns)
+   * - static drop
+     - 5.92% on ``VDD`` and 2.83% on ``VSS`` in the top against 2%, because
+       the strips have no M7 strap
+   * - partial-load power
+     - 89.9% of full load at SS, against at most 45%
+   * - flat timing over the hierarchy
+     - setup -143.6 ps at SS in ``func``, hold -46.5 ps at SS and -26.4 ps at
+       FF at the link register's inputs from ``tri_data``. The flat hold
+       figure differs from that of the ECO stage on the same layout (-9.8
+       ps), and the difference was not traced
+   * - channels
+     - two logic cells in the channels between tiles after the ECO's repair
+
+Further limitations of the views:
+
+* The timing models leave out path exceptions with ``-through`` or ``-to``
+  (the lockup latch paths and the crossing bounds), so they can be tighter
+  than the netlist.
+* Read back in OpenSTA, the top's worst setup at FF in ``func``, on an APB to
+  core crossing (``u_apb.request_address[6]`` to
+  ``u_regs.response_data[11]``), is 37.7 ps below the sign-off's. The cause
+  was not traced.
+* Read back in OpenSTA, the ``shift`` figures differ from the sign-off's
+  (setup at SS +189.6 ps, hold at SS +11.6 ps and at FF +18.6 ps): on the
+  tile the scan input paths of the flops were not found by OpenSTA from the
+  netlist, with the hand-off SDC and with the project's own. Shift timing
+  should be taken from the sign-off until this is traced.
+* Three control mutants survive at the top, each reasoned to be unobservable
+  at the ports. That reasoning is not a proof.
