@@ -28,3 +28,4 @@ r23,2026-12-21,rast_top,routed,-282.1,,-22.6,,0,,,reset synchronizer's scan term
 r24,2026-12-21,rast_top,routed,-213.9,,-14.8,,0,,,sent-quad and held-cycle counters in the south band (commit 170fe04); placed -64.4 ps; routed figures before the ECO; the ECO with a 15 ps hold margin added 3035 hold buffers and its reroute left 50 faults so extraction refused it
 r25,2026-12-21,rast_top,signed off open,-140.9,-12480,-11.4,1,0,65609,8886.4,as r24 with the ECO's hold margin at 5 ps (commit def9774) and port buffers on apb_presetn apb_psel and rst_n; whole sign-off at commit 7178e52: SIGNOFF OPEN with 25 passed and ir slack electrical open under pending rows
 r26,2026-12-21,rast_tile,signed off,28.1,0,11.2,0,0,11263,1923.0,whole sign-off run again on the layout of r18 with the frozen RTL at commit f51f842: SIGNOFF PASS; the ECO stage added after it found nothing to repair
+h1,2026-12-21,rast_top,hand-off views,-140.9,,-11.4,,,,,views of r25 (top) and r18 (tile) built by make handoff and read back: setup at SS and hold at SS and FF equal to the sign-off's; shift figures differ in OpenSTA

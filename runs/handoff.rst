@@ -1,0 +1,120 @@
+Hand-off views of runs r25 and r18 (h1)
+=======================================
+
+The hand-off views were built by ``make handoff`` from the routed databases
+of run r25 (top, ``8_ports``) and of the tile's layout of run r18, signed off
+again in run r26 (``5_2_route``), and read back by ``make -j4 handoff-check``.
+The databases, streams, views, stage keys and stamps were copied from the
+layout folders of those runs. The tile's folder predates its ECO stage, so
+its ``5_2_detail`` files were set to the routed files, which the ECO stage
+passes on unchanged on this layout (run r26), and their stamps were written
+by the flow's own stamp rule. With that, no stage of either level ran again,
+and ``make handoff`` only wrote the views and ran the power check.
+
+Parasitics
+----------
+
+The first extraction used the router's own extractor with the kit's via
+resistances. Read back, the tile's setup at SS was 21.8 ps against the
+sign-off's 28.1 ps. The nets of the worst path carried about 2% more
+capacitance than in the sign-off's extraction (6.47 fF against 6.32 fF at the
+first flop's output). The parasitics are now extracted with OpenROAD from the
+DEF, with the kit's rules and via resistances, and that file equals the
+sign-off's own extraction of the top byte for byte in size (228,604,614
+bytes) and gives the tile's setup to within 0.01 ps.
+
+Read-back
+---------
+
+Static timing in OpenSTA reads each level's netlist, SPEF and hand-off SDC of
+each mode at SS and FF, the top with the tile's Liberty of the same corner.
+The check judges the sign-off's setup at SS in ``func`` and its worst hold of
+both modes at SS and at FF, within 2 ps, and only where the sign-off report
+judged the same DEF (by its hash).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Read back
+     - Difference
+   * - top setup, SS, func
+     - -140.9 ps
+     - -140.9 ps
+     - 0.00 ps
+   * - top hold, SS
+     - -11.4 ps
+     - -11.4 ps
+     - 0.00 ps
+   * - top hold, FF
+     - -10.0 ps
+     - -10.0 ps
+     - 0.00 ps
+   * - tile setup, SS, func
+     - 28.1 ps
+     - 28.1 ps
+     - 0.00 ps
+   * - tile hold, SS
+     - 22.3 ps
+     - 21.7 ps
+     - -0.54 ps
+   * - tile hold, FF
+     - 11.2 ps
+     - 11.2 ps
+     - 0.00 ps
+
+The other figures of each mode are printed as notes and are not judged:
+
+.. code-block:: text
+
+   note: rast_top setup_slack_func_FF: 210.3 ps read back, 248.1 ps in the sign-off, -37.71 ps
+   note: rast_top setup_slack_shift_SS: 234.3 ps read back, 44.7 ps in the sign-off, +189.64 ps
+   note: rast_top hold_slack_shift_SS: 0.2 ps read back, -11.4 ps in the sign-off, +11.60 ps
+   note: rast_top hold_slack_shift_FF: 8.5 ps read back, -10.0 ps in the sign-off, +18.57 ps
+   note: rast_tile setup_slack_func_FF: 243.7 ps read back, 261.2 ps in the sign-off, -17.51 ps
+   note: rast_tile hold_slack_shift_SS: 26.2 ps read back, 22.3 ps in the sign-off, +3.96 ps
+
+The tile's difference at FF is on the output ``scan_out[1]``. The sign-off
+counts an output delay from a reference register, which earns the path the
+reconvergence credit of the clock path that it shares with the launching
+register, and a numeric output delay cannot carry it. The top's difference at
+FF in ``func`` is on the crossing from ``u_apb.request_address[6]`` to
+``u_regs.response_data[11]`` and was not traced. In ``shift``, OpenSTA found
+no path into a scan input of the tile (``u_depth.base_s1[36]``), neither with
+the hand-off SDC nor with the project's own shift SDC, while the sign-off's
+worst shift hold ends there, so shift figures from OpenSTA are not used.
+
+KLayout opened each LEF (with the kit's layer map) and stream and found equal
+outlines (59.076 x 59.130 um and 316.440 x 372.600 um), the same pin names
+(922 and 1,875) and the same pin shapes and labels on every layer.
+
+The check was seen to fail on a damaged copy of the views
+(``HANDOFF_DIR=build/handoff_damaged``), in which the tile's LEF lost the
+pin ``quad_early`` and the top's functional SDC at SS had a clock period of
+900 ps:
+
+.. code-block:: text
+
+   FAIL: rast_top setup_slack_func_SS: -183.9 ps read back, -140.9 ps in the sign-off, -43.00 ps, at most 2
+   FAIL: rast_tile: 921 pins in the LEF, 922 in the stream, 0 only in the LEF, 1 only in the stream
+   FAIL: rast_tile: layer 30 holds 564 pin shapes and 564 labels in the LEF, 565 and 565 in the stream
+   make: *** [flow/handoff.mk:108: handoff-check] Error 1
+
+Power
+-----
+
+The power check ran again on the routed netlists and gave the figures of run
+r25: 35.707 mW full, 32.093 mW partial (89.9%, a miss) and 2.567 mW idle
+(7.2%) at SS, and 43.167, 38.851 and 1.804 mW at TT, from the testbench runs
+``full``, ``partial`` and ``idle``, seed 1.
+
+Not done
+--------
+
+* The views were not read back at TT, and the shift figures are not judged.
+* No LVS was run on the netlist with supply pins, and no simulation was run
+  on it.
+* The Liberty models were not compared with the netlist's timing.
+* The sign-off reports used by the check were copied beside the build from
+  the runs' own sign-off folders. The sign-off was not run again.

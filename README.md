@@ -102,6 +102,8 @@ placed tile against its RTL, and the early sign-off of both levels.
 | `make top-place`, `top-stitch`, `top-cts`, `top-detail-route`, `top-eco`, `top-gds`, `top-views` | the top's layout stages, each rerun only when its inputs' content changes |
 | `make check-floorplan` | the tile's floorplan and scan targets |
 | `make equiv-rast_tile` | placed tile against RTL |
+| `make handoff` | the hand-off views of both levels (stream, LEF, netlists, SPEF, SDC of each mode and corner, Liberty at SS, TT and FF, and the top's power figures) in `build/handoff/`, from the routed databases |
+| `make -j4 handoff-check` | reads the views back in OpenSTA and KLayout and fails where they differ from the sign-off of the same layout or from each other |
 | `make checks` | the project's own checks on both levels: flat timing, insertion delay, scan shift, four-state reset, SLVT share, outline and channels, gated flops, power |
 | `make check-rtl-frozen`, `make rtl-freeze` | the RTL against its frozen hashes; writing the hashes anew |
 | `make model-test` | reference model unit tests |
@@ -122,4 +124,6 @@ about 11 GB.
 - doc/interface.rst: ports, records, registers and the outcome of meeting
   requests.
 - doc/design_review.rst: the review findings and what covers each.
+- doc/integration.rst: what the chip integrator needs: outline, pins, supply,
+  clocks, resets, budgets, scan, views and open items.
 - runs/: the run table and a record of each run that decided something.
