@@ -324,10 +324,10 @@ databases, and ``make handoff-check`` reads them back.
 The SDC is per corner because a port delay that counts from the registers'
 clock arrival differs between corners. In the block's own sign-off each port
 delay counts from a register near the mean, which also gives output paths
-the reconvergence credit of their shared clock path. A number cannot carry
-that credit, so output paths in the hand-off SDC are pessimistic. On the
-tile the worst setup at FF, an output path, reads back 17.5 ps below the
-sign-off's for that reason.
+the reconvergence credit of the clock path that the two have in common. A
+number cannot carry that credit, so output paths in the hand-off SDC are
+pessimistic. On the tile the worst setup at FF, an output path, reads back
+17.5 ps below the sign-off's for that reason.
 
 Read back in OpenSTA against the sign-off of the same layout, the hand-off
 views give the top's setup slack at SS in ``func`` and its worst hold slack
