@@ -28,3 +28,6 @@ r23,2026-12-21,rast_top,routed,-282.1,,-22.6,,0,,,reset synchronizer's scan term
 r24,2026-12-21,rast_top,routed,-213.9,,-14.8,,0,,,sent-quad and held-cycle counters in the south band (commit 170fe04); placed -64.4 ps; routed figures before the ECO; the ECO with a 15 ps hold margin added 3035 hold buffers and its reroute left 50 faults so extraction refused it
 r25,2026-12-21,rast_top,signed off open,-140.9,-12480,-11.4,1,0,65609,8886.4,as r24 with the ECO's hold margin at 5 ps (commit def9774) and port buffers on apb_presetn apb_psel and rst_n; whole sign-off at commit 7178e52: SIGNOFF OPEN with 25 passed and ir slack electrical open under pending rows
 r26,2026-12-21,rast_tile,signed off,28.1,0,11.2,0,0,11263,1923.0,whole sign-off run again on the layout of r18 with the frozen RTL at commit f51f842: SIGNOFF PASS; the ECO stage added after it found nothing to repair
+r27,2026-12-21,rast_top,placed power,-599.3,,,,,,,column window registers (commit 49e3e6b) on the stitched placement with the tile of r26: full 40.01 mW; partial 37.32 mW (93.3%); idle 2.88 mW (7.2%) against 36.96 / 31.25 (84.6%) / 1.79 mW (4.8%) for the baseline placed the same way (placed -50.3 ps); the trunk code built no trunk and repair buffers took 12.9 mW at partial; reverted
+r28,2026-12-21,rast_top,placed power,-241.1,,,,,,,C taking primitives from the port and walker row starts only for several rows (commit 8fca460): full 36.45 mW; partial 29.28 mW (80.3%); idle 1.79 mW (4.9%); kept
+r29,2026-12-21,rast_top,placed power,-382.7,,,,,,,tile third stage loaded only for covered quads (commit 41596b8) on top of r28 with the new tile: full 36.61 mW; partial 29.10 mW (79.5%); idle 1.97 mW (5.4%); kept

@@ -47,7 +47,7 @@ is not.
 | Flops behind clock gates | 90% | 99.75% tile, 99.44% top | `make check-gated-flops-rast_tile` and `-rast_top` |
 | Scan | every flop on a chain | 40,561 flops on 8 chains, each traced and shifted on the routed netlists | r25, `make check-scan-rast_top` |
 | Idle power | 15% of full | 7.2% of full at SS (2.57 of 35.71 mW); at TT 1.80 of 43.17 mW; from the testbench's full, partial and idle runs | r25, `make check-power-rast_top` |
-| Partial-load power | 45% of full | 89.9% of full at SS (32.09 mW), 90.0% at TT (38.85 mW); open | r25 |
+| Partial-load power | 45% of full | 89.9% of full at SS (32.09 mW), 90.0% at TT (38.85 mW); open. On the placed top 84.6% before and 79.5% after the front-end and tile measures, routed top not rebuilt | r25, r27 to r29 |
 | Maximum slew at the top | Liberty limits | 4,176 pins over at SS, most at the tiles' window inputs; open | r25 |
 
 ## Status
@@ -69,7 +69,8 @@ Open, each with its figure in signoff/pending: the top's setup and hold
 slack (the broadcast's column trunks, review row A1; a register stage at
 each trunk's foot is the candidate, which the frozen RTL would need an
 issue for), maximum slew, the top's static drop (no M7 strap in the strips),
-the partial-load power target, which the design misses as it stands, flat
+the partial-load power target, which the design misses after three
+measures (runs r27 to r29, best 79.5% of full on the placed top), flat
 timing over the hierarchy, and the channels' contents after the ECO. The top
 is not signed off.
 
