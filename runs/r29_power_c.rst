@@ -120,6 +120,16 @@ placement noise. The measure is kept for its small gain at partial load and
 because it costs no area, but it does not reach the tiles' work on a new
 primitive, which stays at about 11.9 mW.
 
-The tile's whole sign-off run on this layout is recorded in the run table.
+The tile's whole sign-off run on this layout, at commit 63a90f1 with four
+jobs, passed:
+
+.. code-block:: text
+
+   figures: ... synth_cells=11320 die_area_um2=3496.4 core_area_um2=3184.3
+   cell_area_um2=1888.6 ... setup_slack_ns=0.024204 hold_slack_ns=0.010578
+   SIGNOFF PASS rast_tile: 27 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults
+
+The die stays within the outline goal of 3,700 um2.
 Placed setup of the top fell to -382.7 ps against -241.1 ps with the old
 tile; the worst path was not traced.
