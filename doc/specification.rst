@@ -29,16 +29,15 @@ Units
      - Contents
    * - link register, skid
      - north band
-     - The link register takes a primitive that the cull register cannot
-       take straight from ``tri_data``. The two-entry skid is written only
-       when the cull register cannot take the link register's primitive, so
-       at partial load primitives pass through one register. ``tri_ready``
-       is registered.
+     - The link register takes ``tri_data`` at every edge where ``tri_valid``
+       and ``tri_ready`` are both 1. The two-entry skid is written only when
+       the cull register cannot take the primitive, so at partial load
+       primitives pass through one register. ``tri_ready`` is registered.
    * - cull, cull register C
      - north band
-     - The edge sum and the box check are made on each primitive in the
-       link register, the skid or C. A degenerate primitive is counted in
-       ``CULLED`` and never reaches the walker.
+     - The edge sum and the box check are made on each primitive on its way
+       into C. A degenerate primitive is counted in ``CULLED`` and never
+       enters C.
    * - walker
      - north band
      - Holds the current primitive and steps from window to window by adding
@@ -95,10 +94,10 @@ and credits available. A primitive is taken at edge n.
      - Where the primitive or its first window is
      - Cycle
    * - n
-     - cull register C, or the link register when C cannot take it
+     - link register
      -
    * - n+1
-     - cull register C, offered to the walker
+     - cull register C
      -
    * - n+2
      - walker, as its current window
@@ -886,8 +885,8 @@ holds a valid window or one is arriving (``win_active``), and gates on its
 stage data registers, loaded by the arriving valid and not ``hold``. The
 record register is also gated by the quad's covered flag (``quad_early``),
 so an unsent quad never reaches the record, while all four pixels of a sent
-quad are loaded. The third stage's plane registers load only for a covered quad
-(see Partial-load measures). At least 90% of the flops are behind
+quad are loaded. The third stage's plane registers load for every valid
+window, covered or not. At least 90% of the flops are behind
 gates. With no primitives the walker, the bands' data registers and the
 tiles are gated off, so idle power is the clock trunk and leakage.
 
@@ -925,141 +924,6 @@ settled.
 
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
-
-Partial-load measures
-~~~~~~~~~~~~~~~~~~~~~
-
-Partial load costs a new primitive in every window. The link register, C,
-the walker, the window registers, the trunks and the active tiles take a new
-value on every operand bit, while the windows of a large triangle differ only
-in their origin and ``hold`` keeps the tiles still three cycles in four. The
-placed estimate of run r17 splits the loads as below, and 45% of its full
-load is 14.2 mW.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - Unit (placed top, SS, mW)
-     - Full
-     - Partial
-     - Idle
-   * - link register, skid, cull register
-     - 0.08
-     - 1.83
-     - 0.02
-   * - walker
-     - 0.25
-     - 2.37
-     - 0.02
-   * - window registers and column trunks
-     - 1.17
-     - 6.40
-     - 0.06
-   * - sixteen tiles
-     - 19.30
-     - 11.85
-     - 1.13
-   * - packer
-     - 10.50
-     - 4.04
-     - 0.25
-   * - total
-     - 31.62
-     - 27.27
-     - 1.58
-
-The activity of the partial-load run of the routed top (run r25) over its
-load window gives the counts that size the measures: 513 windows, 1,160
-active tile windows (2.26 per window), 1.50 active tile columns and 1.16
-active pairs per window, and 1,026 covered quads, so 88% of the active tiles
-send their quad. On the routed top of run r25 (32.09 mW at partial load,
-35.71 mW at full) the column trunks' buffers and wires take 4.78 mW at
-partial load and 0.61 mW at full, and the sixteen tiles 11.48 and 19.30 mW.
-The three measures below keep the pipeline of this
-document, three edges from a primitive's take to its first window's issue
-and six cycles from issue to the first group.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 10 62
-
-   * - Register
-     - Bits
-     - Loads at an edge where
-   * - cull register C, from ``tri_data``
-     - 672
-     - a primitive is taken, the link register and the skid are empty, and C
-       is empty, gives its primitive to the walker or drops it as degenerate
-   * - cull register C, from the queue head
-     - 672
-     - the head is live and C is empty without ``hold``, or gives its
-       primitive to the walker
-   * - link register
-     - 672
-     - a primitive is taken and C does not take it from ``tri_data``
-   * - skid entry
-     - 673
-     - the link register's primitive is neither moved into C nor dropped
-   * - walker row start (``lower_*``)
-     - 273
-     - the walker takes a primitive whose box spans more than one window
-       row, or steps into a new row
-   * - tile third-stage registers (plane values, zmin, zmax, masks)
-     - 308
-     - the second stage holds a valid window whose quad is covered, without
-       ``hold``
-
-**A. Column window registers.** The window registers are one copy for each
-tile column instead of one for each pair, at the same pipeline stage in the
-north band, and each loads only when a tile of its own column is active. A
-column trunk then changes only when its column takes a window. On the counts
-above the trunks switch for 1.50 columns per window instead of 2 x 1.16 =
-2.32, which saves about 1.5 of their 4.3 mW (1.7 of 4.78 mW on the routed
-top), while the registers load 1.50
-copies per window instead of 1.16, which costs about 0.6 of their 2.1 mW. The
-net gain is about 0.9 mW at partial load. At full load all four copies load
-where two did, about 0.3 mW more. The flop count of the window registers
-doubles to 2,692. Measured on the placed top (run r27), A raised partial
-load to 93.3% of full, because the placement's trunk code builds trunk
-buffers only for nets that reach two columns, and it is not built. The pair
-registers stay.
-
-**B. One register copy per primitive in the front end.** C takes a primitive
-straight from ``tri_data`` when nothing older waits, so at partial load the
-link register and the skid are never written and C is the one full-width
-copy before the walker. A primitive taken from ``tri_data`` at edge n is
-offered to the walker only after one edge without ``hold`` has passed, so it
-still reaches the walker at n+2 and the schedule of this document is kept.
-A degenerate primitive that enters C this way is dropped at the next edge
-and counted in ``CULLED``, and one in the link register or the skid is
-dropped at the queue head as before. ``tri_ready`` keeps its rule over the
-link register and the skid. The walker's row-start registers load only for
-a box of more than one window row, which no partial-load primitive has. The
-link register's load is about half of the front end's 1.83 mW, and the
-row-start registers with the row-step adders behind them about 0.5 mW of the
-walker's 2.37 mW, so B saves about 1.3 mW at partial load and nothing at full
-load.
-
-**C. Planes only for covered quads.** The tile's third-stage registers (the
-plane values, zmin, zmax and the outer and inner masks) load only when the
-quad is covered (the value that ``quad_early`` takes at the same edge), so the
-rounding and clamping behind them switch only for quads that are sent. The
-enable reaches the stage's clock gate from the edge tests of the third stage
-with the gate's early clock. On the partial load only 134 of the 1,160 active
-tile windows are uncovered, because a small triangle's box is tight, so C
-saves about 0.2 mW. Full load covers every quad and is unchanged.
-
-Together the three measures save about 2.4 mW of 27.27 mW on paper, which
-leaves partial load near 79% of full load. None of them touches what
-dominates, the tiles' work on a new primitive in every active tile window
-(11.85 mW) and the packer's records (4.04 mW), which partial load pays for
-every quad that it sends. They are built and measured one at a time on the
-placed top, full load measured the same way each time, and each is kept only
-if it lowers the partial share.
-
-Measured on the placed top, B and C took partial load from 84.6% to 79.5%
-of full load (runs r28 and r29), with idle load at 5.4%.
 
 Credit link
 -----------

@@ -130,9 +130,7 @@ module rast_tile (
   assign en_root = any_busy & ~hold;
   assign en_s1 = win_active & ~hold;
   assign en_s2 = s1_valid & ~hold;
-  // Third-stage registers load only for a covered quad, the only one whose record is taken. The enable comes
-  // from this stage's edge tests and must meet the gate's early clock.
-  assign en_s3 = s2_valid & covered & ~hold;
+  assign en_s3 = s2_valid & ~hold;
   assign en_s4 = quad_early & ~hold;
 
   clock_gate u_cg_root (

@@ -11,13 +11,10 @@ module rast_skid (
   output logic [671:0] head_data,
   output logic         head_degenerate,
   input  logic         head_pop,
-  input  logic         cull_free,
-  output logic         direct,
   output logic         taken,
   output logic         busy
 );
 
-  logic         take;
   logic         link_load;
   logic         link_clk;
   logic         link_valid;
@@ -36,10 +33,8 @@ module rast_skid (
   logic [1:0]   next_count;
   logic [2:0]   next_occupancy;
 
-  // link register, written only when the cull register cannot take the primitive from the port
-  assign take = tri_valid & tri_ready;
-  assign direct = take & !head_valid & cull_free;
-  assign link_load = take & !direct;
+  // link register
+  assign link_load = tri_valid & tri_ready;
 
   clock_gate u_link_gate (
     .clk         (clk),
@@ -55,10 +50,8 @@ module rast_skid (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
-      taken <= 1'b0;
     end else begin
       link_valid <= link_load;
-      taken <= take;
     end
   end
 
@@ -115,6 +108,7 @@ module rast_skid (
     end
   end
 
+  assign taken = link_valid;
   assign busy = head_valid;
 
 endmodule

@@ -57,8 +57,6 @@ module rast_top (
   logic         primitive_valid;
   logic [671:0] primitive_data;
   logic         walker_take;
-  logic         cull_free;
-  logic         direct;
 
   // walker
   logic        window_valid;
@@ -154,8 +152,6 @@ module rast_top (
     .head_data       (head_data),
     .head_degenerate (head_degenerate),
     .head_pop        (head_pop),
-    .cull_free       (cull_free),
-    .direct          (direct),
     .taken           (primitive_taken),
     .busy            (unit_busy[0])
   );
@@ -164,9 +160,6 @@ module rast_top (
     .clk             (clk),
     .rst_n           (north_reset_n),
     .test_mode       (test_mode),
-    .tri_data        (tri_data),
-    .direct          (direct),
-    .cull_free       (cull_free),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_degenerate (head_degenerate),
@@ -175,9 +168,10 @@ module rast_top (
     .hold            (hold_north),
     .primitive_valid (primitive_valid),
     .primitive_data  (primitive_data),
-    .culled          (primitive_culled),
-    .busy            (unit_busy[1])
+    .culled          (primitive_culled)
   );
+
+  assign unit_busy[1] = primitive_valid;
 
   rast_walker u_walker (
     .clk             (clk),

@@ -81,7 +81,6 @@ module rast_walker (
   logic        take_select;
   logic        step;
   logic        new_row;
-  logic        multiple_rows;
   logic        constant_clk;
   logic        current_clk;
   logic        lower_clk;
@@ -110,7 +109,6 @@ module rast_walker (
   assign walker_take = !hold & take_select;
   assign step = !hold & window_valid & !last_window;
   assign new_row = step & last_column;
-  assign multiple_rows = (start_ymin[14:3] != start_ymax[14:3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,10 +241,10 @@ module rast_walker (
     last_row <= next_last_row;
   end
 
-  // first window of the next row, never read in a box of one window row
+  // first window of the next row
   clock_gate u_lower_gate (
     .clk         (clk),
-    .enable      ((walker_take & multiple_rows) | new_row),
+    .enable      (walker_take | new_row),
     .test_enable (test_mode),
     .gated_clk   (lower_clk)
   );
