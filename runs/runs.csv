@@ -32,4 +32,4 @@ h1,2026-12-21,rast_top,hand-off views,-140.9,,-11.4,,,,,views of r25 (top) and r
 r27,2026-12-21,rast_top,placed power,-599.3,,,,,,,column window registers (commit 49e3e6b) on the stitched placement with the tile of r26: full 40.01 mW; partial 37.32 mW (93.3%); idle 2.88 mW (7.2%) against 36.96 / 31.25 (84.6%) / 1.79 mW (4.8%) for the baseline placed the same way (placed -50.3 ps); the trunk code built no trunk and repair buffers took 12.9 mW at partial; reverted
 r28,2026-12-21,rast_top,placed power,-241.1,,,,,,,C taking primitives from the port and walker row starts only for several rows (commit 8fca460): full 36.45 mW; partial 29.28 mW (80.3%); idle 1.79 mW (4.9%); kept
 r29,2026-12-21,rast_top,placed power,-382.7,,,,,,,tile third stage loaded only for covered quads (commit 41596b8) on top of r28 with the new tile: full 36.61 mW; partial 29.10 mW (79.5%); idle 1.97 mW (5.4%); kept
-r29,2026-12-21,rast_tile,signed off,24.2,0,10.6,0,0,11320,1888.6,third stage gated by coverage (commit 41596b8); whole sign-off run with -j 4: SIGNOFF PASS; die 3496.4 um2 against the 3700 um2 goal
+r29t,2026-12-21,rast_tile,signed off,24.2,0,10.6,0,0,11320,1888.6,third stage gated by coverage (commit 41596b8); whole sign-off run with -j 4: SIGNOFF PASS; die 3496.4 um2 against the 3700 um2 goal
