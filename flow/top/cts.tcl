@@ -336,7 +336,10 @@ detailed_placement
 # repair with propagated clocks
 # The constraints are read again now that the tree stands, so that the port delays count from the registers'
 # mean arrival at each corner.
+# The wires are estimated first, so that the reference registers of the port budgets are found on loaded nets.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 foreach inst [$block getInsts] {
@@ -345,7 +348,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 180
 join_fences
 detailed_placement
 
@@ -354,9 +357,20 @@ repair_timing -setup -skip_last_gasp
 join_fences
 detailed_placement
 
+# Hold is repaired here with a margin, on estimated wires, so that the routed ECO has little left to add. The
+# ECO's reroute has cost 12 to 16 ps of hold (runs r19, r25).
+# Nets kept from repair are opened to it for hold alone: records of the lower rows run straight from the tile to
+# the packer's slots, which clock up to 75 ps after the tile flops, and missed hold at FF by 21 ps (run r31).
 set before_hold [llength [$block getInsts]]
+set kept_nets [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : ""}}] {}]
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
 estimate_parasitics -placement
-repair_timing -hold -skip_last_gasp
+repair_timing -hold -hold_margin 20 -skip_last_gasp
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 join_fences
 detailed_placement

@@ -60,11 +60,10 @@ set array_width [expr {4 * $tile_width + 3 * $channel}]
 set array_height [expr {4 * $tile_height + 3 * $channel}]
 
 # M7 straps of the grid
-# Four straps to each tile column, two of each net, all land on the tile at least 2.8 um from its edges. They
-# feed its M6 straps and the bands' rails, and keep their via stacks away from the channels' mouths into the
-# bands, which are the busiest horizontal routes of the top.
+# Six straps to each tile column, three of each net, feed its M6 straps and the bands' rails. Five land on the
+# tile, the first 2.8 um from its edge, and the sixth in the channel beside it.
 set m7_strap_width 0.288
-set m7_strap_pitch [expr {($tile_width + $channel) / 2}]
+set m7_strap_pitch [expr {($tile_width + $channel) / 3}]
 set m7_power_share [expr {2 * ($m7_strap_width + $m7_pitch) / $m7_strap_pitch}]
 set m7_over_tile [expr {$tile_width * (1.0 - $derate) / $m7_pitch * (1.0 - $m7_power_share)}]
 
@@ -85,13 +84,15 @@ set strip [expr {ceil($strip / $x_step) * $x_step}]
 # Registers keep their module's name, so they are sorted by it. The counters of sent quads and of held cycles
 # count events of the south band, so they stand there: from the north band their increments and clock gate
 # enables crossed the die in one cycle and missed setup by up to 229 ps after placement (run r23). Their values
-# cross it only on the way to the response register of an APB read. Patterns name them with and without the
-# backslashes that the database may keep in escaped names. Unnamed logic then joins the band of the
-# cells it is wired to, nearest first, skipping nets wide enough to span the die.
+# cross it only on the way to the response register of an APB read. Each band's reset register stands in its
+# band: left to the vote below, the north band's was placed in the south band, and its resets went up and down
+# the die (run r32). Patterns name them with and without the backslashes that the database may keep in escaped
+# names. Unnamed logic then joins the band of the cells it is wired to, nearest first, skipping nets wide enough
+# to span the die.
 set band_modules {
     apb {u_apb.* u_apb_reset_sync.*}
-    north {u_core_reset_sync.* u_skid.* u_cull.* u_walker.* u_issue.* u_regs.*}
-    south {u_sideband.* u_packer.* {u_regs.g_counter\[3\].*} {u_regs.g_counter\\\[3\\\].*}
+    north {u_core_reset_sync.* north_reset_n* u_skid.* u_cull.* u_walker.* u_issue.* u_regs.*}
+    south {south_reset_n* u_sideband.* u_packer.* {u_regs.g_counter\[3\].*} {u_regs.g_counter\\\[3\\\].*}
            {u_regs.g_counter\[4\].*} {u_regs.g_counter\\\[4\\\].*}}
 }
 

@@ -9,14 +9,56 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 straps in step with the placed tile columns, the first 2.8 um inside the first column
+# M7 straps
+# Band rails are fed only where an M7 strap of their net stands, and the drop along a rail grows with the square of
+# the span. At a pitch of half a column (35.5 um for each net) the south band dropped 2.8% between straps and
+# 5.9% at the west edge, fed from one end (run r25). A third of a column (23.7 um) brings the middle of a span to
+# about 1.3%. The straps stay in step with the tile columns, the first 2.8 um inside each column, and each net
+# gets one more strap within 2 um of each core edge, in the strips, where the rails end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set columns [lsort -integer -unique [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "rast_tile" ? [[$inst getBBox] xMin] : [continue]}}]]
 set column_pitch [expr {([lindex $columns end] - [lindex $columns 0]) / double([llength $columns] - 1) / $dbu}]
-set m7_strap_pitch [expr {round($column_pitch / 2 * $dbu / 2) * 2.0 / $dbu}]
-set m7_offset [expr {fmod([lindex $columns 0] / double($dbu) + 2.8 - $core_margin, $m7_strap_pitch)}]
+set m7_strap_pitch [expr {round($column_pitch / 3 * $dbu / 2) * 2.0 / $dbu}]
+set m7_first [expr {[lindex $columns 0] / double($dbu) + 2.8}]
+set core_x0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set m7_x {}
+for {set x [expr {$m7_first - ceil(($m7_first - $core_x0) / $m7_strap_pitch) * $m7_strap_pitch}]} {$x < $core_x1} \
+        {set x [expr {$x + $m7_strap_pitch / 2}]} {
+    if {$x >= $core_x0 + 0.5 && $x + $m7_strap_width <= $core_x1 - 0.5} {
+        lappend m7_x $x
+    }
+}
+set m7_straps {}
+foreach x $m7_x {
+    set net [expr {round(($x - $m7_first) / ($m7_strap_pitch / 2)) % 2 == 0 ? "VDD" : "VSS"}]
+    lappend m7_straps [list $net $x]
+}
+proc nearest {net x} {
+    global m7_straps
+    set best 1e9
+    foreach strap $m7_straps {
+        if {[lindex $strap 0] eq $net} {
+            set best [expr {min($best, abs([lindex $strap 1] - $x))}]
+        }
+    }
+    return $best
+}
+foreach edge [list [expr {$core_x0 + 0.6}] [expr {$core_x1 - 0.6 - $m7_strap_width}]] {
+    set step [expr {$edge < $die_width / 2 ? 1.2 : -1.2}]
+    foreach net {VDD VSS} {
+        if {[nearest $net $edge] > 2.0} {
+            set x $edge
+            while {[nearest VDD $x] < 1.0 || [nearest VSS $x] < 1.0} {
+                set x [expr {$x + $step}]
+            }
+            lappend m7_straps [list $net $x]
+        }
+    }
+}
+puts "M7 straps: [llength $m7_straps], pitch [format %.3f $m7_strap_pitch] um for each net"
 
 # mesh and straps
 # M8 and M9 carry only supply, so their mesh is dense. The M7 straps are the only supply wires on the
@@ -24,8 +66,11 @@ set m7_offset [expr {fmod([lindex $columns 0] / double($dbu) + 2.8 - $core_margi
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
-    -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -offset $m7_offset
+foreach strap $m7_straps {
+    lassign $strap net x
+    add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch [expr {$core_x1 - $core_x0}] \
+        -offset [format %.3f [expr {$x - $core_x0}]] -number_of_straps 1 -nets $net
+}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}

@@ -32,10 +32,25 @@ proc ports {pattern} {
 set middle [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$middle - 0.48 + 0.009}] $die_height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 0.48 + 0.009}] $die_height] -force_to_die_boundary
-spread [concat [ports tri_data*] [ports tri_valid] [ports tri_ready]] M5 $die_height 4.0
+# The handshake pins stand in the middle, beside the clock, and each lane's valid and credit pins in the middle of
+# its data. At the ends of the edges, up to 230 um from the logic that they belong to, lane_valid missed its output
+# budget by 198 ps (run r36).
+set link [ports tri_data*]
+set half [expr {[llength $link] / 2}]
+spread [concat [lrange $link 0 [expr {$half - 1}]] [ports tri_valid] [ports tri_ready] [lrange $link $half end]] \
+    M5 $die_height 4.0
 
 # south edge
-spread [concat [ports lane_data*] [ports lane_valid*] [ports lane_credit*]] M5 0.0 0.0
+set lane_pins {}
+set lane_data [ports lane_data*]
+set lane_width [expr {[llength $lane_data] / [llength [ports lane_valid*]]}]
+foreach lane [lsort -integer [lmap port [ports lane_valid*] {regexp -inline {[0-9]+} $port}]] {
+    set first [expr {$lane * $lane_width}]
+    set middle [expr {$first + $lane_width / 2}]
+    lappend lane_pins {*}[lrange $lane_data $first [expr {$middle - 1}]] "lane_valid\[$lane\]" "lane_credit\[$lane\]" \
+        {*}[lrange $lane_data $middle [expr {$first + $lane_width - 1}]]
+}
+spread $lane_pins M5 0.0 0.0
 
 # scan inputs, east edge
 # The south band and the last tile row fill two chains, and the north band with the other three rows five, so the

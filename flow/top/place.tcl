@@ -18,24 +18,90 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# column trunks
-# Each operand bit goes to mirrored pins on both sides of its pair channel, so a single Steiner tree per bit
-# branches across every row channel. Instead each tile column gets its own trunk, driven by a buffer at the
-# foot of the north band right above the column's pins, so that it runs straight down on M7 over the tiles.
-# The two trunks of a pair join in the band. Trunks are kept from later buffering, whose repeaters could only
-# stand in the channels and would pull the trunks there.
-set trunk_master [$db findMaster BUFx6f_ASAP7_75t_R]
+# broadcast trunks
+# Each operand bit of a pair register feeds one trunk buffer at the foot of the north band above each column's
+# pins. A trunk runs straight down on M7 over the tiles and gets a repeater in every row channel that it crosses,
+# right above the next row's pins, so that no span is longer than one tile and one channel. The dense trunks load
+# each span with about 28 fF, so trunk buffers and repeaters are of the strongest size that fits the channel rows.
+# All of these cells stand in rows of their own, so that legalizing moves none of them off its wire.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set north [$block findGroup north_band]
 set band_foot [expr {round(($array_y0 + $array_height) * $dbu) + 540}]
+set row_dbu 270
+set site_dbu 54
+set channel_dbu [expr {round($channel * $dbu)}]
 
-# Each column's trunk buffers stand over its pins in enough rows that neighbours never overlap, so that
-# legalizing moves none of them off its trunk.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rast_tile"} {
+        lappend tiles $inst
+    }
+}
+set column_edges [lsort -integer -unique [lmap inst $tiles {[$inst getBBox] xMin}]]
+set row_edges [lsort -integer -unique -decreasing [lmap inst $tiles {[$inst getBBox] yMin}]]
+set tile_dbu [expr {round($tile_width * $dbu)}]
+set tile_height_dbu [expr {round($tile_height * $dbu)}]
+
 set operands [llength [lsearch -all -inline -not [lmap mterm [[$db findMaster rast_tile] getMTerms] {
     expr {[string match win_* [$mterm getName]] ? [$mterm getName] : ""}}] {}]]
 set operands [expr {$operands - 1}]
 set trunk_rows [expr {int(ceil(1.3 * $operands * [$trunk_master getWidth] / ($tile_width * $dbu)))}]
+set repeater_rows [expr {int(ceil(1.3 * $operands * [$repeater_master getWidth] / ($tile_width * $dbu)))}]
+
+proc hand_place {name master group input output x y} {
+    global block site_dbu
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
+    $inst setLocation [expr {$x / $site_dbu * $site_dbu}] $y
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
+proc pin_x {iterm} {
+    set box [$iterm getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# The chain down one column: the driver feeds the first row's pin and a repeater in the channel above the next row,
+# and so on down to the last row that has a pin, with a repeater in every channel on the way.
 set kept {}
+set repeaters 0
+proc column_chain {prefix driver_net iterms slot rows} {
+    global block repeater_master row_edges tile_height_dbu row_dbu kept repeaters
+    set by_row {}
+    foreach iterm $iterms {
+        dict set by_row [lsearch -exact $row_edges [[[$iterm getInst] getBBox] yMin]] $iterm
+    }
+    set net $driver_net
+    set x [pin_x [dict get $by_row [lindex [lsort -integer [dict keys $by_row]] 0]]]
+    for {set row 0} {$row <= [tcl::mathfunc::max {*}[dict keys $by_row]]} {incr row} {
+        if {$row > 0} {
+            set y [expr {[lindex $row_edges $row] + $tile_height_dbu + 540 + ($slot % $rows) * $row_dbu}]
+            set next [odb::dbNet_create $block ${prefix}_${row}]
+            lappend kept $next
+            set width [$repeater_master getWidth]
+            hand_place ${prefix}_repeater_$row $repeater_master NULL $net $next [expr {$x - $width / 2}] $y
+            incr repeaters
+            set net $next
+        }
+        if {[dict exists $by_row $row]} {
+            set iterm [dict get $by_row $row]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
+# The nets from the pair registers to the trunk buffers are kept apart, to be routed through the band once the
+# registers are placed.
 set trunks 0
+set column_slots {}
+set feeds {}
 foreach net [$block getNets] {
     set columns {}
     foreach iterm [$net getITerms] {
@@ -48,26 +114,42 @@ foreach net [$block getNets] {
     if {[dict size $columns] < 2} {
         continue
     }
+    lappend feeds $net
     dict for {column iterms} $columns {
         set name column_trunk_$trunks
-        set buffer [odb::dbInst_create $block $trunk_master $name]
         set trunk [odb::dbNet_create $block ${name}_out]
         lappend kept $trunk
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $trunk
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $trunk
-        }
-        $north addInst $buffer
-        set pin [[lindex $iterms 0] getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}]
-        $buffer setLocation $x [expr {$band_foot + ($trunks % $trunk_rows) * 270}]
-        $buffer setPlacementStatus FIRM
+        set x [expr {[pin_x [lindex $iterms 0]] - [$trunk_master getWidth] / 2}]
+        dict incr column_slots $column
+        set slot [dict get $column_slots $column]
+        hand_place $name $trunk_master $north $net $trunk $x [expr {$band_foot + ($slot % $trunk_rows) * $row_dbu}]
+        column_chain column_trunk_$trunks $trunk $iterms $slot $repeater_rows
         incr trunks
     }
 }
-puts "column trunks: $trunks in $trunk_rows rows"
+puts "broadcast: $trunks column trunks in $trunk_rows rows, $repeaters channel repeaters"
+
+# tile enables
+# Each tile's win_active bit gets a buffer at the band's foot above its column and a repeater in each row channel on
+# the way down, in rows below the trunk repeaters.
+set enables 0
+foreach inst $tiles {
+    set iterm [$inst findITerm win_active]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lappend feeds $net
+    set name enable_trunk_$enables
+    set trunk [odb::dbNet_create $block ${name}_out]
+    lappend kept $trunk
+    set x [expr {[pin_x $iterm] - [$trunk_master getWidth] / 2}]
+    set row [lsearch -exact $row_edges [[$inst getBBox] yMin]]
+    hand_place $name $trunk_master $north $net $trunk $x [expr {$band_foot + ($trunk_rows + 1 + $row) * $row_dbu}]
+    column_chain $name $trunk [list $iterm] [expr {$repeater_rows + 1 + $row}] 1000
+    incr enables
+}
+puts "tile enables: $enables trunks"
 
 # record repeaters
 # Over the tiles only M7 is free, and the column trunks take it. Records of the upper two tile rows leave
@@ -75,16 +157,7 @@ puts "column trunks: $trunks in $trunk_rows rows"
 # strip. An inner column sends the records of the two thirds of its edge nearer its pair channel there and
 # the rest to the centre channel, which takes them from both inner columns. The quad_early and quad_valid
 # bits feed the hold and go straight, since the detour would cost them a third of the period.
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "rast_tile"} {
-        lappend tiles $inst
-    }
-}
-set column_edges [lsort -integer -unique [lmap inst $tiles {[$inst getBBox] xMin}]]
-set row_edges [lsort -integer -unique -decreasing [lmap inst $tiles {[$inst getBBox] yMin}]]
 set strip_dbu [expr {round($strip * $dbu)}]
-set tile_dbu [expr {round($tile_width * $dbu)}]
 set gaps [list [list [expr {[lindex $column_edges 0] - $strip_dbu}] [lindex $column_edges 0]]]
 foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
     lappend gaps [list [expr {$left + $tile_dbu}] $right]
@@ -127,9 +200,7 @@ foreach inst $tiles {
 # The repeaters below the gaps join the south band's fence. The legalizer keeps cells of no fence out of it, and
 # repair gives each new buffer its driver's fence, so outside it these repeaters and every buffer behind them on the
 # way to the pair-packers were pushed up into the channels and strips.
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set channel_dbu [expr {round($channel * $dbu)}]
-set row_dbu 270
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set margin 500
 set array_bottom [expr {round($array_y0 * $dbu)}]
 proc repeater {name input output x y} {
@@ -144,24 +215,59 @@ proc repeater {name input output x y} {
     $buffer setPlacementStatus FIRM
     return [[$buffer getMaster] getWidth]
 }
-set count 0
-set bottom_slots {}
+
+# A record of the top row crosses two more row channels in its gap on the way down, and one of the second row
+# crosses one. Each crossing gets a repeater too, in the same box as the repeaters of the tiles beside it, so that
+# no span in a gap is longer than a tile and a channel. Without them 224 record wires broke the slew limit at SS
+# (run r31).
+set low_rows 6
+set boxes {}
 dict for {key iterms} $repeaters {
     lassign [split $key ,] gap edge
+    set row [lsearch -exact $row_edges $edge]
+    for {set k $row} {$k <= [llength $row_edges] - 2} {incr k} {
+        dict incr boxes $gap,[lindex $row_edges $k] [llength $iterms]
+    }
+}
+set cursors {}
+dict for {box total} $boxes {
+    lassign [split $box ,] gap edge
     lassign [lindex $gaps $gap] x0 x1
     set x0 [expr {$x0 + $margin}]
     set x1 [expr {$x1 - $margin}]
     set y_top [expr {$edge - $margin - $row_dbu}]
     set y_low [expr {$edge - $channel_dbu + $margin}]
-    set y $y_top
-    set x $x0
     set per_column [expr {($y_top - $y_low) / $row_dbu + 1}]
-    set columns [expr {([llength $iterms] + $per_column - 1) / $per_column}]
+    set columns [expr {($total + $per_column - 1) / $per_column}]
     set x_step [expr {max(1, ($x1 - $x0) / $columns)}]
+    dict set cursors $box [list $x0 $y_top $x_step $y_top $y_low]
+}
+proc next_slot {box} {
+    global cursors row_dbu
+    lassign [dict get $cursors $box] x y x_step y_top y_low
+    set slot [list $x $y]
+    set y [expr {$y - $row_dbu}]
+    if {$y < $y_low} {
+        set y $y_top
+        set x [expr {$x + $x_step}]
+    }
+    dict set cursors $box [list $x $y $x_step $y_top $y_low]
+    return $slot
+}
+
+set count 0
+set crossings 0
+set bottom_slots {}
+dict for {key iterms} $repeaters {
+    lassign [split $key ,] gap edge
+    set row [lsearch -exact $row_edges $edge]
+    lassign [lindex $gaps $gap] x0 x1
+    set x0 [expr {$x0 + $margin}]
+    set x1 [expr {$x1 - $margin}]
     set far_x0 [expr {max(round($core_margin * $dbu), $x0 - ($x1 - $x0)) / 54 * 54}]
     set far_x1 [expr {min(round(($die_width - $core_margin) * $dbu) - $margin, $x1 + ($x1 - $x0))}]
     if {![dict exists $bottom_slots $gap]} {
-        dict set bottom_slots $gap [list $far_x0 [expr {$array_bottom - 3 * $row_dbu}]]
+        dict set bottom_slots $gap [list $far_x0 [expr {$array_bottom - (3 + 2 * $low_rows) * $row_dbu}]]
     }
     foreach iterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms] {
         set net [$iterm getNet]
@@ -170,14 +276,16 @@ dict for {key iterms} $repeaters {
         lappend kept $second
         $iterm disconnect
         $iterm connect $first
-        set width [repeater record_near_$count $first $second $x $y]
+        set width [repeater record_near_$count $first $second {*}[next_slot $gap,$edge]]
+        for {set k [expr {$row + 1}]} {$k <= [llength $row_edges] - 2} {incr k} {
+            set hop [odb::dbNet_create $block record_hop_${count}_$k]
+            lappend kept $hop
+            repeater record_cross_${count}_$k $second $hop {*}[next_slot $gap,[lindex $row_edges $k]]
+            set second $hop
+            incr crossings
+        }
         lassign [dict get $bottom_slots $gap] bottom_x bottom_y
         repeater record_far_$count $second $net $bottom_x $bottom_y
-        set y [expr {$y - $row_dbu}]
-        if {$y < $y_low} {
-            set y $y_top
-            set x [expr {$x + $x_step}]
-        }
         set bottom_x [expr {$bottom_x + $width + 54}]
         if {$bottom_x + $width > $far_x1} {
             set bottom_x $far_x0
@@ -187,12 +295,129 @@ dict for {key iterms} $repeaters {
         incr count
     }
 }
-puts "record repeaters: $count"
+
+# Records of the two lower rows run straight down to the south band, where each gets a repeater below its pin, in
+# rows under the array's edge. Left to repair as nets of the tile's pins, they drove the pair-packers' selects from
+# the tile's weak outputs and broke the slew limit on 1,446 pins (run r31).
+set low 0
+foreach inst $tiles {
+    set row [lsearch -exact $row_edges [[$inst getBBox] yMin]]
+    if {$row < [llength $row_edges] - 2} {
+        continue
+    }
+    set slot 0
+    foreach iterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$inst getITerms]] {
+        if {![string match quad_data* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set first [odb::dbNet_create $block record_low_$low]
+        $iterm disconnect
+        $iterm connect $first
+        set x [expr {[pin_x $iterm] - [$buffer_master getWidth] / 2}]
+        set y [expr {$array_bottom - (1 + ([llength $row_edges] - 1 - $row) * $low_rows + $slot % $low_rows) * $row_dbu}]
+        repeater record_low_$low $first $net [expr {$x / 54 * 54}] $y
+        incr slot
+        incr low
+    }
+}
+puts "record repeaters: $count beside the tiles, $crossings at crossings, $low below the lower rows"
+
+# band crossings
+# A net from one band to the other crosses the array in one cycle. Left to repair, its buffers took the fence of
+# their driver and were pulled back into its band, so the wire went down a channel, up again and down once more
+# (run r35). Each such net gets a trunk of its own down a tile column: a repeater in its band's edge rows, one in
+# every row channel, and one in the other band's edge rows, which drives the loads there. The trunks are built
+# before placement, so that placement buffers none of these nets, and moved over the column nearest the middle of
+# their ends once placement has put those ends.
+proc band_of {inst} {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} {
+        return ""
+    }
+    expr {[$group getName] eq "south_band" ? "south" : "north"}
+}
+set south [$block findGroup south_band]
+set band_crossings {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    set from [band_of [$driver getInst]]
+    if {$from eq ""} {
+        continue
+    }
+    set far {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+            set clocked 1
+        }
+        set band [band_of [$iterm getInst]]
+        if {$band ne "" && $band ne $from} {
+            lappend far $iterm
+        }
+    }
+    if {$clocked || [llength $far] == 0} {
+        continue
+    }
+    set groups [list $north]
+    for {set row 1} {$row < [llength $row_edges]} {incr row} {
+        lappend groups NULL
+    }
+    lappend groups $south
+    if {$from eq "south"} {
+        set groups [lreverse $groups]
+    }
+    foreach iterm $far {
+        $iterm disconnect
+    }
+    set index [llength $band_crossings]
+    set input $net
+    set chain {}
+    foreach group $groups {
+        set name crossing_${index}_[llength $chain]
+        set output [odb::dbNet_create $block ${name}_out]
+        if {[llength $chain] < [llength $groups] - 1} {
+            lappend kept $output
+        }
+        set inst [hand_place $name $trunk_master $group $input $output [lindex $column_edges 0] $band_foot]
+        $inst setPlacementStatus PLACED
+        lappend chain $inst
+        set input $output
+    }
+    foreach iterm $far {
+        $iterm connect $input
+    }
+    lappend band_crossings [list $from $chain]
+}
+puts "band crossings: [llength $band_crossings]"
+
+# The tile's timing view is loaded, but the record nets keep the short hop to their own repeater. Left open to
+# repair, they were buffered against the view's pin limits into the row channels, which then overflowed, and the
+# timing-driven placement's own buffering sent them across the die and back (run r34). Of the nets at the tile
+# pins, only the hold, reset, early and valid bits, which have no repeaters placed by hand, are repaired.
+foreach tile $tiles {
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match quad_data* [[$iterm getMTerm] getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 foreach net $kept {
     $net setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-    if {[string match record_* [$inst getName]] || [string match column_trunk_* [$inst getName]]} {
+    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -234,15 +459,122 @@ dict for {part iterms} $parts {
     puts "scan enable $part: [llength $iterms] loads"
 }
 
+# The feeds from the pair registers are kept from the placement's own buffering, which put strings of the smallest
+# buffers on them (up to 110 ps a stage, run r36), and are buffered by hand once the registers stand.
+foreach net $feeds {
+    $net setDoNotTouch 1
+}
+
 # global placement
-# Band cells stay in their fences. Tiles are fixed.
-global_placement -routability_driven -density 0.6
+# Band cells stay in their fences. Tiles are fixed. Nets are weighted by timing, which kept the bands' control
+# paths together: routed TNS -2.3 ns against -16.5 ns on the same netlist (runs r34, r33).
+global_placement -routability_driven -timing_driven -density 0.6
+
+# feeds through the band
+# Once the pair registers stand, each operand bit gets a branch buffer in its register's row, at the register's x
+# if that lies between the bit's two trunk buffers, else at the nearer one, and the way from the register there
+# gets a repeater every 60 um. An enable bit goes the same way to its one trunk buffer. Left to repair, these nets
+# were buffered with the smallest buffers, up to 2.7 ps/um (run r25).
+set feed_step 60000
+set core_y0 [expr {round($core_margin * $dbu)}]
+set branches 0
+set feed_repeaters 0
+set kept_feeds {}
+foreach net $feeds {
+    $net setDoNotTouch 0
+}
+foreach net $feeds {
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set y [expr {$core_y0 + round(($driver_y - $core_y0) / double($row_dbu)) * $row_dbu}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set feet [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set target [expr {min(max($driver_x, [tcl::mathfunc::min {*}$feet]), [tcl::mathfunc::max {*}$feet])}]
+    set step [expr {$target > $driver_x ? $feed_step : -$feed_step}]
+    set stops {}
+    for {set x [expr {$driver_x + $step}]} {abs($target - $x) > $feed_step / 4 && ($target - $x) * $step > 0} {incr x $step} {
+        lappend stops $x
+    }
+    if {[llength $loads] > 1} {
+        lappend stops $target
+    }
+    if {[llength $stops] == 0} {
+        continue
+    }
+    foreach iterm $loads {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+    }
+    set input $net
+    foreach x $stops {
+        set name [expr {$x == $target && [llength $loads] > 1 ? "broadcast_branch_$branches" : "broadcast_feed_$feed_repeaters"}]
+        set output [odb::dbNet_create $block ${name}_out]
+        lappend kept_feeds $output
+        set inst [hand_place $name $trunk_master $north $input $output $x $y]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+        if {[string match broadcast_branch_* $name]} {
+            incr branches
+        } else {
+            incr feed_repeaters
+        }
+        set input $output
+    }
+    foreach iterm $loads {
+        $iterm connect $input
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
+foreach net $kept_feeds {
+    $net setDoNotTouch 1
+}
+puts "band feeds: $branches branch buffers, $feed_repeaters repeaters"
+
+# The trunks of the band crossings take the column nearest the middle of their two ends, in rows and slots of
+# their own in the channels and the bands' edge rows.
+set column_centres [lmap edge $column_edges {expr {$edge + $tile_dbu / 2}}]
+set crossing_slots {}
+foreach crossing $band_crossings {
+    lassign $crossing from chain
+    set ends [list [lindex [[lindex $chain 0] getLocation] 0] [lindex [[lindex $chain end] getLocation] 0]]
+    set middle [expr {([lindex $ends 0] + [lindex $ends 1]) / 2}]
+    set column 0
+    for {set index 1} {$index < [llength $column_centres]} {incr index} {
+        if {abs([lindex $column_centres $index] - $middle) < abs([lindex $column_centres $column] - $middle)} {
+            set column $index
+        }
+    }
+    dict incr crossing_slots $column
+    set slot [dict get $crossing_slots $column]
+    set x [expr {([lindex $column_edges $column] + 2000 + ($slot % 50) * 1134) / $site_dbu * $site_dbu}]
+    set lane [expr {$slot / 50}]
+    set ys [list [expr {$band_foot + ($trunk_rows + 8 + $lane) * $row_dbu}]]
+    for {set row 1} {$row < [llength $row_edges]} {incr row} {
+        lappend ys [expr {[lindex $row_edges $row] + $tile_height_dbu + 540 + (20 + $lane) * $row_dbu}]
+    }
+    lappend ys [expr {$array_bottom - (3 + 2 * $low_rows + 8 + $lane) * $row_dbu}]
+    if {$from eq "south"} {
+        set ys [lreverse $ys]
+    }
+    foreach inst $chain y $ys {
+        $inst setLocation $x $y
+    }
+}
+dict for {column count} $crossing_slots {
+    puts "band crossings over column $column: $count"
+}
+
 
 # Trunk and record repeaters are legalized once, with little around them, and then stay where they are.
 set moved 0.0
 set hand_placed {}
 foreach inst [$block getInsts] {
-    if {[string match record_* [$inst getName]] || [string match column_trunk_* [$inst getName]]} {
+    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]} {
         $inst setPlacementStatus PLACED
         lappend hand_placed $inst [$inst getLocation]
     }
@@ -260,21 +592,13 @@ puts [format "hand-placed repeaters: %d, largest move %.2f um" [expr {[llength $
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 
-# The tile's timing view is loaded, but the record nets keep the short hop to their own repeater. Left open to
-# repair, they were buffered against the view's pin limits into the row channels, which then overflowed. Of the nets
-# at the tile pins, only the hold, reset, early and valid bits, which have no repeaters placed by hand, are repaired.
-foreach tile $tiles {
-    foreach iterm [$tile getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [string match quad_data* [[$iterm getMTerm] getName]]} {
-            $net setDoNotTouch 1
-        }
-    }
-}
 
 # repeaters
+# Left to its own limit, repair cut long wires every 15 um, a BUFx12f chain at 1.7 ps/um on the reset to the south
+# band (run r30). At 70 um it strung the smallest buffers at 1.9 ps/um (run r35); below 174 um the repair itself
+# warns that the limit adds delay.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 180
 detailed_placement
 
 # scan enable tree
