@@ -8,9 +8,12 @@ of the revised plan added S1 to S4. The changes that the implementation made
 to the plan (the record without position and tag, the packer's arrival mask,
 held bubbles in the schedule, the tile pin edges and column trunks, the link
 register, the window inputs' minimum delay) were reviewed the same way, which
-added A1 to A4. Every fix below is part of the Specification, and the last
-column names the testbench run, or the record in runs/, that covers it. A1
-and A2 are still open.
+added A1 to A4. After the first full pass, the plan's changes for closure
+were reviewed once more, which added B1 to B5, and the specification's
+partial-load measures were reviewed by a reviewer who had only the
+requirements and the specification, which added P1 to P7. Every fix below is
+part of the Specification, and the last column names the testbench run, or
+the record in runs/, that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +243,110 @@ and A2 are still open.
        when the block is enabled, not in reset, and the skid entries and the
        link register hold at most one primitive together.
      - random, apb_reset (primitives offered while a window drains)
+   * - B1
+     - Window registers at each column's head repeat the move of run r20:
+       held in place they cost -119 to -170 ps placed, 22,003 tracks of
+       overflow, tile flops at 663 ps and 11,613 hold buffers against 6,272;
+       left free, the placer gathers them at the walker again.
+     - serious
+     - Repeaters placed by script in every row channel that a trunk
+       crosses, with a branch buffer between the two trunk feet of each
+       pair register's bit, come first and need no RTL change. They brought
+       the broadcast from -140.9 ps (run r25) to no routed miss, so the
+       column heads and their pipeline stage were not built.
+     - runs r30 to r37
+   * - B2
+     - The measures sum on the r17 split to no better than about 57% of full
+       load, the tiles' combinational switching on a fresh primitive had no
+       measure, and narrower registers lower full load too.
+     - serious
+     - Each measure was sized on the measured split, built, and measured on
+       the placed top with full load measured the same way each time. None
+       reaches 45% (P3); the figures stand in the pending list.
+     - runs r27 to r29
+   * - B3
+     - Each net's M7 straps repeat every 35.4 um and the first stand 25 and
+       43 um from the core edge, so band rails are fed from one end over up
+       to 42 um; straps added in the strips would cover one net only.
+     - serious
+     - M7 straps of each net every 23.7 um, a third of a tile column, from
+       the drop's square law on the r25 map, and one strap of each net
+       within 2 um of each core edge. The bands' global route stays within
+       16 tracks of overflow and the detailed route is clean.
+     - run r37; the IR drop of the sign-off
+   * - B4
+     - A channel blockage for all cells but buffers cannot be written with
+       the placer's commands, and would also push out the strap ties and
+       the channel repeaters.
+     - serious
+     - The ECO's setup repair builds no new logic (no remapped cones and no
+       cloned gates); it only sizes cells and adds buffers, which the
+       channels may hold. The outline check enforces the rule.
+     - ``make check-outline-rast_top``, which failed on run r25's two
+       remapped cells
+   * - B5
+     - Hold repair in the ECO with a 5 ps margin lost 12 to 16 ps in the
+       reroute, a 15 ps margin added 3,035 buffers and 50 routing faults, and
+       the flat check's -46.5 ps at the link register was not seen by the
+       sign-off's hold check.
+     - serious
+     - The flat check's miss came from port budgets counted over the tiles'
+       flops with both corners loaded; it now reads the constraints as the
+       sign-off does, one corner at a time. Hold is repaired in the clock
+       tree stage with a 20 ps margin and in the ECO with 18 ps, before the
+       ECO's whole reroute, and the design repair runs in the ECO only on
+       real violations, so the reroute converges with no fault.
+     - flat hold trace record; run r37 and the sign-off's hold at SS and FF
+   * - P1
+     - With measure B, a degenerate primitive at the head of a backed-up
+       queue is dropped but C takes no live primitive at that edge, so the
+       next live primitive issues one cycle after the stated schedule
+       (stream PA, PB, PC, degenerate PD, PE with credits never short).
+     - serious
+     - Measure B was not kept in the design; no run covers the case because
+       the design does not have it.
+     - run r28 (measure B, reverted)
+   * - P2
+     - With measure B, a degenerate primitive in C at a held edge blocks the
+       direct take of the next primitive, which issues one cycle late, if C
+       keeps its contents under ``hold`` as the Hold section states.
+     - serious
+     - As P1: measure B was not kept.
+     - run r28 (measure B, reverted)
+   * - P3
+     - After the three measures partial load is still about 78.7% of full
+       load on the r17 split; the tiles and the packer alone take 50.3%, so
+       no measure in front of the tiles can reach 45%.
+     - serious
+     - None of the three reaches the target. The measured figures, the
+       attempts and the cause stand in the pending list and the README.
+     - runs r27 to r29; the power check on the routed top
+   * - P4
+     - The rows of the r17 power table sum to 31.30, 26.49 and 1.48 mW, not
+       to its totals of 31.62, 27.27 and 1.58 mW.
+     - minor
+     - The measures' records give a row for the top logic that the units do
+       not name, so their tables sum.
+     - runs r27 to r29
+   * - P5
+     - Under measure B, C's inputs come straight from ``tri_data`` and fall
+       under the 380 ps input budget, but C is not among the port registers
+       that the clock tree balances.
+     - minor
+     - Measure B was not kept.
+     - run r28 (measure B, reverted)
+   * - P6
+     - Measure A doubles the window registers to 2,692 flops, which the
+       north band's sizing and the scan table do not count.
+     - minor
+     - Measure A was not kept.
+     - run r27 (measure A, reverted)
+   * - P7
+     - The band heights as built assume about 48 derated horizontal tracks
+       per um, while the specification gives 27.3 per um on M4 and M6, at
+       which figure the bands and the die would be far taller.
+     - minor
+     - The bands route horizontally on M2, M4 and M6; the floorplan derives
+       their heights from the derated tracks of all three, and the top's
+       global route with tile abstracts confirms them.
+     - run r37, global route

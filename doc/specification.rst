@@ -588,7 +588,8 @@ cells. The top logic lies outside the array.
 Routing capacity is counted on the layers that the top uses, with the
 router's derate of a quarter. Vertical wires run on M3 (36 nm pitch), M5 (48
 nm) and M7 (64 nm), which give 48.2 derated tracks per um where no tile
-blocks them. Horizontal wires run on M4 and M6, 27.3 derated tracks per um.
+blocks them. Horizontal wires run on M2, M4 and M6, which give as many, and
+the bands' heights are derived from them.
 Over a tile only M7 is free. Its 1,245 tracks over a 79.65 um tile lose 6.5%
 to the supply straps (0.288 um wide, a pair every 10.8 um) and a quarter to
 the derate, which leaves 873.
