@@ -98,22 +98,14 @@ cycles once it has started. ``tools/README.rst`` describes the flow and
      - ``rast_apb``, one reset cycle
      - different at ``apb_pslverr`` in frame 10, as it must be
 
-The proof of mutant 104 with ``test_mode`` left free found a difference in
+A first proof of mutant 104 with ``test_mode`` left free found a difference in
 14 frames, in which ``test_mode`` opens the read data gate and then falls, so
 the mode rule is needed there. With the reset rule taken out of the harness
 (``--reset-rule-off``), the proof of 93 was undecided as well, after 949 s:
 the checker found neither a relation nor a run in which the designs part, so
 it did not show the short reset that would expose the mutant. The runs gave
 the checker two or three threads beside the other jobs of the four-core
-share, and each stopped at the budget of 1,200 s per case.
-
-.. code-block:: text
-
-   rast_top_102  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
-                 assuming inputs held at constants: test_mode=0, scan_en=0; ... boxes, compared at their pins alone: 16
-   rast_top_93   diagnosis: no trace: runs made paired registers differ, but no port showed it; 10349 registers
-                 of the golden stayed unknown
-                 Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 938 s
+share, and the undecided ones stopped at the budget of 1,200 s per case.
 
 The sign-off configuration has no place for proven mutants: the mutants
 settings hold only ``[[mutants.keep]]``, which keeps a whole module free of
