@@ -121,12 +121,16 @@ The requirements ask for each reset alone in mid-traffic and an access at
 each port in the first cycle after each reset ends. The core reset's rules
 cover ``tri_valid``, ``lane_credit`` and the APB port. The APB reset reaches
 only the APB port, and the core ports must carry their traffic through it.
-Three checks were added to the runs: the CTRL write that meets the start of
-a core reset must end with ``apb_pslverr`` (it was only printed), a primitive
-is offered in the first core cycle after ``rst_n`` rises and must wait until
-``CTRL.enable`` is written (it was offered 16 cycles later), and a primitive
-must be on the link in the first core cycle after ``apb_presetn`` rises. Each
-new check was seen to fail once with its condition inverted.
+Four checks were added to the runs. The CTRL write that meets the start of a
+core reset must end with ``apb_pslverr`` (it was only printed). A primitive
+must stand on the link when ``rst_n`` rises, and so in the first core cycle
+after it, and must still be waiting 40 cycles later, until ``CTRL.enable`` is
+written (it was offered 16 cycles after the release). A primitive must stand
+on the link when ``apb_presetn`` rises. The bench drives the link at falling
+core edges, so the primitive is offered from the last cycles of the core
+reset on, and in either phase of the two clocks it is there for the first
+rising edge after the release. Each new check was seen to fail once with its
+condition inverted.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +153,9 @@ new check was seen to fail once with its condition inverted.
      - the CREDITS write ends either way and CREDITS reads back 4 or 8 to match
    * - ``tri_valid`` in the first cycle after the core reset
      - core_reset
-     - not taken while CTRL.enable is 0 (``take``), still waiting 40 cycles
-       later, then taken and checked by the scoreboard
+     - on the link at the release, not taken while CTRL.enable is 0
+       (``take``), still waiting 40 cycles later, then taken and checked by
+       the scoreboard
    * - ``lane_credit`` in the first cycle after the core reset
      - core_reset
      - credit pulses from that cycle on are ignored: four credits fill lane 0
@@ -164,20 +169,20 @@ new check was seen to fail once with its condition inverted.
      - the CREDITS read returns 6 without error
    * - core ports in the first cycle after the APB reset
      - apb_reset
-     - a primitive on the link in that cycle, then the timed scoreboard
+     - a primitive on the link at the release, then the timed scoreboard
 
 Runs
 ----
 
 Both levels ran ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 4`` on commit 59313d2, with the output
-in ``build/front_top`` and ``build/front_tile``. Both ended PARTIAL, which
-``--only`` gives. The lock item was not applicable, because this checkout has
+lock,design,bench,coverage,mutants -j 4`` on commit 71a0cbb, with the output
+in ``build/front_top`` and ``build/front_tile``, after a first pair on commit
+59313d2 with the same results. Both ended PARTIAL, which ``--only`` gives. The lock item was not applicable, because this checkout has
 no locked folder beside it.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 522 s
+   PASS  mutants      2 of 2 items passed, 478 s
            note: survivor 93 (control): rtl/top/rast_top.sv:261: g_tile_row[0].g_tile_column[1].tile_reset_n stuck at 1
            note: survivor 102 (control): rtl/lib/reset_sync.sv:21: u_core_reset_sync.scan_rst_n stuck at 0
    SIGNOFF PARTIAL rast_top (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
@@ -222,8 +227,8 @@ Not done
 Mutants 93, 107 and 5 stay alive. The proofs of 93 and 5 are undecided, and
 107 was not tried, since it asks the question of 93 once for each tile. A
 property-directed run of yosys-abc (``pdr``) on a miter of the tile and mutant
-5, made by hand outside the committed flow, gave no answer in 25 minutes
-either. These three need an invariant that ties each stage's data registers
+5, made by hand outside the committed flow, gave no answer in the ten
+minutes it was given either. These three need an invariant that ties each stage's data registers
 to its valid flag, which the checker did not find on its own.
 
 Gate-level simulation of the changed runs was not part of these runs
