@@ -6,22 +6,25 @@ set build $::env(TOP_BUILD)
 # routed database with its extracted wires, setup at SS and hold at FF
 define_corners ss ff
 read_db $build/7_route.odb
-foreach lib $slow_libs {
+foreach lib [concat $slow_libs $slvt_slow_libs] {
     read_liberty -corner ss $lib
 }
-foreach lib $ff_libs {
+foreach lib [concat $ff_libs $slvt_ff_libs] {
     read_liberty -corner ff $lib
 }
 read_liberty -corner ss $::env(TILE_LIB)
 read_liberty -corner ff $::env(TILE_FAST_LIB)
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 foreach corner {ss ff} {
     read_spef -corner $corner $build/7_route.spef
 }
+
+# The constraints follow the wires, so that the port budgets count from registers found on loaded nets, as in
+# sign-off. Read before them, they counted from a register that made the link register's hold 9.5 ps short.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -36,13 +39,32 @@ proc violations {} {
 
 if {[violations]} {
     remove_fillers
-    repair_design
-    repair_timing -setup -skip_last_gasp
-    # The reroute below moves wires that the repair could only estimate: with a margin of 5 ps hold went from
-    # +5.0 ps on the estimates to -7.0 ps on the rerouted wires (run r19). A margin of 15 ps took 3,035 hold
-    # buffers instead of 456, and the reroute then left 50 shorts and spacing faults at the west pair channel's
-    # mouth into the north band (run r24), so the margin stays at 5 ps.
-    repair_timing -hold -hold_margin 5 -skip_last_gasp
+
+    # Design repair runs only on real slew, capacitance or fanout violations. On routed nets it also buffers long
+    # wires and wires over the tiles: it added 4,020 buffers with a length limit of 70 um (run r36) and 3,322 with
+    # 180 um where no limit was broken (run r37), and the south band's top rows then overflowed in the reroute,
+    # which did not converge.
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    if {$electrical > 0} {
+        repair_design -max_wire_length 180
+    }
+    # Rebuilt cones and cloned gates would be new logic cells where the repair puts them, which can be a channel
+    # (run r25), so setup repair only sizes and buffers. Its finish, which closes near misses, is kept: without
+    # it the repair stopped at -28.1 ps after sizing 16 cells (run r37).
+    repair_timing -setup -setup_margin 5 -skip_remap -skip_gate_cloning
+    # The reroute below moves wires that the repair could only estimate, which cost 12 to 16 ps of hold (runs
+    # r19, r25), so the margin covers that. The clock tree stage repairs hold with a margin too, which leaves
+    # few buffers to this stage: with a margin of 15 ps here alone, 3,035 buffers crowded the west pair
+    # channel's mouth and the reroute left 50 faults (run r24).
+    set kept_nets [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : ""}}] {}]
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
+    }
+    repair_timing -hold -hold_margin 18 -skip_last_gasp
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
     detailed_placement
     check_placement
 
@@ -59,7 +81,8 @@ if {[violations]} {
     global_route -critical_nets_percentage 0 -congestion_iterations 100 -allow_congestion \
         -congestion_report_file $build/8_eco_overflow.rpt
     detailed_route -output_drc $build/8_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     check_placement -verbose
 } else {
