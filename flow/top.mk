@@ -129,10 +129,13 @@ $(TOP)/8_ports.odb: $(TOP)/8_ports.key | $(TOP)/8_eco.odb
 $(TOP)/8_ports.def $(TOP)/8_ports.v $(TOP)/8_ports.spef: $(TOP)/8_ports.odb ;
 
 # stream of the routed top with the tile's own stream
+# The ECO's super-low threshold cells come with the kit's view and stream of them, passed like a block's.
+SLVT_VIEWS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 $(TOP)/9_final.key: flow/scripts/gds.py $(TILE_LEF) $(TILE_GDS) $(TOP)/8_ports.key
 $(TOP)/9_final.gds: $(TOP)/9_final.key | $(TOP)/8_ports.def
 	klayout -b -r flow/scripts/gds.py -rd def_file=$(TOP)/8_ports.def -rd design=rast_top -rd gds_file=$@ \
-	    -rd blocks=$(TILE_LEF)=$(TILE_GDS) > $(TOP)/logs/9_final.log 2>&1 || { tail -5 $(TOP)/logs/9_final.log; exit 1; }
+	    -rd blocks="$(TILE_LEF)=$(TILE_GDS) $(SLVT_VIEWS)" > $(TOP)/logs/9_final.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/9_final.log; exit 1; }
 
 # abstract and timing views for integration, one session for each corner
 $(TOP)/views.key: $(TOP_SCRIPTS)/views.tcl $(TOP_SDC) $(wildcard $(dir $(TILE_LIB))rast_tile_*.lib) $(TOP)/8_ports.key

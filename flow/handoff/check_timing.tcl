@@ -6,7 +6,7 @@ set corner $::env(HANDOFF_CORNER)
 set kit [string toupper $corner]
 
 # the views as a chip team reads them
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     foreach group [list AO_${vt}_${kit}_nldm_211120.lib.gz INVBUF_${vt}_${kit}_nldm_220122.lib.gz \
                        OA_${vt}_${kit}_nldm_211120.lib.gz SEQ_${vt}_${kit}_nldm_220123.lib \
                        SIMPLE_${vt}_${kit}_nldm_211120.lib.gz] {

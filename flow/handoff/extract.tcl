@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set design $::env(HANDOFF_DESIGN)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach lef $::env(HANDOFF_BLOCK_LEFS) {

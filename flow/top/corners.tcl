@@ -15,3 +15,13 @@ foreach lib [concat $ff_libs $tt_libs] {
         error "missing library $lib"
     }
 }
+set slvt_ff_libs {}
+foreach group {AO_SLVT_FF_nldm_211120.lib.gz INVBUF_SLVT_FF_nldm_220122.lib.gz OA_SLVT_FF_nldm_211120.lib.gz
+               SEQ_SLVT_FF_nldm_220123.lib SIMPLE_SLVT_FF_nldm_211120.lib.gz} {
+    lappend slvt_ff_libs $platform/lib/NLDM/asap7sc7p5t_$group
+}
+foreach lib $slvt_ff_libs {
+    if {![file exists $lib]} {
+        error "missing library $lib"
+    }
+}

@@ -468,7 +468,9 @@ foreach net $feeds {
 # global placement
 # Band cells stay in their fences. Tiles are fixed. Nets are weighted by timing, which kept the bands' control
 # paths together: routed TNS -2.3 ns against -16.5 ns on the same netlist (runs r34, r33).
-global_placement -routability_driven -timing_driven -density 0.6
+# PLACE_SEED draws another placement of the same netlist, to see how far the result moves between draws.
+set draw [expr {[info exists ::env(PLACE_SEED)] ? [list -random_seed $::env(PLACE_SEED)] : {}}]
+global_placement -routability_driven -timing_driven -density 0.6 {*}$draw
 
 # feeds through the band
 # Once the pair registers stand, each operand bit gets a branch buffer in its register's row, at the register's x

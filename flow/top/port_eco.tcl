@@ -7,7 +7,7 @@ set build $::env(TOP_BUILD)
 # meet logic get one beside the port here. A buffer at every port from placement on cost the top 290 ps of routed
 # setup (run r22), so only the missing ones are added, after the ECO.
 read_db $build/8_eco.odb
-foreach lib $slow_libs {
+foreach lib [concat $slow_libs $slvt_slow_libs] {
     read_liberty $lib
 }
 read_liberty $::env(TILE_LIB)
@@ -111,7 +111,8 @@ foreach inst $touched {
 puts "cells moved by legalizing: [expr {[llength $touched] - [llength $added]}], nets rerouted: [dict size $rerouted]"
 global_route -end_incremental
 detailed_route -output_drc $build/8_ports_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
