@@ -78,7 +78,8 @@ Units
        handshake, in the APB domain.
    * - clock and reset
      - north band
-     - The reset synchronizers and the first reset register stage.
+     - The reset synchronizers and the north band's reset register. The
+       south band's reset register stands in the south band.
 
 Pipeline
 --------
@@ -483,16 +484,16 @@ no band flop's scan input reaches a register or an output either.
      - 5,636
    * - 1
      - ``clk``
-     - 1,645 (south band, east)
+     - 1,644 (south band, east)
      - 4 (tiles (3,2), (3,3))
      - 5
-     - 5,637
+     - 5,636
    * - 2 to 5
      - ``clk``
-     - 856 (north band)
+     - 856, chain 4 857 (north band)
      - 5 each (tile rows 0 to 2)
      - 6
-     - 5,846
+     - 5,846, chain 4 5,847
    * - 6
      - ``clk``
      - 1,855 (north band, east end)
@@ -507,17 +508,18 @@ no band flop's scan input reaches a register or an output either.
      - 57
 
 A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
-lengths are those of run r25, traced by ``make check-scan-rast_top``; the
-counters of sent quads and held cycles moved to the south band in that run.
+lengths are those of the stitching of run r38. ``make check-scan-rast_top``
+last traced and shifted the chains on run r25, whose chains held the same
+40,561 flops with one band flop in chain 1 instead of chain 4.
 
 Floorplan
 ---------
 
 The data flow runs north to south. Operands leave the north band, cross the
 array to the tiles and return as records to the south band, where the lanes
-leave the die. The sizes below were first derived from the expected cell
-counts (22,000 for a tile, 20,000 for the top). The figures of the built
-floorplan follow them under As built.
+leave the die. The floorplan script derives every size below from the tile's
+abstract, the tile's pin counts and the bands' cell area, so the figures are
+those of the current layout (run r38) unless another run is named.
 
 .. code-block:: text
 
@@ -542,11 +544,12 @@ floorplan follow them under As built.
 Tile
 ~~~~
 
-A tile of 22,000 cells, at an average of 0.155 um2 per cell with its flops
-already replaced by scan flops, has about 3,410 um2 of cells. At 58%
-utilization its core is 5,880 um2, a square of 76.95 um (285 rows of 0.27
-um). A margin of 1.35 um on every side for pin access and row ends makes the
-outline 79.65 um square, aspect 1.0.
+The plan sized the tile for 22,000 cells at 0.155 um2 a cell and 58%
+utilization, which gave a core of 76.95 um square and an outline of 79.65 um.
+The first synthesis gave about half that (10,563 cells), and the tile's own
+flow sizes its core from its cell area at 58% utilization, so the tile is
+59.076 x 59.13 um (the layout of run r18, signed off again in run r26 and
+used by run r38).
 
 The tile's pins are placed by the direction of their wires:
 
@@ -561,7 +564,8 @@ The tile's pins are placed by the direction of their wires:
    * - ``win_*`` except ``win_active``
      - 673
      - north, M3 and M5
-     - Reached straight down from the pair's bus on M7 over the tiles above.
+     - Reached straight down from the column's trunk on M7 over the tiles
+       above.
    * - ``quad_early``, ``quad_data``
      - 233
      - south, M3 and M5
@@ -576,222 +580,339 @@ The tile's pins are placed by the direction of their wires:
 
 Tiles in columns 0 and 2 are mirrored about the vertical axis, so the west
 edge of every tile faces its pair channel. Tiles route M1 to M6 and have
-their supply pins on M6.
+their supply pins on M6. A tile's row and column are read from its strap
+ties when the array is placed, not from instance names.
 
 Array, bands and die
 ~~~~~~~~~~~~~~~~~~~~
 
-Channels between tiles are 11.88 um, the widest multiple of two cell rows
-within the 12 um limit, and hold only repeaters, clock buffers and tie
-cells. The top logic lies outside the array.
-
-Routing capacity is counted on the layers that the top uses, with the
-router's derate of a quarter. Vertical wires run on M3 (36 nm pitch), M5 (48
-nm) and M7 (64 nm), which give 48.2 derated tracks per um where no tile
-blocks them. Horizontal wires run on M2, M4 and M6, which give as many, and
-the bands' heights are derived from them.
-Over a tile only M7 is free. Its 1,245 tracks over a 79.65 um tile lose 6.5%
-to the supply straps (0.288 um wide, a pair every 10.8 um) and a quarter to
-the derate, which leaves 873.
-
-Each pair's window register drives one copy of the 673-bit bus over each of
-the pair's two tile columns. A single copy would need every bit to cross the
-pair channel in every row channel (673 horizontal wires against 325 derated
-tracks), because the mirrored columns place a bit's two pins on opposite
-sides of the channel. A bus copy drops into the north pins of each tile in
-its column and ends at row 3. The records of rows 2 and 3 leave straight down
-on M7. The records of rows 0 and 1 move sideways in the row channel below
-them, in the outer columns into the strip and in the inner columns into the
-pair channel, because the M7 tracks over rows 1 and 2 are mostly taken by the
-bus. The worst cuts run through the tile rows, where the tiles block every
-layer but M7. For the west pair (the east pair is its mirror image):
+Routing capacity is counted with the router's derate of a quarter. Vertical
+wires run on M3, M5 and M7 and horizontal wires on M2, M4 and M6, which give
+48.2 derated tracks per um each way where no tile blocks them. Over a tile
+only M7 is free. Its 923 tracks over a 59.076 um tile lose 3.0% to the
+supply straps and a quarter to the derate, which leaves 672, one fewer than
+the 673 bits of a column's trunks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
-
-   * - Cut through
-     - M7 over column 0
-     - M7 over column 1
-     - pair channel
-     - west strip
-   * - row 0
-     - 673
-     - 673
-     - 15
-     - 0
-   * - row 1
-     - 673
-     - 673
-     - 249
-     - 234
-   * - row 2
-     - 673
-     - 673
-     - 483
-     - 468
-   * - row 3
-     - 234
-     - 234
-     - 483
-     - 468
-   * - derated tracks
-     - 873
-     - 873
-     - 572
-     - 963
-   * - worst use
-     - 77%
-     - 77%
-     - 84%
-     - 49%
-
-The pair channel's 15 other wires are the ``win_active`` bits, the hold tree,
-the reset and the scan nets. The records' sideways moves take 234 of the 325
-derated horizontal tracks of a row channel (72%). Each channel end is
-budgeted the same way. The south end of a pair channel takes 483 wires
-against 572 tracks, the south end of a strip 468 against 963, and the north
-ends take only the control wires. The sixteen records reach the south band as
-8 x 234 = 1,872 wires for each pair. Without the sideband the records would
-be 272 bits, and row 2 would need 2 x 272 = 544 wires in the pair channel
-against 572 tracks, with almost no margin.
-
-The strips are 20 um. The records of the outer column's rows 0 and 1 need 9.7
-um of tracks, and the rest holds repeater rows. The width also keeps the
-die's aspect well within 1.2.
-
-The north band is 35 um. At each pair channel's line about 673 wires cross
-horizontally from the pair's window register to its two bus copies, and as
-many cross the die's middle from the walker to the two window registers.
-They take 25 um of M4 and M6, and about 10 um of cell rows hold the link
-register, skid, C, the walker and the window registers (about 5,500 flops).
-
-The south band is 60 um. The final merge carries at least 1,088 wires across
-its middle, 40 um of M4 and M6, and each pair-packer gathers its eight tiles'
-records to its four slot multiplexers, about 930 wires across the pair's
-middle. The cell rows of the selection and lane registers (2,176 flops) and of
-the credit and hold logic take the rest.
-
-The die, with a core margin of 1.08 um, is then
-
-* width 2 x 1.08 + 2 x 20 + 4 x 79.65 + 3 x 11.88 = 396.4 um,
-* height 2 x 1.08 + 35 + 4 x 79.65 + 3 x 11.88 + 60 = 451.4 um,
-
-an aspect of 1.14. A global route of the top with tile abstracts must show no
-overflow before this floorplan is accepted, and the run is recorded in runs/.
-
-As built
-~~~~~~~~
-
-The first synthesis gave 10,563 cells for the tile, about half the estimate,
-so the tile is 58.212 x 58.320 um and every count above that rests on a
-79.65 um tile is too generous. The floorplan script derives the sizes from
-the tile's abstract, the pin counts and the bands' cell area:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 25 45
+   :widths: 20 20 60
 
    * - Item
      - Size
      - Derivation
    * - channels
      - 11.88 um
-     - the widest multiple of two cell rows within 12 um
+     - the widest multiple of two cell rows (0.54 um) within the 12 um limit
    * - array
-     - 268.5 x 268.9 um
+     - 271.94 x 272.16 um
      - four tiles and three channels each way
    * - strips
      - 21.6 um
-     - worst cut of a pair, 2 x 673 + 6 x 234 = 2,750 wires, against
-       2 x 668 M7 tracks over the tiles and 1.5 channels, at 85% use
+     - worst cut of a pair, just north of tile row 3, where 2 x 673 trunks
+       and the records of six tiles (6 x 233) give 2,744 wires, or 3,228
+       tracks at 85% use. The M7 tracks over the pair's two tiles (2 x 672) and 1.5
+       channels (858) take 2,202, and the remaining 1,026 tracks need
+       21.3 um, rounded up to whole steps of 0.432 um.
    * - north band
      - 46.98 um
-     - 2 x 673 wires at a pair's axis, at 60% use of the horizontal tracks
+     - 2 x 673 = 1,346 wires across a pair's axis (the two trunks' feeds
+       and the walker's feed to the pair register) at 60% use of the
+       horizontal tracks, rounded up to whole rows. The band's cells
+       (15,020, 2,378 um2) need only 15 um at 50% utilization.
    * - south band
      - 51.30 um
-     - 4 x 234 + 1,088 / 2 = 1,480 wires, at 60% use
+     - 4 x 233 + 1,088 / 2 = 1,476 wires (one tile column's records and
+       half the lanes' merge) at 60% use. The band's cells (13,290,
+       2,159 um2) need 14 um.
+   * - APB block
+     - 5.18 um wide
+     - its cell area (25 um2) at 50% utilization across the north band's
+       height, and at least 5 um
    * - die
-     - 313.8 x 369.4 um
-     - aspect 1.18, core margin 1.08 um
+     - 317.30 x 372.60 um
+     - aspect 1.17, core margin 1.08 um
 
-Over the smaller tile M7 has 909 tracks, 668 after the straps and a quarter's
-derate, fewer than the 673 wires of one column's bus. The records of tile
-rows 0 and 1 therefore leave sideways through repeaters, the outer columns'
-into the strips and the inner columns' into the pair and centre channels. The
-global router rounds each cell's tracks down after the derate, and M7 has
-fewer than nine tracks a cell, so the global route is run with M7 derated by
-0.2, which removes about 23% of its tracks. At a nominal 0.25 the route
-overflows by about 25,000 tracks. The floorplan therefore rests on a derate
-slightly below the quarter that the plan assumed, and detailed routing over
-the tiles is the main risk (runs r09 to r14). A wider tile within the 1.2
-aspect limit gives M7 more tracks but shortens nothing in the row channels
-that the sideways records cross, and in one trial it overflowed more.
+Bands are filled less than the array's cuts because the via stacks from each
+M7 strap down to the band rails take horizontal tracks in the strap's column.
+Channels hold only repeaters, clock buffers and tie cells. Soft blockages
+keep the placer's cells out of them, while hand-placed repeaters and clock
+buffers may still be legalized there. The top logic lies outside the array.
+
+The top's cells are assigned to the bands by module before placement, and
+every band is a fence. The APB block takes the west end of the north band.
+The counters of sent quads and of held cycles count events of the south band
+and stand there, because from the north band their increments crossed the die
+in one cycle (run r23). Each band's reset register is assigned to its own
+band. Left to follow its loads, the north band's register was placed in the
+south band, and its resets ran up and down the die (run r32). Unnamed logic
+joins the band of the cells it is wired to.
+
+Each pair's window register feeds one trunk over each of the pair's two tile
+columns. A single copy would need every bit to cross the pair channel in
+every row channel, because the mirrored columns place a bit's two pins on
+opposite sides of the channel. Because the trunks fill M7 over the tiles, the
+records (``quad_data``) of rows 0 and 1 leave sideways in the row channel
+below the tile. The outer columns send them to their strip. An inner column
+sends the bits of the two thirds of its edge nearer its pair channel into the
+pair channel and the rest into the centre channel (144 and 88 bits in run
+r38). The records of rows 2 and 3 and every ``quad_early`` bit run straight
+down on M7. The cuts of the west pair (the east pair is its mirror image)
+count the wires that cross the middle of each tile row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Cut through
+     - M7 over column 0 or 1
+     - pair channel
+     - centre channel
+     - west strip
+   * - row 0
+     - 673
+     - 15
+     - 0
+     - 0
+   * - row 1
+     - 674
+     - 159
+     - 176
+     - 232
+   * - row 2
+     - 675
+     - 303
+     - 352
+     - 464
+   * - row 3
+     - 235
+     - 303
+     - 352
+     - 464
+   * - derated tracks
+     - 672 (806 at the route's derate)
+     - 572
+     - 572
+     - 1,041
+   * - worst use
+     - 100% (84%)
+     - 53%
+     - 62%
+     - 45%
+
+The pair channel's 15 other wires are the ``win_active`` trunks, the hold
+tree, the reset and the scan nets. The records' sideways moves take at most 232 of
+the 325 derated M4 and M6 tracks of a row channel (71%). The trunks alone fill M7 over a tile at the plan's derate of a
+quarter, so the global route derates M7 by only 0.1 (806 tracks), because
+the trunks are straight and change layer once for each tile. At 0.2 the
+column's 673 trunks overfilled it, and the router pushed trunks into the pair
+channels, where their slew and delay doubled (run r19). M2 to M6 keep the
+quarter. The band crossings (see Repeaters) also run over the tile columns,
+up to 75 of them over column 0 in run r38. Without the sideband each record
+would carry 40 more bits, which would widen each strip by about 5.9 um.
+
+Repeaters
+~~~~~~~~~
+
+Every long wire of the broadcast, the records and the band crossings gets its
+repeaters from the placement script, which places them by hand and legalizes
+them once before they are fixed. Left to repair, these nets got strings of
+the smallest buffers at up to 2.7 ps/um (run r25) or were buffered across the
+die and back (runs r34 and r35). The nets between hand-placed cells are kept
+from repair, and only hold repair opens them, in the clock tree stage and
+in the ECO. Run r38 placed 21,574 such cells, and legalizing moved none
+further than 2.59 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12 18
+
+   * - Nets
+     - Repeaters
+     - Cell
+     - Run r38
+   * - column trunks
+     - For every operand bit of a pair register, a trunk buffer at the foot
+       of the north band over each column's pins, in rows of its own, and a
+       repeater in every row channel that the trunk crosses, right above the
+       next row's pins. No span is longer than a tile and a channel
+       (71.0 um), which the dense trunks load with about 28 fF (run r30).
+     - BUFx12f
+     - 2,692 trunks in 15 rows, 8,076 channel repeaters
+   * - band feeds
+     - After global placement, each feed from a pair register gets a branch
+       buffer in the register's row, at the register's x if that lies
+       between the bit's two trunk buffers and otherwise at the nearer one,
+       and a repeater every 60 um on the way there.
+     - BUFx12f
+     - 1,362 feeds (1,346 operand and 16 enable bits), 1,362 branch buffers,
+       417 repeaters
+   * - ``win_active``
+     - The same chain as a trunk, with a buffer at the band's foot over the
+       tile's column and a repeater in each row channel on the way down.
+     - BUFx12f
+     - 16 trunks, 24 repeaters
+   * - records of rows 0 and 1
+     - A repeater beside the tile in its gap, one at every row channel
+       crossing in the gap (two for row 0, one for row 1) and one in the
+       south band below the gap, so that no span in a gap is longer than a
+       tile and a channel.
+     - BUFx6f
+     - 1,856 beside the tiles, 2,784 at crossings, 1,856 in the south band
+   * - records of rows 2 and 3
+     - One repeater below the pin, in rows under the array's south edge,
+       which drives the pair-packer's loads.
+     - BUFx6f
+     - 1,856
+   * - band crossings
+     - Every net from one band to loads in the other gets a trunk of its own
+       down the tile column nearest the middle of its two ends: a repeater
+       in its band's edge rows, one in every row channel and one in the
+       other band's edge rows, which drives the loads there. The trunk is
+       built before placement and moved over its column once placement has
+       put its ends.
+     - BUFx12f
+     - 127 (75, 10, 6 and 36 over columns 0 to 3)
+
+Global placement is routability- and timing-driven at a density of 0.6, with
+the tiles fixed and the band cells in their fences. Timing-driven placement
+kept the bands' control paths together (routed TNS -2.3 ns against -16.5 ns
+on the same netlist, runs r34 and r33). Repair then buffers the remaining nets
+with a wire length limit of 180 um. At the tool's own limit it cut long wires
+every 15 um, a BUFx12f chain at 1.7 ps/um (run r30), and at 70 um it strung
+the smallest buffers at 1.9 ps/um (run r35).
 
 Supply
 ~~~~~~
 
-The top's grid is a mesh on M8 and M9 with M7 straps down to the tiles' M6
-supply pins and to the bands' rails. M7 straps take at most 6.5% of the M7
-tracks over a tile, as counted above. The static drop limit of 3% per rail is
-shared out as 1% inside a tile and 2% in the top, because the drops of the
-two levels add.
+The top's grid is a mesh on M8 and M9 (1.6 um stripes at a pitch of 10.8 um
+for each net) with M1 and M2 rails and M7 straps, which feed the tiles' M6
+supply pins and the bands' rails. A band rail is fed only where an M7 strap of
+its net stands, and its drop grows with the square of the span between them.
+With a strap of each net every 35.5 um (half a column pitch), the south band
+dropped 2.8% in the middle of a span and 5.9% at its west end, which was fed
+from one side (run r25). The straps therefore repeat every third of the
+column pitch, 70.96 / 3 = 23.65 um for each net, which brings the middle of a
+span to about (23.65 / 35.5)^2 x 2.8% = 1.2%. They stay in step with the tile
+columns: each column has six straps of 0.288 um, three of each net, five over
+the tile (the first 2.8 um inside its edge) and the sixth in the channel
+beside it. Each net gets one more strap near each core edge, in the strips,
+where the rails end. In run r38 the grid has 30 M7 straps, the edge straps at
+x = 1.88 um (``VDD``) and 4.08 um (``VSS``) in the west strip and 314.14 um
+(``VSS``) and 315.34 um (``VDD``) in the east strip.
+
+Over a tile the five straps and their spacing take 5 x (0.288 + 0.064) /
+59.076 = 3.0% of the M7 tracks. The via stacks from the rails up to M7 keep
+one column of cuts, because wider stacks took enough of the bands'
+horizontal tracks in every strap column to overflow the south band. The
+static drop limit of 3% per rail is shared out as 1% inside a tile and 2% in
+the top, because the drops of the two levels add. The drop of run r38 is
+measured by the sign-off, whose figures are in the README's table of targets
+and results.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the north edge, runs as a trunk to the die's centre and
-is distributed by a balanced H-tree through the channels to the sixteen tile
-clock pins and to the bands. The planned insertion is 250 to 300 ps to a tile
-pin and 150 to 200 ps inside the tile, against the limit of 595 ps at any
-tile flop. The top's registers that exchange data with tiles are balanced to
-the arrival at the tile flops (pin plus tile insertion), not to the tile
-pins, so that hold at FF holds on the broadcast and the records. The port
-registers (the link register, ``tri_ready``, the lane registers and the
-credit return registers) are balanced to within 5% of the period of their
-clock's mean arrival.
+The clock enters at the middle of the north edge. A root buffer and a trunk
+of BUFx12f stages, no further apart than 60 um, run down the centre channel
+to the middle of the array. Below the trunk an H-tree reaches the sixteen
+tile clock pins: each node halves its pins along the longer side of their
+bounding box and stands at their centre, which lies in a channel because the
+tiles' pins face the pair channels. Each band has two taps at the centres of
+what they drive, one for its clock gates and one for its registers without a
+gate. The north taps are fed from the root and the south taps down the rest
+of the centre channel from the trunk's end. These 26 cells (run r38) are
+placed by hand. The tree builder then builds the tree below each tap and each
+gate with a skew bound of 20 ps, so that it does not spend skew on data paths.
 
-As built (runs r19 and r25): a root buffer and three BUFx12f trunk stages
-run from the north clk pin down the centre channel, and the H-tree below
-them halves the tile pins along the longer side of their bounding box at
-each node, with every node standing in a channel. Each band has two taps, one for its clock gates and one for its
-registers without a gate, fed from the root (north band) or from the
-trunk's end (south band). The tree builder builds the tree below each tap
-and each gate, with a skew bound of 20 ps so that it does not spend skew on
-data paths. Each gate and each register tap is then delayed by BUFx2 cells
-until its registers' mean arrival at SS meets the tile pins' mean arrival
-plus the tile's own insertion of 157 ps.
+The insertion limit is 595 ps at any tile flop. The top's registers that
+exchange data with tiles are balanced to the arrival at the tile flops (the
+tile pins' mean arrival plus the tile's own insertion of 157 ps at SS), not to
+the tile pins, so that hold at FF holds on the broadcast and the records.
+Each gate and each band's register tap is delayed by BUFx2 cells until its
+registers' mean arrival at SS meets that mark. A branch that the tree builder
+makes later than the mark cannot be pulled back. The port registers are
+balanced to within 5% of the period of their clock's mean arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, SS
-     - Run r19
      - Run r25
+     - Run r38
    * - mean arrival at the tile clock pins
-     - 319.1 ps
      - 319.4 ps
+     - 321.1 ps
    * - mark for the band registers (pins plus 157 ps)
-     - 476.1 ps
      - 476.4 ps
+     - 478.1 ps
    * - band branches after balancing (33 gates and two taps)
-     - 466.9 to 502.8 ps mean arrival
      - 466.6 to 552.9 ps mean arrival
+     - 469.8 to 536.2 ps mean arrival
    * - delay buffers
-     - 104
      - 123
-   * - hold buffers (most on scan links)
-     - 6,272
+     - 95
+   * - hold buffers of the clock tree stage
      - 10,127
+     - 11,032
+   * - latest tile flop
+     - 438.4 ps
+     - not measured
 
-A branch that the tree builder makes later than the mark cannot be pulled
-back by delay buffers; in run r25 the lane registers' branches arrive up to
-77 ps late.
+In run r38 the latest branch is the sideband's first stage at 536.2 ps, and
+the lane registers of lane 3 arrive at 519.9 ps. In run r19 the tile pins
+were not balanced among themselves (tile (3,3) was reached 51 ps before the
+mean), and this was not measured again.
 
-The tile pins are not yet balanced among themselves: tile (3,3) is reached
-at 268 ps, 51 ps before the mean, and single registers of a branch arrive up
-to 40 ps after its mean. Both cost setup on the broadcast (see the record of
-run r19 in runs/).
+After the tree stands, the constraints are read again with propagated
+clocks, so that the port delays count from the registers' mean arrival at
+each corner, and the design and setup are repaired. Hold is repaired at FF
+with a margin of 20 ps on estimated wires, so that the routed ECO has little
+left to add, because the ECO's reroute has cost 12 to 16 ps of hold (runs r19
+and r25).
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the derates given
+above. The ECO stage reads the routed database with its extraction and then
+the constraints, so that the port budgets count from registers found on
+loaded nets, as in sign-off. It repairs slew, capacitance and fanout only
+where a limit is broken, because on routed nets that repair also buffers long
+wires and wires over the tiles, and its reroute then did not converge (runs
+r36 and r37). Setup is repaired with a margin of 5 ps by sizing and buffering
+only, so that no new logic cell lands in a channel (run r25). This repair
+alone may swap cells to SLVT. Hold is repaired with a margin of 18 ps, which
+covers the reroute, on every net including those kept from repair. Every
+signal net is then routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, flow's own extraction, SS and FF
+     - Routed, before the ECO
+     - After the ECO
+   * - worst setup slack
+     - -36.4 ps
+     - -1.3 ps (TNS -2.6 ps, ``hold_west`` and ``hold_east``)
+   * - worst hold slack
+     - +0.9 ps
+     - +12.3 ps
+   * - slew, capacitance and fanout violations
+     - 0
+     - 0
+   * - global route overflow
+     - 16 tracks on 16 gcell edges
+     - 12 tracks
+   * - detailed route violations
+     - 0
+     - 0
+
+These are the flow's own figures of run r38. Its setup repair reached +5.2 ps
+before the reroute with 78 cells changed, 60 of them swapped to SLVT, and its
+hold repair added 880 buffers. Every overflowing gcell edge of both global
+routes still had free tracks. The sign-off's figures are in the README's
+table of targets and results.
 
 Port budgets
 ------------
@@ -824,7 +945,10 @@ data with tiles are balanced to that arrival, a budget is the time that the
 top's own part of the path may take. The estimates below assume, at SS, about
 45 ps per 100 um of repeated wire on M4 to M7 (M7 has 12.5 ohm and 0.15 fF
 per um in the kit), 50 ps clock to output, 20 ps flop setup, 30 ps clock-gate
-setup and 5% OCV. They are replaced by the figures of the first placed top.
+setup and 5% OCV. As built, the window operands and ``win_active`` reach the
+tiles through the band feed's repeaters and branch buffer, the column's trunk
+buffer and up to three channel repeaters (see Repeaters), and the routed
+figures of run r38 are given under Routing and ECO.
 
 .. list-table::
    :header-rows: 1
@@ -900,7 +1024,9 @@ active pair that take no window see no toggles behind their input pins. The
 skid is written only on a stall.
 
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
-leakage counts in idle. The three power figures are judged at SS, the
+leakage counts in idle. Only the top's routed ECO may choose SLVT cells, in
+its setup repair of the last near misses (60 cells in run r38). The later
+stages of the top read the SLVT views only to time those cells. The three power figures are judged at SS, the
 targets' corner, and also reported at TT. A first estimate of the full and
 partial loads is made on the first placed netlist, before the floorplan is
 settled.
