@@ -9,14 +9,19 @@ valid/ready link at its north edge and sends packed quads on four 272-bit
 credit-based lanes at its south edge. Its configuration registers are reached
 over APB at the west edge, and its scan ports lie at the east edge.
 
-The figures below are those of the current layout: run r25 for the top, and
-for the tile the layout of run r18, signed off again in run r26 with the
-frozen RTL. The top is not signed off (see Open items). The tile is.
+The top's layout is that of run r38, and the tile's that of run r18, signed
+off again in run r26 with the frozen RTL. Outline, pins, grid and scan chains
+below are read from the routed database of run r38. Its timing figures are
+the flow's own, from the flow's extraction, and the sign-off's figures of that
+layout are in the README's table of targets and results. Figures that were
+not measured again on run r38 name run r25, the last whole sign-off of the
+top. The tile is signed off. The top was not signed off in run r25 (see Open
+items).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 316.44 x 372.6 um with its origin at the lower
+The block is a rectangle of 317.304 x 372.6 um with its origin at the lower
 left corner. Its abstract obstructs M1 to M9 over the whole outline, so no
 chip wire may cross it. The tile is 59.076 x 59.13 um and is only seen inside
 the top.
@@ -34,28 +39,44 @@ the top.
      - 2
      - north
      - M5
-     - near the middle, x = 157.7 and 158.7 um
-   * - ``tri_valid``, ``tri_ready``, ``tri_data[671:0]``
-     - 674
+     - in the middle, x = 158.2 and 159.1 um
+   * - ``tri_valid``, ``tri_ready``
+     - 2
      - north
      - M5
-     - x = 2.2 to 314.2 um
-   * - ``lane_valid[3:0]``, ``lane_credit[3:0]``, ``lane_data[1087:0]``
-     - 1,096
+     - beside ``clk`` and ``rst_n``, x = 156.4 and 160.9 um
+   * - ``tri_data[671:0]``
+     - 672
+     - north
+     - M5
+     - x = 2.2 to 315.1 um in bit order, bits 335 and 336 on either side of
+       the four pins above
+   * - ``lane_data[1087:0]``
+     - 1,088
      - south
      - M5
-     - x = 2.2 to 314.3 um, the valids and credits at the east end
+     - x = 2.2 to 315.2 um in bit order, each lane over its own quarter of
+       the edge
+   * - ``lane_valid[k]``, ``lane_credit[k]``
+     - 8
+     - south
+     - M5
+     - in the middle of lane k's data, x = 41.0 and 41.3 um (lane 0), 119.3
+       and 119.6 um (lane 1), 197.7 and 198.0 um (lane 2), 276.0 and
+       276.3 um (lane 3)
    * - ``apb_*`` (with ``apb_pclk`` and ``apb_presetn``)
      - 83
      - west
      - M4
-     - control, clock, reset and read data at y = 327.6 to 334.6 um, write
-       data and address spread from y = 2.0 um
+     - clock, reset, ``apb_psel``, ``apb_pwrite``, the responses, read
+       data, ten address bits and four write data bits at y = 325.0 to
+       333.3 um, ``apb_penable``, two address bits and 28 write data bits
+       at y = 2.0 to 4.9 um
    * - ``scan_en``, ``test_mode``, ``scan_out[7:0]``
      - 10
      - east
      - M4
-     - y = 186.0 to 190.4 um
+     - y = 186.0 to 190.8 um
    * - ``scan_in[7:0]``
      - 8
      - east
@@ -77,15 +98,20 @@ Supply
 The block has one supply, ``VDD`` at 0.63 V (SS) with ``VSS``, and no power
 switch or isolation. Its grid is a mesh on M8 and M9, with M7 straps down to
 the tiles' M6 pins and to the rails of the bands. The block pins are the M9
-stripes: vertical, 1.6 um wide, 30 of each net at a pitch of 10.8 um, with
-``VDD`` and ``VSS`` 5.4 um apart, from y = 1.07 um to 371.5 um.
+stripes: vertical, 1.6 um wide, 29 of each net at a pitch of 10.8 um, with
+``VDD`` and ``VSS`` 5.4 um apart, from y = 1.07 um to 371.5 um. The M7
+straps, 0.288 um wide, repeat every 23.65 um for each net, a third of the
+tile column pitch, and each net has one more strap near each core edge. Run
+r38 has 30 of them. They lie inside the block and need nothing from the chip.
 
 The chip grid must connect to every M9 stripe along its length, from the
 layer above (Pad) or by straps on M9 that meet them at the block edges. The
-sign-off's static drop analysis feeds the nets at all of these pins, and even
-so the top's own drop is 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25,
-against a share of 2% (the tile keeps within its 1%). A chip grid that feeds
-fewer stripes adds to that drop.
+sign-off's static drop analysis feeds the nets at all of these pins. With a
+strap of each net only every 35.5 um and none in the strips, the top's own
+drop was 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25, against a share of
+2% (the tile keeps within its 1%). The denser straps of run r38 were added
+for that, and its drop is the sign-off's, in the README. A chip grid that
+feeds fewer stripes adds to the drop.
 
 Clocks
 ------
@@ -98,7 +124,7 @@ The top's tree is built from the north ``clk`` pin, down a trunk to the die's
 centre and then as an H-tree through the channels to the sixteen tile clock
 pins and to the bands. The band registers that exchange data with tiles are
 balanced to the tile flops, and the port registers to within 5% of the period
-of their clock's mean arrival. The insertion delays from the pin (run r25)
+of their clock's mean arrival. The insertion delays from the pin in run r25
 are:
 
 .. list-table::
@@ -129,7 +155,9 @@ are:
 The first two rows are from ``make check-insertion-rast_top``, the others from
 the hand-off constraints of each corner, which name the register that they
 count from. The sign-off's mean clock latency of the core clock at SS is
-469.4 ps.
+469.4 ps in run r25. In run r38 the clock tree stage reaches the tile clock
+pins at 321.1 ps on average at SS, on estimated wires, and balances the band
+registers to 478.1 ps. The other rows were not measured on run r38.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the clock pin. The chip's clock tree must therefore reach the ``clk``
@@ -260,14 +288,19 @@ output, so a chain inverts its data when it holds an odd number of flops.
      - south band (west), tiles (3,0) and (3,1)
    * - 1
      - ``clk``
-     - 5,637
-     - yes
+     - 5,636
+     - no
      - south band (east), tiles (3,2) and (3,3)
-   * - 2 to 5
+   * - 2, 3, 5
      - ``clk``
      - 5,846 each
      - no
      - north band, five tile chains each of rows 0 to 2
+   * - 4
+     - ``clk``
+     - 5,847
+     - yes
+     - north band, five tile chains of rows 0 to 2
    * - 6
      - ``clk``
      - 5,847
@@ -279,9 +312,11 @@ output, so a chain inverts its data when it holds an odd number of flops.
      - yes
      - APB block
 
-A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The chains
-were traced and shifted on the routed netlists of run r25 by
-``make check-scan-rast_top``. No test pattern generation has been run.
+A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
+lengths are those of the stitching of run r38. ``make check-scan-rast_top``
+last traced and shifted the chains on the routed netlists of run r25, whose
+chains held the same 40,561 flops with one band flop in chain 1 instead of
+chain 4. No test pattern generation has been run.
 
 Views
 -----
@@ -298,7 +333,7 @@ databases, and ``make handoff-check`` reads them back.
      - Contents
    * - ``LEVEL.gds``
      - stream of the routed layout merged with the kit's cell streams (the
-       top's with the tile's)
+       top's with the tile's and the kit's SLVT stream)
    * - ``LEVEL.lef``
      - abstract with the outline, signal pins, supply pins on M9 (tile M6)
        and obstructions
@@ -330,46 +365,71 @@ pessimistic. On the tile the worst setup at FF, an output path, reads back
 17.5 ps below the sign-off's for that reason.
 
 Read back in OpenSTA against the sign-off of the same layout, the hand-off
-views give the top's setup slack at SS in ``func`` and its worst hold slack
-at SS and FF to within 0.01 ps. The figures are listed in the run record of
-the hand-off in runs/.
+views of run r25 give the top's setup slack at SS in ``func`` and its worst
+hold slack at SS and FF to within 0.01 ps. The figures are listed in the run
+record of the hand-off in runs/.
+
+SLVT cells
+----------
+
+The top's routed ECO may swap cells to SLVT in its setup repair, and no other
+stage chooses them. In run r38 it swapped 60 cells. The netlist therefore
+needs the kit's SLVT Liberty, abstracts and stream beside the regular and low
+threshold ones, for timing, LVS and the stream merge, and the views of the
+top are written with them. The share stays far below the limit of 25% of
+cells.
 
 Open items
 ----------
 
-These stand as of run r25 (top) and runs r18 and r26 (tile). The block is not
-signed off. Each item is a row of the project's pending list.
+The block is not signed off. Each item below is a row of the project's
+pending list from the sign-off of run r25. For run r38 the table gives the
+flow's own figures through its ECO, and the sign-off's
+figures of that layout are in the README's table of targets and results. The
+tile's figures are those of runs r18 and r26.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 39 39
 
    * - Item
-     - State
+     - Run r25, sign-off
+     - Run r38, flow's own figures
    * - setup slack at SS
      - -140.9 ps at 529 of 28,142 endpoints, on ``win_active`` and the
        broadcast's column trunks to the tiles and on the records into the
        south band
+     - -1.3 ps after the ECO (TNS -2.6 ps), at the packer's ``hold_west``
+       and ``hold_east`` registers
    * - hold slack
      - -11.4 ps at SS and -10.0 ps at FF, on scan links
+     - +12.3 ps after the ECO
    * - maximum slew
      - 4,176 pins over the Liberty limit at SS, most at the tiles' window
        inputs at the ends of the column trunks (up to 0.71 ns against 0.32
        ns)
+     - no slew, capacitance or fanout violation after the ECO
    * - static drop
-     - 5.92% on ``VDD`` and 2.83% on ``VSS`` in the top against 2%, because
-       the strips have no M7 strap
+     - 5.92% on ``VDD`` and 2.83% on ``VSS`` in the top against 2%, with no
+       M7 strap in the strips
+     - not measured by the flow
    * - partial-load power
      - 89.9% of full load at SS, against at most 45%
+     - not measured
    * - flat timing over the hierarchy
-     - setup -143.6 ps at SS in ``func``, hold -46.5 ps at SS and -26.4 ps at
-       FF at the link register's inputs from ``tri_data``. The flat hold
-       figure differs from that of the ECO stage on the same layout (-9.8
-       ps), and the difference was not traced
+     - setup -143.6 ps at SS in ``func``, hold -46.5 ps at SS and -26.4 ps
+       at FF at the link register's inputs from ``tri_data``. The flat hold
+       figure differs from that of the ECO stage on the same layout
+       (-9.8 ps), and the difference was not traced
+     - not measured
    * - channels
      - two logic cells in the channels between tiles after the ECO's repair
+     - not checked. The ECO's setup repair builds no new logic cell
 
-Further limitations of the views:
+The placed top's partial-load power reached 79.5% of full load after the
+front-end and tile measures (run r29), on a placement of the earlier scheme.
+
+Further limitations, found on the views of run r25:
 
 * The timing models leave out path exceptions with ``-through`` or ``-to``
   (the lockup latch paths and the crossing bounds), so they can be tighter
