@@ -51,8 +51,9 @@ if {[violations]} {
     }
     # Rebuilt cones and cloned gates would be new logic cells where the repair puts them, which can be a channel
     # (run r25), so setup repair only sizes and buffers. Its finish, which closes near misses, is kept: without
-    # it the repair stopped at -28.1 ps after sizing 16 cells (run r37).
-    repair_timing -setup -setup_margin 5 -skip_remap -skip_gate_cloning
+    # it the repair stopped at -28.1 ps after sizing 16 cells (run r37). The reroute below took 6.5 ps of the
+    # 5 ps margin that the repair reached (run r38), so it aims at 12 ps.
+    repair_timing -setup -setup_margin 12 -skip_remap -skip_gate_cloning
     # The reroute below moves wires that the repair could only estimate, which cost 12 to 16 ps of hold (runs
     # r19, r25), so the margin covers that. The clock tree stage repairs hold with a margin too, which leaves
     # few buffers to this stage: with a margin of 15 ps here alone, 3,035 buffers crowded the west pair
