@@ -311,7 +311,7 @@ foreach inst $tiles {
             continue
         }
         set net [$iterm getNet]
-        set first [odb::dbNet_create $block record_low_$low]
+        set first [odb::dbNet_create $block record_low_${low}_in]
         $iterm disconnect
         $iterm connect $first
         set x [expr {[pin_x $iterm] - [$buffer_master getWidth] / 2}]
