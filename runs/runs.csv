@@ -33,3 +33,16 @@ r27,2026-12-21,rast_top,placed power,-599.3,,,,,,,column window registers (commi
 r28,2026-12-21,rast_top,placed power,-241.1,,,,,,,C taking primitives from the port and walker row starts only for several rows (commit 8fca460): full 36.45 mW; partial 29.28 mW (80.3%); idle 1.79 mW (4.9%); kept
 r29,2026-12-21,rast_top,placed power,-382.7,,,,,,,tile third stage loaded only for covered quads (commit 41596b8) on top of r28 with the new tile: full 36.61 mW; partial 29.10 mW (79.5%); idle 1.97 mW (5.4%); kept
 r29t,2026-12-21,rast_tile,signed off,24.2,0,10.6,0,0,11320,1888.6,third stage gated by coverage (commit 41596b8); whole sign-off run with -j 4: SIGNOFF PASS; die 3496.4 um2 against the 3700 um2 goal
+r30,2026-12-21,rast_top,routed,-291.2,-187503,,631,0,,,a buffer at each pair's axis for every operand bit and BUFx4f repeaters in every row channel; global route overflowed at the two axes in the north band; feeds at 2.7 ps/um; stopped after the ECO
+r31,2026-12-21,rast_top,routed,-98.8,-10146,-21.5,2,0,,,branch buffers between the trunk feet after global placement and BUFx12f trunks and repeaters; clock tree -7.7 ps; after the ECO -85.4 ps and hold -3.0 ps with 1670 slew violations on records
+r32,2026-12-21,rast_top,placed,-146.5,,,,0,,,record repeaters at every channel crossing and below the lower rows; the north band's reset register voted into the south band; stopped after detailed route with 4 slew violations
+r33,2026-12-21,rast_top,routed,-185.7,-16476,-1.0,3,0,,,each band's reset register in its band; many control paths between the bands; ECO stopped
+r34,2026-12-21,rast_top,routed,-107.5,-2287,3.4,5,0,,,as r33 with timing-driven global placement; the ECO's reroute did not converge and was stopped
+r35,2026-12-21,rast_top,clock tree,-317.3,-2048,10.8,,,,,records kept from the placement's buffering; nets between the bands pulled back into their driver's fence; stopped
+r36,2026-12-21,rast_top,routed,-198.4,-2417,2.6,49,0,,,127 band crossings with trunks of their own; lane_valid at the east end of the edge; the ECO's design repair added 4020 buffers and its reroute did not converge; stopped
+r37,2026-12-21,rast_top,routed,-7.8,-60,8.1,16,0,,,lane pins by lane, feeds kept from the placement, length limit 180 um, enable chains complete; routed -36.4 ps before the ECO; ECO with design repair only on real violations closed its reroute
+r38,2026-12-21,rast_top,routed,-1.3,-2.6,12.3,12,0,,,the ECO's setup repair with SLVT views: +5.2 ps before the reroute with 60 cells swapped to SLVT
+r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repair aims at 12 ps (commit 1f50601); flow's own figures after the ECO; its sign-off stopped at the gate-level simulation, which could not read an instance and a net of one name
+d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
+d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
+r40,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters (commit 8a1c8e4); flow's own figures; project checks all pass but partial load (97.5% of full at SS); whole sign-off in the release record

@@ -1,4 +1,4 @@
-Top closure: repeaters by script, band crossings and grid straps (r30 to r38)
+Top closure: repeaters by script, band crossings and grid straps (r30 to r40)
 =============================================================================
 
 Run r25 left the routed top 140.9 ps short of setup at SS, most of it on the
@@ -96,7 +96,21 @@ Runs
      - Super-low threshold cells open to the ECO's setup repair.
    * - r38
      - The ECO reads the SLVT views too.
-     - (see below)
+     - Setup repair reached +5.2 ps before the reroute, with 78 cells
+       changed, 60 of them swapped to SLVT; after the reroute -1.3 ps
+       (TNS -2.6 ps), hold +12.3 ps.
+     - The ECO's setup repair aims at 12 ps.
+   * - r39
+     - Setup margin 12 ps in the ECO (commit 1f50601).
+     - After the ECO +8.0 ps setup and +8.1 ps hold at SS, no electrical
+       violation, global route 12 tracks over, detailed route clean. The
+       sign-off's gate-level simulation could not read the netlist: the
+       repeater below each lower-row record pin bore its input net's name.
+     - Net renamed.
+   * - r40
+     - The lower rows' record nets named apart (commit 8a1c8e4).
+     - The same layout figures as r39, placement to GDS in six minutes.
+       Whole sign-off in the release record.
      -
 
 Grid
@@ -110,9 +124,68 @@ middle of a span, and a strap of each net within 2 um of each core edge
 takes away the one-sided ends. The bands' global route stays within 16
 tracks of overflow with the added via stacks.
 
+Placement draws
+---------------
+
+The configuration of r40 was placed twice more with other seeds of the
+global placement and taken through detailed routing (runs d2 and d3). The
+broadcast does not appear among the worst paths in any draw; the spread comes
+from the control paths of the packer and the APB read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Placed WNS (ps)
+     - Clock tree WNS / TNS (ps)
+     - Routed WNS / TNS before the ECO (ps)
+     - Overflow (tracks)
+   * - flow's seed (r37, r40)
+     - -40.8
+     - -51.9 / -533
+     - -36.4 / -672
+     - 16
+   * - seed 2 (d2)
+     - -65.0
+     - -74.5 / -2,193
+     - -86.6 / -2,617
+     - 15
+   * - seed 3 (d3)
+     - -87.3
+     - -85.0 / -1,431
+     - -68.1 / -2,243
+     - 3
+
+Runs r16 and r22 to r24 moved by 100 to 300 ps with small netlist changes;
+these draws move by 50 ps before the ECO. The ECO was run on the flow's own
+draw only.
+
+Project checks on r40
+---------------------
+
+``make -k checks`` on the layout of r40, with the tile of r26:
+
+.. code-block:: text
+
+   flat_setup_func_ss_ps 8.01      flat_hold_func_ss_ps 12.39
+   flat_setup_func_ff_ps 248.03    flat_hold_func_ff_ps 11.59
+   flat_setup_shift_ss_ps 67.78    flat_hold_shift_ss_ps 12.39
+   clock_insertion_ps 440.5        scan_flops_on_chains 40561
+   gated_flops_pct 99.44           slvt_pct 0.02
+   channel_width_um 11.93          die_aspect 1.174
+   power_full_ss_mw 35.816         power_partial_ss_mw 34.906
+   power_idle_ss_mw 2.574          idle_share_pct 7.2
+   FAIL: partial load at SS: 34.906 mW, 97.5% of full load, at most 45%
+
+Every check passes but partial-load power. The channels now hold only
+repeaters, clock buffers and ties. Partial load rose from 89.9% of full load
+(r25) to 97.5%: full load is unchanged (35.82 against 35.71 mW), while a
+fresh primitive in every window now also switches the BUFx12f trunk and
+channel repeaters (8,076), the record repeaters and the band crossings.
+
 What was not done
 -----------------
 
-Placement draws other than the flow's own seed were not run for the kept
-configuration. The routed figures of r30, r32 to r36 are from the flow's
-extraction, not the sign-off's.
+The ECO was not run on the other draws. The routed figures of r30 to r36
+are from the flow's extraction, not the sign-off's. Smaller trunk repeaters,
+which would give back part of the partial-load power, were not tried.
