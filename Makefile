@@ -46,12 +46,15 @@ check-rtl-frozen:
 
 # every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks
 # A failing level does not stop the next, so one run shows every miss; the target fails if any step failed.
+# SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@status=0; \
 	$(MAKE) gds views images || status=1; \
-	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) synth-rast_top top-gds top-views || status=1; \
-	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
