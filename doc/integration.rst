@@ -9,14 +9,12 @@ valid/ready link at its north edge and sends packed quads on four 272-bit
 credit-based lanes at its south edge. Its configuration registers are reached
 over APB at the west edge, and its scan ports lie at the east edge.
 
-The top's layout is that of run r38, and the tile's that of run r18, signed
-off again in run r26 with the frozen RTL. Outline, pins, grid and scan chains
-below are read from the routed database of run r38. Its timing figures are
-the flow's own, from the flow's extraction, and the sign-off's figures of that
-layout are in the README's table of targets and results. Figures that were
-not measured again on run r38 name run r25, the last whole sign-off of the
-top. The tile is signed off. The top was not signed off in run r25 (see Open
-items).
+The top's layout is that of run r40, which the release run of commit 7e082f5
+rebuilt byte for byte and signed off, and the tile's that of run r18, signed
+off again in run r26 and at the release. Outline, pins, grid and scan chains
+below are read from the routed database of run r40, whose placement and clock
+tree are those of runs r37 and r38. Figures that were not measured again on
+run r40 name the run that measured them.
 
 Outline and pins
 ----------------
@@ -102,14 +100,14 @@ stripes: vertical, 1.6 um wide, 29 of each net at a pitch of 10.8 um, with
 ``VDD`` and ``VSS`` 5.4 um apart, from y = 1.07 um to 371.5 um. The M7
 straps, 0.288 um wide, repeat every 23.65 um for each net, a third of the
 tile column pitch, and each net has one more strap near each core edge. Run
-r38 has 30 of them. They lie inside the block and need nothing from the chip.
+r40 has 30 of them. They lie inside the block and need nothing from the chip.
 
 The chip grid must connect to every M9 stripe along its length, from the
 layer above (Pad) or by straps on M9 that meet them at the block edges. The
 sign-off's static drop analysis feeds the nets at all of these pins. With a
 strap of each net only every 35.5 um and none in the strips, the top's own
 drop was 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25, against a share of
-2% (the tile keeps within its 1%). The denser straps of run r38 were added
+2% (the tile keeps within its 1%). The denser straps of run r40 were added
 for that, and its drop is the sign-off's, in the README. A chip grid that
 feeds fewer stripes adds to the drop.
 
@@ -155,9 +153,9 @@ are:
 The first two rows are from ``make check-insertion-rast_top``, the others from
 the hand-off constraints of each corner, which name the register that they
 count from. The sign-off's mean clock latency of the core clock at SS is
-469.4 ps in run r25. In run r38 the clock tree stage reaches the tile clock
+469.4 ps in run r25. In run r40 the clock tree stage reaches the tile clock
 pins at 321.1 ps on average at SS, on estimated wires, and balances the band
-registers to 478.1 ps. The other rows were not measured on run r38.
+registers to 478.1 ps. The other rows were not measured on run r40.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the clock pin. The chip's clock tree must therefore reach the ``clk``
@@ -313,7 +311,7 @@ output, so a chain inverts its data when it holds an odd number of flops.
      - APB block
 
 A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
-lengths are those of the stitching of run r38. ``make check-scan-rast_top``
+lengths are those of the stitching of run r40. ``make check-scan-rast_top``
 last traced and shifted the chains on the routed netlists of run r25, whose
 chains held the same 40,561 flops with one band flop in chain 1 instead of
 chain 4. No test pattern generation has been run.
@@ -373,7 +371,7 @@ SLVT cells
 ----------
 
 The top's routed ECO may swap cells to SLVT in its setup repair, and no other
-stage chooses them. In run r38 it swapped 60 cells. The netlist therefore
+stage chooses them. Run r40 holds 60 of them. The netlist therefore
 needs the kit's SLVT Liberty, abstracts and stream beside the regular and low
 threshold ones, for timing, LVS and the stream merge, and the views of the
 top are written with them. The share stays far below the limit of 25% of
@@ -382,52 +380,28 @@ cells.
 Open items
 ----------
 
-The block is not signed off. Each item below is a row of the project's
-pending list from the sign-off of run r25. For run r38 the table gives the
-flow's own figures through its ECO, and the sign-off's
-figures of that layout are in the README's table of targets and results. The
-tile's figures are those of runs r18 and r26.
+The release run of commit 7e082f5 (release 1.0) rebuilt both levels and ran
+the sign-off command on each: the tile and the top are signed off (SIGNOFF
+PASS). The project's own checks pass on both levels but for one target,
+which stands in the pending list:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
 
    * - Item
-     - Run r25, sign-off
-     - Run r38, flow's own figures
-   * - setup slack at SS
-     - -140.9 ps at 529 of 28,142 endpoints, on ``win_active`` and the
-       broadcast's column trunks to the tiles and on the records into the
-       south band
-     - -1.3 ps after the ECO (TNS -2.6 ps), at the packer's ``hold_west``
-       and ``hold_east`` registers
-   * - hold slack
-     - -11.4 ps at SS and -10.0 ps at FF, on scan links
-     - +12.3 ps after the ECO
-   * - maximum slew
-     - 4,176 pins over the Liberty limit at SS, most at the tiles' window
-       inputs at the ends of the column trunks (up to 0.71 ns against 0.32
-       ns)
-     - no slew, capacitance or fanout violation after the ECO
-   * - static drop
-     - 5.92% on ``VDD`` and 2.83% on ``VSS`` in the top against 2%, with no
-       M7 strap in the strips
-     - not measured by the flow
+     - Figure
+     - Cause
    * - partial-load power
-     - 89.9% of full load at SS, against at most 45%
-     - not measured
-   * - flat timing over the hierarchy
-     - setup -143.6 ps at SS in ``func``, hold -46.5 ps at SS and -26.4 ps
-       at FF at the link register's inputs from ``tri_data``. The flat hold
-       figure differs from that of the ECO stage on the same layout
-       (-9.8 ps), and the difference was not traced
-     - not measured
-   * - channels
-     - two logic cells in the channels between tiles after the ECO's repair
-     - not checked. The ECO's setup repair builds no new logic cell
+     - 97.5% of full load at SS (34.91 of 35.82 mW), against at most 45%;
+       idle load is 7.2%
+     - a small triangle brings a new primitive into every window, so the
+       link, walker, broadcast, trunk repeaters and active tiles switch
+       every operand bit; three measures reached 79.5% on the placed top and
+       were not kept
 
-The placed top's partial-load power reached 79.5% of full load after the
-front-end and tile measures (run r29), on a placement of the earlier scheme.
+The top's figures at sign-off are in the README's table of targets and
+results and in the release record.
 
 Further limitations, found on the views of run r25:
 
@@ -443,5 +417,6 @@ Further limitations, found on the views of run r25:
   tile the scan input paths of the flops were not found by OpenSTA from the
   netlist, with the hand-off SDC and with the project's own. Shift timing
   should be taken from the sign-off until this is traced.
-* Three control mutants survive at the top, each reasoned to be unobservable
-  at the ports. That reasoning is not a proof.
+* Six control mutants survive at the two levels. Three are proved equal to
+  the frozen RTL at the ports under the reset and mode rules; for the other
+  three the proof ended undecided (the surviving mutants record).

@@ -118,3 +118,24 @@ Not done
 * The Liberty models were not compared with the netlist's timing.
 * The sign-off reports used by the check were copied beside the build from
   the runs' own sign-off folders. The sign-off was not run again.
+
+Views of the release's layout
+-----------------------------
+
+``make handoff`` and ``make -j4 handoff-check`` ran again on the layout of run
+r40, the one that the release run of commit 7e082f5 rebuilt byte for byte and
+signed off, with that run's reports. Both levels read back within the
+tolerance:
+
+.. code-block:: text
+
+   pass: rast_top setup_slack_func_SS: 17.2 ps read back, 17.2 ps in the sign-off, +0.00 ps, at most 2
+   pass: rast_top hold_slack_SS: 16.3 ps read back, 16.4 ps in the sign-off, -0.14 ps, at most 2
+   pass: rast_top hold_slack_FF: 14.5 ps read back, 14.5 ps in the sign-off, +0.00 ps, at most 2
+   pass: rast_top: outline 317.304 x 372.600 um in the LEF, 317.304 x 372.600 um in the stream
+   pass: rast_top: 1875 pins in the LEF, 1875 in the stream, 0 only in the LEF, 0 only in the stream
+   power: full 35.816 mW, partial 34.906 mW (97.5%), idle 2.574 mW (7.2%) at SS
+
+The notes not judged stay as before: setup at FF in ``func`` reads 19.8 ps
+below the sign-off's, and the ``shift`` setup figures differ by up to 195 ps,
+since OpenSTA finds no path into the scan inputs from the netlist.

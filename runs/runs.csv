@@ -45,4 +45,4 @@ r38,2026-12-21,rast_top,routed,-1.3,-2.6,12.3,12,0,,,the ECO's setup repair with
 r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repair aims at 12 ps (commit 1f50601); flow's own figures after the ECO; its sign-off stopped at the gate-level simulation, which could not read an instance and a net of one name
 d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
 d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
-r40,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters (commit 8a1c8e4); flow's own figures; project checks all pass but partial load (97.5% of full at SS); whole sign-off in the release record
+r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters; rebuilt byte for byte by make signoff at commit 7e082f5 (release 1.0): SIGNOFF PASS for both levels; project checks all pass but partial load (97.5% of full at SS); flow's own figures +8.0 ps and +8.1 ps
