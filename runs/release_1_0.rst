@@ -77,9 +77,11 @@ Project checks
 
 Every check passes at both levels but partial-load power, so the call ended
 with make's error status, as the target does when any step fails. The flat
-timing of the top agrees with the sign-off's within 9 ps at SS (setup +8.0
-against +17.2 ps, which the flat check counts from the tiles' netlists where
-the sign-off reads their Liberty views, and hold +12.4 against +16.4 ps). The
+timing of the top is within 9 ps of the sign-off's at SS (setup +8.0
+against +17.2 ps, hold +12.4 against +16.4 ps). The flat check times the
+tiles' routed netlists with their parasitics, where the sign-off reads their
+Liberty views, and uses the flow's extraction; the difference was not traced
+further. The
 tile's own partial-load share is shown for the record; the limit is the top's.
 
 What stays open

@@ -29,7 +29,7 @@ SIGNOFF PASS rast_top: 29 passed; not applicable: frozen, antenna, rebuilt, faul
 ```
 
 The project's own checks pass on both levels but partial-load power, which
-stands in signoff/pending.
+stands in signoff/pending, so the call itself ended with make's error status.
 
 ## Targets and results
 
@@ -62,8 +62,8 @@ swap cells to SLVT (runs r30 to r40 and their record).
 
 ## Status
 
-Signed off: the tile (SIGNOFF PASS). The top is signed off too (SIGNOFF PASS at the release,
-commit 7e082f5). Both rest on the same RTL, frozen since the first full pass
+Signed off: the tile and the top, each with SIGNOFF PASS in the release run
+of commit 7e082f5. Both rest on the same RTL, frozen since the first full pass
 (the RTL freeze record in runs/, checked by `make check-rtl-frozen`).
 
 Open, in signoff/pending: the partial-load power target. The design misses
