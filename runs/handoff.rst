@@ -122,9 +122,10 @@ Not done
 Views of the release's layout
 -----------------------------
 
-``make handoff`` and ``make -j4 handoff-check`` ran again on the layout of run
-r40, the one that the release run of commit 7e082f5 rebuilt byte for byte and
-signed off, with that run's reports. Both levels read back within the
+``make handoff`` and ``make -j4 handoff-check`` ran again in the clean
+checkout of the release commit 7e082f5, after its ``make signoff``, on the
+layout that this call rebuilt (that of run r40) and with its own sign-off
+reports; both ended with exit status 0. Both levels read back within the
 tolerance:
 
 .. code-block:: text
