@@ -1118,13 +1118,15 @@ which includes the latency of 6 cycles from issue.
      - the lane stream in ``tests/cases/edges_lanes.hex`` exactly
    * - core_reset
      - core resets in mid-traffic with the lanes' buffers full, accesses
-       during each reset and in the first cycle after it, ``CREDITS``
+       during each reset and in the first cycle after it, a primitive offered
+       on the link from the last cycles of the reset on, ``CREDITS``
        reprogrammed to 4, then traffic
-     - the reset outcomes, ``CREDITS`` writes refused once loaded, no
+     - the reset outcomes, ``CREDITS`` writes refused once loaded, the
+       offered primitive waiting until ``CTRL.enable`` and then sent, no
        overflow
    * - apb_reset
      - APB resets in mid-traffic, accesses during each reset and in the first
-       cycle after it
+       cycle after it, with primitives still offered on the link
      - traffic unchanged, the access outcomes
    * - apb
      - every register, with reads, writes, refused writes and unused

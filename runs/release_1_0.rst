@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7e082f5, tagged ``v1.0``. On a clean clone of it, with
+Release 1.0 is the design of commit 7e082f5. On a clean clone of it, with
 ``build/`` a link to an empty folder, the whole project was rebuilt and
 judged by one call::
 
@@ -97,3 +97,17 @@ What was not done
 
 The ECO was run on the flow's own placement draw only. The read-back of the
 hand-off views is recorded in the hand-off record.
+
+The recorded figures
+--------------------
+
+The call above passed the sign-off's ``record`` item only because
+``--record`` writes the figures instead of comparing them. Commit 7e082f5
+still held run r25's figures in runs/signoff.csv (setup -0.14092 ns, hold
+-0.011381 ns, cell area 8,886.4 um2), so a plain ``make signoff`` on a clean
+checkout of it gives SIGNOFF PASS for the tile and SIGNOFF FAIL for the top
+on ``record``. The recorded figures of this run were committed in 30ed56f,
+which changes nothing else in the design or the flow, so 30ed56f is the
+commit of release 1.0 whose plain ``make signoff`` is expected to pass. That
+call was not run on it. A tag ``v1.0`` was made in the working repository
+only and is not part of a clone, so the release is named by its commit.

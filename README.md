@@ -17,7 +17,7 @@ M9 hidden so that the tiles, channels and bands show, made by
 
 ## Release
 
-Release 1.0 is commit 7e082f5 (tag `v1.0`). `make signoff` ran as one call on
+Release 1.0 is the design of commit 7e082f5. `make signoff` ran as one call on
 a clean checkout of it (with `SIGNOFF_FLAGS=--record`), rebuilding both
 levels from synthesis to GDS and views; its verdicts and every project check
 are in the release record in runs/, and the figures below come from it unless
@@ -30,6 +30,10 @@ SIGNOFF PASS rast_top: 29 passed; not applicable: frozen, antenna, rebuilt, faul
 
 The project's own checks pass on both levels but partial-load power, which
 stands in signoff/pending, so the call itself ended with make's error status.
+That call wrote its figures into runs/signoff.csv (``--record``) rather than
+comparing them; they were committed in 30ed56f, which changes nothing else,
+so 30ed56f is the 1.0 commit whose plain `make signoff` should pass. That
+plain call was not run on it (the release record says why it matters).
 
 ## Targets and results
 
