@@ -1053,6 +1053,72 @@ settled.
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
 
+The partial-load budget is counted per primitive, since the partial stream
+offers one primitive every two cycles (1.90 ns for each primitive in the
+testbench's partial run, 513 primitives in 975.1 ns). At 45% of the release's
+full load (35.82 mW at SS) the partial load may draw 16.12 mW, so one
+primitive may cost 30.6 pJ at SS, the clock tree and leakage included. On the
+routed top of run r40 it costs 66.4 pJ. The table splits that figure by unit,
+from the testbench's activity on the routed netlists and parasitics
+(``make report-power-units-rast_top``), and gives each unit its share of the
+30.6 pJ. Every measure below is sized against the share of the units that it
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Unit
+     - r40, pJ
+     - Budget, pJ
+     - Measure
+   * - tiles (sixteen, 2.24 activations a primitive)
+     - 21.5
+     - 11.0
+     - tile energy per activation
+   * - column trunk buffers and channel repeaters
+     - 15.8
+     - 3.5
+     - column isolation, repeater sizes
+   * - branch and feed repeaters, band-crossing trunks
+     - 3.7
+     - 1.0
+     - column isolation, repeater sizes
+   * - repair buffers
+     - 7.4
+     - 1.5
+     - follows the trunks and the front end
+   * - link register, skid and cull
+     - 3.0
+     - 1.2
+     - front-end register copy
+   * - walker
+     - 3.2
+     - 1.6
+     - front-end register copy
+   * - window registers and ``win_active``
+     - 2.1
+     - 1.0
+     - column isolation
+   * - lane registers, credits, packer, sideband and record repeaters
+     - 5.3
+     - 5.3
+     - none (the same quads reach the lanes at every load)
+   * - clock tree, configuration, APB, resets and scan
+     - 4.4
+     - 4.4
+     - none (idle floor)
+   * - total
+     - 66.4
+     - 30.5
+     -
+
+The last two rows do not change with the primitive rate, and the idle run
+alone costs 4.9 pJ in the same 1.90 ns, so about 20 pJ is left for the units
+that switch with each fresh primitive, against 57 pJ today. A measure that
+also lowers full-load power raises every ratio, so full load is measured the
+same way after each measure.
+
 Credit link
 -----------
 
