@@ -130,6 +130,14 @@ check-insertion-%:
 # blocks the SDC is first read with the blocks by their abstracts, as the sign-off command reads it, and the flat
 # session times the constraints written there. Read on the flat netlist, the port budgets would count from a mean
 # clock arrival that takes in the blocks' own flops, 58 ps earlier at SS on the top of run r25.
+# Both sessions read the parasitics extracted the sign-off's way for the hand-off, so that the flat timing differs
+# from the sign-off's only in the blocks' models. The router's own extraction cost the top of run r40 9 ps of setup
+# slack at SS.
+extracted_spef = $(HANDOFF_DIR)/$(1)/$(1).spef
+flat_timing_spef = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat/$(notdir $(call extracted_spef,$(1))),$(call extracted_spef,$(1)))
+flat_timing_blocks = $(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/$(ROUTED_STAGE_$(block)).v=$(call extracted_spef,$(block)))
+flat_timing_session = CHECK_TOP=$(1) CHECK_NETLIST=$(call flat_netlist,$(1)) CHECK_SPEF=$(call flat_timing_spef,$(1)) \
+    CHECK_BLOCKS="$(call flat_timing_blocks,$(1))"
 FLAT_CORNERS := ss ff
 FLAT_MODES := func shift
 SDC_DIR ?= constraints
@@ -137,17 +145,18 @@ block_views = $(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/views/$(blo
 block_view_files = $(foreach block,$(BLOCKS_$(1)),build/$(block)/views/$(block).lef \
     $(foreach corner,$(FLAT_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 flat_sdc = $(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat_timing_$(2)_$(3).sdc,$(SDC_DIR)/$(1)_$(2).sdc)
-flat_constraints = $(if $(BLOCKS_$(1)),{ $(call flat_session,$(1)) CHECK_CORNER=$(3) CHECK_SDC=$(SDC_DIR)/$(1)_$(2).sdc \
+flat_constraints = $(if $(BLOCKS_$(1)),{ $(call flat_timing_session,$(1)) CHECK_CORNER=$(3) CHECK_SDC=$(SDC_DIR)/$(1)_$(2).sdc \
     CHECK_BLOCK_VIEWS="$(call block_views,$(1),$(3))" CHECK_WRITTEN_SDC=$(call flat_sdc,$(1),$(2),$(3)) \
     $(call run_session,$(CHECKS)/$(1)/flat_constraints_$(2)_$(3).log,$(CHECK_SCRIPTS)/flat_constraints.tcl); } &&)
-flat_timing = { $(call flat_constraints,$(1),$(2),$(3)) { $(call flat_session,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+flat_timing = { $(call flat_constraints,$(1),$(2),$(3)) { $(call flat_timing_session,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
     CHECK_SDC=$(call flat_sdc,$(1),$(2),$(3)) \
     $(call run_session,$(CHECKS)/$(1)/flat_timing_$(2)_$(3).log,$(CHECK_SCRIPTS)/flat_timing.tcl); }; } || failed=1;
 
 check-flat-timing-%:
 	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef $(call block_view_files,$*))
+	@$(MAKE) --no-print-directory $(foreach level,$* $(BLOCKS_$*),$(call extracted_spef,$(level)))
 	@mkdir -p $(CHECKS)/$*
-	@$(call flat_copies,$*)
+	@$(call flat_copies,$*,$(call extracted_spef,$*))
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$*,$(mode),$(corner)))) \
 	test $$failed -eq 0

@@ -43,8 +43,8 @@ swap cells to SLVT (runs r30 to r40 and their record).
 | --- | --- | --- | --- |
 | Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps setup slack, SIGNOFF PASS | r18, release |
 | Hold at FF, tile | 8 ps uncertainty | +11.2 ps, both modes | r18, release |
-| Core clock, top | 943 ps at SS | +17.2 ps setup slack at SS in the sign-off (worst over both modes and all corners); flat over the hierarchy +8.0 ps at SS | r40, release |
-| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps in the sign-off (FF), +16.4 ps at SS; flat +12.4 ps at SS and +11.6 ps at FF | r40, release |
+| Core clock, top | 943 ps at SS | +17.2 ps setup slack at SS in the sign-off (worst over both modes and all corners); flat over the hierarchy +17.2 ps at SS | r40, release |
+| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps in the sign-off (FF), +16.4 ps at SS; flat +16.3 ps at SS and +11.2 ps at FF | r40, release |
 | Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation in the sign-off | r40, release |
 | Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | testbench |
 | Throughput | ceil(q/4) cycles a window, figure at least 97% | exact cycle count in the full, partial and mixed runs; 99.25% (full), 99.22% (partial), 99.20% (mixed) | testbench |
