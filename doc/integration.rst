@@ -356,11 +356,14 @@ databases, and ``make handoff-check`` reads them back.
 
 The SDC is per corner because a port delay that counts from the registers'
 clock arrival differs between corners. In the block's own sign-off each port
-delay counts from a register near the mean, which also gives output paths
-the reconvergence credit of the clock path that the two have in common. A
-number cannot carry that credit, so output paths in the hand-off SDC are
-pessimistic. On the tile the worst setup at FF, an output path, reads back
-17.5 ps below the sign-off's for that reason.
+delay counts from a register near the mean, and the timer takes that
+register's late arrival for a setup check and its early arrival for a hold
+check, at inputs and outputs alike. Each delay in the hand-off SDC includes
+the same arrival. For an output this counts the outside register's clock as
+late for setup and early for hold, so the chip's budget for every output
+must cover the spread of the reference register's arrival (in run r40,
+62.2 ps at SS and 35.4 ps at FF on ``clk``, 16.7 and 8.0 ps on
+``apb_pclk``).
 
 Read back in OpenSTA against the sign-off of the same layout, the hand-off
 views of run r25 give the top's setup slack at SS in ``func`` and its worst
@@ -408,10 +411,6 @@ Further limitations, found on the views of run r25:
 * The timing models leave out path exceptions with ``-through`` or ``-to``
   (the lockup latch paths and the crossing bounds), so they can be tighter
   than the netlist.
-* Read back in OpenSTA, the top's worst setup at FF in ``func``, on an APB to
-  core crossing (``u_apb.request_address[6]`` to
-  ``u_regs.response_data[11]``), is 37.7 ps below the sign-off's. The cause
-  was not traced.
 * Read back in OpenSTA, the ``shift`` figures differ from the sign-off's
   (setup at SS +189.6 ps, hold at SS +11.6 ps and at FF +18.6 ps): on the
   tile the scan input paths of the flops were not found by OpenSTA from the

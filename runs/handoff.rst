@@ -140,3 +140,61 @@ tolerance:
 The notes not judged stay as before: setup at FF in ``func`` reads 19.8 ps
 below the sign-off's, and the ``shift`` setup figures differ by up to 195 ps,
 since OpenSTA finds no path into the scan inputs from the netlist.
+
+Setup at FF in the release's views
+----------------------------------
+
+Read back from the release's views, the top's setup at FF in ``func`` was
+238.2 ps against the sign-off's 258.0 ps, and the tile's 243.7 ps against
+261.2 ps. Both worst paths end at an output (``lane_data[998]`` and
+``scan_out[1]``), and the sign-off gives ``lane_data[998]`` 273.3 ps. The
+difference is in the output delay alone:
+
+.. code-block:: text
+
+   hand-off SDC, FF   set_output_delay 237.8753 -clock [get_clocks {clk}] -max ... [get_ports {lane_data[998]}]
+   clock arrival at u_issue.g_pair[0].u_window.win_bary[8]$_DFF_P_/CLK, 232.1247 early and 267.5640 late
+   read back          -237.88  677.12   output external delay          238.20   slack (MET)
+   reference pin      267.59 1210.59   clock network delay (propagated)
+                      -470.00  712.59   output external delay          273.66   slack (MET)
+
+The sign-off's constraints count each output budget from the clock arrival
+at a reference register, and its timer takes the late arrival there for a
+setup check and the early one for a hold check, with no reconvergence
+credit on this path. The view had taken the early arrival for an output's
+setup and the late one for its hold, so its output paths lost the whole
+spread of the reference register's arrival (35.4 ps at FF on the core
+clock, 62.2 ps at SS). The integration notes gave a reconvergence credit as
+the cause, which was wrong. Extraction and the tile's model play no part:
+with the reference pins written out, the same netlist, parasitics and tile
+Liberty give the sign-off's figures.
+
+For an output, the sign-off's reading counts the outside register's clock
+as late for setup and early for hold, which is the optimistic side. The
+router's timer reads the same constraints with the early arrival and its
+reconvergence credit (241.2 ps at ``lane_data[998]`` in the flat check). The
+view now follows the sign-off, because its purpose is to give the chip team
+the timing that the block was signed off with, and the integration notes
+state the convention. Taken the other way, the outputs would still meet:
+their worst sign-off slacks (144.7 ps of setup and 76.8 ps of hold at SS,
+273.3 and 47.1 ps at FF) exceed the spread at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at FF, func (ps)
+     - Sign-off
+     - Release view
+     - Fixed view
+   * - top, worst
+     - 258.0
+     - 238.2
+     - 258.0
+   * - top, ``lane_data[998]``
+     - 273.3
+     - 238.2
+     - 273.7
+   * - tile, worst
+     - 261.2
+     - 243.7
+     - 261.3

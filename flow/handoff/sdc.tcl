@@ -38,10 +38,9 @@ proc rising_arrival {pin clock} {
 
 # port budgets as numbers
 # The sign-off's constraints count each budget from the clock arrival at a reference register, which only the
-# session that built the tree can find. Each delay takes that arrival at this corner instead, the late one where
-# the port's data is late (input -max, output -min) and the early one elsewhere, which is what the reference pin
-# gives. Output paths lose the reconvergence credit between the launching register and the reference register, so
-# they are slightly pessimistic.
+# session that built the tree can find. Each delay takes that arrival at this corner instead. The sign-off's timer
+# gives a setup check the late arrival at the reference pin and a hold check the early one, outputs included, so
+# -max delays take the late arrival and -min delays the early one.
 set file [open $written.raw]
 set lines [split [read $file] \n]
 close $file
@@ -60,11 +59,10 @@ foreach line $lines {
         dict set arrivals $pin [rising_arrival $pin $clock]
     }
     lassign [dict get $arrivals $pin] early late
+    set shift [expr {$side eq "max" ? $late : $early}]
     if {$command eq "set_input_delay"} {
-        set shift [expr {$side eq "max" ? $late : $early}]
         set delay [expr {$delay + $shift}]
     } else {
-        set shift [expr {$side eq "max" ? $early : $late}]
         set delay [expr {$delay - $shift}]
     }
     lappend resolved [format "%s %.4f -clock \[get_clocks {%s}\] -%s %s%s" $command $delay $clock $side $options $ports]
