@@ -349,7 +349,8 @@ databases, and ``make handoff-check`` reads them back.
    * - ``LEVEL_MODE_CORNER.sdc``
      - plain SDC of mode ``func`` or ``shift`` at SS, TT or FF, with
        propagated clocks and every port delay as a number that includes the
-       clock arrival at that corner
+       clock arrival at that corner; in ``shift``, ``test_mode`` is held on
+       its loads other than the clock gates' test enables
    * - ``rast_top/power.txt``
      - full, partial and idle power at SS and TT, with the testbench run of
        each load
@@ -365,10 +366,19 @@ must cover the spread of the reference register's arrival (in run r40,
 62.2 ps at SS and 35.4 ps at FF on ``clk``, 16.7 and 8.0 ps on
 ``apb_pclk``).
 
+In ``shift`` the constant 1 of ``test_mode`` is set on the pins that it
+reaches through its buffers, except the test enables of the clock gates,
+and the paths from ``test_mode`` to those enables are false. With a
+constant 1 on its test enable, the kit's clock gate has an arc conditioned
+on that enable that passes only the falling clock edge, and OpenSTA then
+drops the gate's default arcs. The flops behind the gate are not clocked on
+the rising edge, and no shift path reaches their scan inputs. Left free, the
+gates pass the clock on both edges, as in the block's sign-off.
+
 Read back in OpenSTA against the sign-off of the same layout, the hand-off
-views of run r25 give the top's setup slack at SS in ``func`` and its worst
-hold slack at SS and FF to within 0.01 ps. The figures are listed in the run
-record of the hand-off in runs/.
+views of run r40 give every setup and hold slack of both modes at SS and FF
+to within 0.6 ps. The figures are listed in the run record of the hand-off
+in runs/.
 
 SLVT cells
 ----------
@@ -411,11 +421,6 @@ Further limitations, found on the views of run r25:
 * The timing models leave out path exceptions with ``-through`` or ``-to``
   (the lockup latch paths and the crossing bounds), so they can be tighter
   than the netlist.
-* Read back in OpenSTA, the ``shift`` figures differ from the sign-off's
-  (setup at SS +189.6 ps, hold at SS +11.6 ps and at FF +18.6 ps): on the
-  tile the scan input paths of the flops were not found by OpenSTA from the
-  netlist, with the hand-off SDC and with the project's own. Shift timing
-  should be taken from the sign-off until this is traced.
 * Six control mutants survive at the two levels. Three are proved equal to
   the frozen RTL at the ports under the reset and mode rules; for the other
   three the proof ended undecided (the surviving mutants record).

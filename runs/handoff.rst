@@ -198,3 +198,99 @@ their worst sign-off slacks (144.7 ps of setup and 76.8 ps of hold at SS,
      - 261.2
      - 243.7
      - 261.3
+
+Shift timing of the views
+-------------------------
+
+In ``shift`` OpenSTA found no path into the scan inputs of the flops
+behind a clock gate, on the tile and on the top, with the hand-off SDC:
+
+.. code-block:: text
+
+   report_checks -to u_depth.base_s1[36]$_SDFF_PP0_/SI     No paths found.
+   report_arrival u_edge2.emin_s2[38]$_DFF_P_/CLK           (clk v) r ---:--- f 5138.68:5172.07
+   report_edges -from u_cg_root.u_icg/CLK
+     CLK -> GCLK combinational   Disabled by constant   ^ -> ^ 27.34:31.44   v -> v 27.45:31.45
+     CLK -> GCLK combinational   Condition: ENA+(!ENA*SE)   v -> v 27.45:31.45
+
+The kit's clock gate has default arcs from ``CLK`` to ``GCLK`` for both
+edges and a falling arc conditioned on ``ENA + !ENA * SE``. The shift SDC
+holds ``test_mode``, which drives the gates' ``SE``, at 1, so the condition
+is true, and OpenSTA then disables the default arcs. Only the falling clock
+edge passes the gate. The flops behind it (99.4% of the flops, by the
+gated-flops check) launch and capture nothing on the rising edge, and the
+only paths left were those of the ungated flops and of the gate enables.
+The sign-off times the gates' default arcs and the router's timer kept
+them, so neither showed this. Clock definitions and the input delays on
+``scan_in`` and ``scan_en`` were not the cause.
+
+On the tile ``test_mode`` reaches the ``SE`` pins of five clock gates and
+nothing else. On the top it reaches 35 gates, the sixteen tiles'
+``test_mode`` pins and the bypass gates of the two reset synchronizers (two
+AND2 and two OA21 inputs). The hand-off SDC of ``shift`` now puts the
+constant on those other loads instead of the port, leaves the gates' test
+enables free and declares the paths from ``test_mode`` to them false, since
+the port holds still during shift. A gate passes the clock either way. The
+``func`` SDC is unchanged. The read-back now judges every setup and hold
+figure of both modes at SS and FF.
+
+.. code-block:: text
+
+   u_depth.base_s1[36]/SI (tile)   max from u_edge2.emin_s2[38]: 9821.55 ps, sign-off 9821.55 ps
+   u_walker.edge_b[31]/SI (top)    min from u_cull.primitive_data[52]: 36.84 ps, sign-off 36.84 ps
+   u_packer.g_lane[3].data[174]/SI max from scan_in[0]: 6587.10 ps, sign-off 6586.89 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Sign-off
+     - Release view
+     - Fixed view
+   * - top setup, SS, shift
+     - 57.5
+     - 252.7
+     - 57.5
+   * - top setup, FF, shift
+     - 417.2
+     - 556.5
+     - 417.2
+   * - top hold, SS, shift
+     - 16.4
+     - 16.3
+     - 16.3
+   * - top hold, FF, shift
+     - 14.5
+     - 19.2
+     - 14.5
+   * - tile setup, SS, shift
+     - 6576.6
+     - 6576.2
+     - 6576.2
+   * - tile hold, SS, shift
+     - 22.3
+     - 26.2
+     - 21.7
+   * - tile hold, FF, shift
+     - 11.2
+     - 15.2
+     - 11.2
+
+``make handoff`` and ``make -j4 handoff-check`` ran on a copy of the release
+build with both fixes, and the check passed at both levels (every figure
+within 0.54 ps). On the release's views the same check fails:
+
+.. code-block:: text
+
+   FAIL: rast_top setup_slack_func_FF: 238.2 ps read back, 258.0 ps in the sign-off, -19.81 ps, at most 2
+   FAIL: rast_top setup_slack_shift_SS: 252.7 ps read back, 57.5 ps in the sign-off, +195.21 ps, at most 2
+   FAIL: rast_top setup_slack_shift_FF: 556.5 ps read back, 417.2 ps in the sign-off, +139.29 ps, at most 2
+   FAIL: rast_top hold_slack_shift_FF: 19.2 ps read back, 14.5 ps in the sign-off, +4.68 ps, at most 2
+   FAIL: rast_tile hold_slack_shift_SS: 26.2 ps read back, 22.3 ps in the sign-off, +3.96 ps, at most 2
+
+The tile's hold at SS stays 0.54 ps below the sign-off's in both modes, at
+``u_edge0.e_s1[9]`` from ``win_e0[9]``, and was not traced. The project's
+own ``shift`` constraints, read in OpenSTA with the kit's Liberty, lose the
+gated flops in the same way; the sign-off and the router's timer do not, so
+they were left as they are. The views were not read back at TT, and the
+sign-off was not run again.

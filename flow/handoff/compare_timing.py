@@ -53,20 +53,18 @@ def compare(label, value, expected, judged):
         print("note: " + text)
 
 
-# The sign-off's headline figures are judged: setup in the main mode at SS, and the worst hold of all modes at SS
-# and at FF. The figures of each mode follow as notes.
-headline = [("setup_slack_func_SS", ["setup_slack_func_SS_ns"])]
-for corner in ("SS", "FF"):
-    headline.append(("hold_slack_%s" % corner, [name for name in figures if re.match(r"hold_slack_\w+_%s_ns$" % corner, name)]))
-for label, names in headline:
-    missing = [name for name in names if name not in report["figures"]]
-    if not names or missing:
-        judge(False, "%s %s: no figure read back or none in the sign-off" % (args.level, label))
-        continue
-    compare(label, min(figures[name] for name in names), min(report["figures"][name] for name in names), True)
-for name in sorted(figures):
-    if name in report["figures"]:
-        compare(name.replace("_ns", ""), figures[name], report["figures"][name], False)
+# Every figure of each mode and corner read back is judged against the sign-off's.
+for mode in ("func", "shift"):
+    for corner in ("SS", "FF"):
+        for check in ("setup", "hold"):
+            name = "%s_slack_%s_%s_ns" % (check, mode, corner)
+            if name not in figures or name not in report["figures"]:
+                judge(False, "%s %s: no figure read back or none in the sign-off" % (args.level, name[:-3]))
+                continue
+            compare(name[:-3], figures[name], report["figures"][name], True)
+for name in sorted(set(figures) & set(report["figures"])):
+    if not re.match(r"(setup|hold)_slack_(func|shift)_(SS|FF)_ns$", name):
+        compare(name[:-3], figures[name], report["figures"][name], False)
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)

@@ -36,6 +36,38 @@ proc rising_arrival {pin clock} {
     list $early $late
 }
 
+# leaf loads of a port's net as {pin value}, through buffers and inverters
+proc constant_loads {port value} {
+    set loads {}
+    set waiting [list [list [get_nets -of_objects [get_ports $port]] $value]]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting next]
+        lassign $next net level
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_lib_cells -of_objects $cell]
+            set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {[get_property $master is_buffer]} {
+                lappend waiting [list $output $level]
+            } elseif {[get_property $master is_inverter]} {
+                lappend waiting [list $output [expr {!$level}]]
+            } else {
+                lappend loads [list $pin $level]
+            }
+        }
+    }
+    return $loads
+}
+
+proc passes_clock {pin} {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # port budgets as numbers
 # The sign-off's constraints count each budget from the clock arrival at a reference register, which only the
 # session that built the tree can find. Each delay takes that arrival at this corner instead. The sign-off's timer
@@ -51,6 +83,35 @@ foreach line $lines {
     if {[regexp {^# (generated-by|libraries):} $line]} {
         continue
     }
+
+    # A clock gate whose test enable is a constant 1 passes only the falling clock edge in OpenSTA, which then
+    # takes the gate's arc conditioned on that enable in place of its default arcs. Flops behind the gate launch
+    # and capture nothing, and no shift path reaches their scan inputs. The port's constant therefore goes on its
+    # other loads, and the test enables are left free. The gates pass the clock either way. The port holds still
+    # in this mode, so its paths to the test enables are false.
+    if {[regexp {^set_case_analysis ([01]) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
+        set loads [constant_loads $port $value]
+        set gates [lmap load $loads {
+            lassign $load pin level
+            if {$level != 1 || ![passes_clock $pin]} continue
+            set pin
+        }]
+        if {[llength $gates] > 0} {
+            lappend resolved "# $port at $value, with the test enables of [llength $gates] clock gates left free"
+            foreach load $loads {
+                lassign $load pin level
+                if {$pin ni $gates} {
+                    lappend resolved [format "set_case_analysis %d \[get_pins {%s}\]" $level [get_full_name $pin]]
+                }
+            }
+            foreach pin $gates {
+                lappend resolved [format "set_false_path -from \[get_ports {%s}\] -to \[get_pins {%s}\]" $port \
+                    [get_full_name $pin]]
+            }
+            continue
+        }
+    }
+
     if {![regexp $pattern $line -> command delay clock side options pin ports]} {
         lappend resolved $line
         continue
