@@ -84,8 +84,9 @@ input clock gate's test enable stuck at 1) the proof ended undecided, so
 they stand on reasoning only. The ECO was run on the flow's own placement
 draw only; two other draws of the same configuration were 32 to 50 ps worse
 before their ECO (runs d2 and d3). The hand-off views were read back on the
-layout of run r25 and on the release's layout (the hand-off record in runs/),
-where the shift mode's figures still differ in OpenSTA.
+layout of run r25 and on the release's layout (the hand-off record in runs/).
+On the release's layout every setup and hold figure of both modes at SS and
+FF reads back within 0.6 ps of the sign-off's.
 
 ## Use
 
