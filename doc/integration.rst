@@ -349,8 +349,8 @@ databases, and ``make handoff-check`` reads them back.
    * - ``LEVEL_MODE_CORNER.sdc``
      - plain SDC of mode ``func`` or ``shift`` at SS, TT or FF, with
        propagated clocks and every port delay as a number that includes the
-       clock arrival at that corner; in ``shift``, ``test_mode`` is held on
-       its loads other than the clock gates' test enables
+       clock arrival at that corner. In ``shift``, ``test_mode`` is held on
+       its loads other than the clock gates' test enables.
    * - ``rast_top/power.txt``
      - full, partial and idle power at SS and TT, with the testbench run of
        each load

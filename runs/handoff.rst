@@ -199,6 +199,12 @@ their worst sign-off slacks (144.7 ps of setup and 76.8 ps of hold at SS,
      - 243.7
      - 261.3
 
+The APB to core crossing that the views of run r25 read back 37.7 ps below
+the sign-off reads the same as the sign-off on the release's layout, in
+both views (417.2 ps at ``u_regs.response_data[24]``, under a bound that
+ignores clock latency and holds no port delay). It was not looked into
+further.
+
 Shift timing of the views
 -------------------------
 
