@@ -67,7 +67,7 @@ The flat check read the SPEF that the router writes with the routed
 database. The sign-off extracts the layout again with OpenROAD, the kit's
 rules and its via resistances, which the hand-off's extraction repeats. The
 router's file gives the data nets of this path about 3% more capacitance
-(12.69 against 13.02 fF after ``rebuffer7855``, 12.60 against 13.06 fF after
+(13.02 against 12.69 fF after ``rebuffer7855``, 13.06 against 12.60 fF after
 ``rebuffer7860``) and the clock tree less delay, so the launch clock comes
 9.5 ps earlier, the capture clock 7.7 ps earlier and the data 4.0 ps later.
 The 12.6 ps of slack that this costs is the whole difference. Read with
