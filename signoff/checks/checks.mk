@@ -162,6 +162,10 @@ activity_scopes = { printf '`define ACTIVITY_SCOPES $(ACTIVITY_SCOPE_$(1))'; \
     $(foreach block,$(BLOCKS_$(1)),grep -oE '^\s*$(block)\s+\S+' build/$(1)/$(ROUTED_STAGE_$(1)).v | \
     awk '{ printf ", $(ACTIVITY_SCOPE_$(1)).%s ", $$2 }';) echo; } > $(2)
 
+power_session = $(call flat_session,$(1)) CHECK_SDC=constraints/$(1)_func.sdc CHECK_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE_$(1))) \
+    CHECK_ACTIVITY="$(foreach load,$(LOADS),$(load)=$(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,$(CHECKS)/$(1)/power)/$(load).vcd=$(CHECKS)/$(1)/power/$(load).log)" \
+    CHECK_MIN_ANNOTATED_PCT=$(ACTIVITY_MIN_PCT)
+
 check-power-%:
 	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
 	@$(foreach file,$(call level_files,$*,$(ROUTED_STAGE_$*)),$(call model_names,$(file),$(call copy_name,$*,power,$(file)).v) &&) true
@@ -171,11 +175,19 @@ check-power-%:
 	    $(call bench_field,$*,files) $(CHECKS)/$*/power/scopes.svh $(CHECK_SCRIPTS)/activity_dump.sv \
 	    +test=$(load) +period_ns=$(call clock_period,$*) +activity_vcd=$(CHECKS)/$*/power/$(load).vcd &&) true
 	@$(call flat_copies,$*,$(foreach load,$(LOADS),$(CHECKS)/$*/power/$(load).vcd))
-	@$(call flat_session,$*) CHECK_SDC=constraints/$*_func.sdc CHECK_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE_$*)) \
-	    CHECK_ACTIVITY="$(foreach load,$(LOADS),$(load)=$(if $(BLOCKS_$*),$(CHECKS)/$*/flat,$(CHECKS)/$*/power)/$(load).vcd=$(CHECKS)/$*/power/$(load).log)" \
-	    CHECK_MIN_ANNOTATED_PCT=$(ACTIVITY_MIN_PCT) CHECK_IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
-	    CHECK_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) \
+	@$(call power_session,$*) CHECK_IDLE_MAX_PCT=$(IDLE_MAX_PCT) CHECK_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) \
 	    $(call run_session,$(CHECKS)/$*/power/power.log,$(CHECK_SCRIPTS)/power.tcl)
+
+# power by unit, on the dumps and logs of the power check, with a group table for the level
+# The table is a setting, so that another split of the same level can be read (POWER_UNITS_rast_top=FILE).
+POWER_UNITS_rast_top ?= $(CHECK_SCRIPTS)/units_rast_top.tcl
+
+report-power-units-%:
+	@$(call need,$(POWER_UNITS_$*) $(call flat_netlist,$*) $(call flat_spef,$*) \
+	    $(foreach load,$(LOADS),$(CHECKS)/$*/power/$(load).log))
+	@$(call power_session,$*) CHECK_UNITS=$(POWER_UNITS_$*) CHECK_REPORT=$(CHECKS)/$*/power/units.rpt \
+	    $(call run_session,$(CHECKS)/$*/power/units.log,$(CHECK_SCRIPTS)/power_units.tcl)
+	@cat $(CHECKS)/$*/power/units.rpt
 
 # the block-wide figures are those of the top
 check-slvt: check-slvt-rast_top

@@ -135,3 +135,56 @@ proc missing_text {missing} {
     }
     return "[llength $missing] loaded nets without parasitics, such as [join [lrange $missing 0 3] {, }]"
 }
+
+# the load's window, as the testbench printed it
+proc window {log} {
+    require_files $log
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^BENCH PASS$} $text]} {
+        judge 0 "$log: the testbench run did not pass"
+        return {}
+    }
+    if {![regexp -line {^FIGURE load_start_ns (\S+)} $text -> start] || ![regexp -line {^FIGURE load_end_ns (\S+)} $text -> end]} {
+        judge 0 "$log: no load window"
+        return {}
+    }
+    return [list $start $end]
+}
+
+# the dump's time step in nanoseconds
+proc time_step {vcd} {
+    set stream [open $vcd]
+    set head [read $stream 4096]
+    close $stream
+    if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $head -> count unit]} {
+        judge 0 "$vcd: no timescale"
+        return {}
+    }
+    expr {$count * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]}
+}
+
+proc total_watts {corner} {
+    set text [report_text [list report_power -corner $corner -digits 4]]
+    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
+        return {}
+    }
+    return $total
+}
+
+# share of the pins that have activity of their own, and the number of pins
+proc annotated_share {} {
+    set text [report_text report_activity_annotation]
+    set annotated 0
+    set unannotated 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*unannotated\s+(\d+)} $line -> count]} {
+            incr unannotated $count
+        } elseif {[regexp {^\s*\S+\s+(\d+)\s*$} $line -> count]} {
+            incr annotated $count
+        }
+    }
+    set pins [expr {$annotated + $unannotated}]
+    return [list [expr {$pins ? 100.0 * $annotated / $pins : 0}] $pins]
+}

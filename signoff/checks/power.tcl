@@ -11,43 +11,6 @@ judge [expr {[llength $missing] == 0}] [missing_text $missing]
 set scope $::env(CHECK_SCOPE)
 set min_annotated $::env(CHECK_MIN_ANNOTATED_PCT)
 
-# the load's window, as the testbench printed it
-proc window {log} {
-    require_files $log
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    if {![regexp -line {^BENCH PASS$} $text]} {
-        judge 0 "$log: the testbench run did not pass"
-        return {}
-    }
-    if {![regexp -line {^FIGURE load_start_ns (\S+)} $text -> start] || ![regexp -line {^FIGURE load_end_ns (\S+)} $text -> end]} {
-        judge 0 "$log: no load window"
-        return {}
-    }
-    return [list $start $end]
-}
-
-# the dump's time step in nanoseconds
-proc time_step {vcd} {
-    set stream [open $vcd]
-    set head [read $stream 4096]
-    close $stream
-    if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $head -> count unit]} {
-        judge 0 "$vcd: no timescale"
-        return {}
-    }
-    expr {$count * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]}
-}
-
-proc total_watts {corner} {
-    set text [report_text [list report_power -corner $corner -digits 4]]
-    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
-        return {}
-    }
-    return $total
-}
-
 set power [dict create]
 foreach entry $::env(CHECK_ACTIVITY) {
     lassign [split $entry =] load vcd log
@@ -63,19 +26,9 @@ foreach entry $::env(CHECK_ACTIVITY) {
     attempt "reading $vcd" {
         read_vcd -nets -scope $scope -begin_time [expr {round($start / $step)}] -end_time [expr {round($end / $step)}] $vcd
     }
-    set text [report_text report_activity_annotation]
-    set annotated 0
-    set unannotated 0
-    foreach line [split $text \n] {
-        if {[regexp {^\s*unannotated\s+(\d+)} $line -> count]} {
-            incr unannotated $count
-        } elseif {[regexp {^\s*\S+\s+(\d+)\s*$} $line -> count]} {
-            incr annotated $count
-        }
-    }
-    set share [expr {$annotated + $unannotated ? 100.0 * $annotated / ($annotated + $unannotated) : 0}]
+    lassign [annotated_share] share pins
     judge [expr {$share >= $min_annotated}] [format "%s load, %.1f to %.1f ns: activity on %.1f%% of %d pins, at least %s%%" \
-        $load $start $end $share [expr {$annotated + $unannotated}] $min_annotated]
+        $load $start $end $share $pins $min_annotated]
 
     foreach corner $corners {
         set watts [total_watts $corner]
