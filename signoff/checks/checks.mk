@@ -188,6 +188,8 @@ report-power-units-%:
 	@$(call power_session,$*) CHECK_UNITS=$(POWER_UNITS_$*) CHECK_REPORT=$(CHECKS)/$*/power/units.rpt \
 	    $(call run_session,$(CHECKS)/$*/power/units.log,$(CHECK_SCRIPTS)/power_units.tcl)
 	@cat $(CHECKS)/$*/power/units.rpt
+	@$(if $(BLOCKS_$*),python3 $(CHECK_SCRIPTS)/activations.py --vcd $(CHECKS)/$*/power/partial.vcd \
+	    --log $(CHECKS)/$*/power/partial.log)
 
 # the block-wide figures are those of the top
 check-slvt: check-slvt-rast_top
