@@ -46,3 +46,7 @@ r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repa
 d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
 d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
 r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters; rebuilt byte for byte by make signoff at commit 7e082f5 (release 1.0): SIGNOFF PASS for both levels; project checks all pass but partial load (97.5% of full at SS); flow's own figures +8.0 ps and +8.1 ps
+r41,2026-12-22,rast_top,power split,,,,,,74609,12069.7,power by unit on the routed top of r40 (make report-power-units-rast_top): full 35.82 mW; partial 34.91 mW (97.5%) or 66.4 pJ per primitive; idle 2.57 mW at SS; trunks and channel repeaters 8.32 mW and tiles 11.30 mW at partial load; 1160 tile activations (2.26 per primitive) and 1026 covered
+r42,2026-12-22,rast_top,clock tree,-410.5,-8517.7,1.2,99,,,,top synthesis with kept modules optimised over their borders and cells named by unit; floorplan sorted the named logic into bands by module: 191 band crossings against 127; placed -293.3 ps; the ECO's design repair added 4258 buffers and its reroute was stopped at 35862 violations; overflow of the global route in tracks (16 for r40); not kept
+r43,2026-12-22,rast_top,routed,-192.3,-3650.9,5.8,17,0,80932,12550.7,as r42 with only registers and clock gates sorted into bands by name: placed -257.4 ps; clock tree -320.8 ps; 13760 and 2792 hold buffers; power at SS full 36.78 mW; partial 36.15 mW (98.3%); idle 2.58 mW; not kept
+r44,2026-12-22,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,synthesis and floorplan scripts as released after r43: synthesis and the top to the port ECO byte for byte as r40
