@@ -109,6 +109,7 @@ foreach cell $cells {
 # register decides, the unit with most registers at that level wins, and a tie goes to the unit listed first.
 # A cell that reaches no register (it drives only block pins, ports or clock gates) goes to the unit of the
 # nearest registers that drive it, by the same rule, and a cell with neither to the leftover unit.
+# searches through a wide fanout stop after this many cells
 set trace_limit 20000
 set odb_block [ord::get_db_block]
 
