@@ -63,5 +63,11 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[4]", "apb_pw
     "apb_pwdata[31]"]
 reason = "the interface ignores address bits 1:0 (word registers), write data above bit 3 (no register has a writable field there) and PENABLE (an access starts at PSEL and ends with PREADY)"
 
+[[extra_bench]]
+top = "rast_schedule_tb"
+files = ["tb/rast_model_pkg.sv", "tb/rast_stimulus_pkg.sv", "tb/rast_shader.sv", "tb/rast_schedule_tb.sv"]
+plusargs = ["+stream=p1", "+stream=p2", "+stream=edges", "+stream=random +seed=1"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=full"
