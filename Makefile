@@ -30,7 +30,7 @@ SCHEDULE_FILES = $(RTL_CELL_MODELS) \
 bench-schedule:
 	@mkdir -p $(SCHEDULE_OUT)
 	@status=0; \
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rast_schedule_tb \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DTILE_PROBES --top-module rast_schedule_tb \
 	    -Mdir $(SCHEDULE_OUT)/verilator $(SCHEDULE_FILES) > $(SCHEDULE_OUT)/verilator_build.log 2>&1 \
 	    || { echo "FAIL: Verilator build, see $(SCHEDULE_OUT)/verilator_build.log"; status=1; }; \
 	for stream in $(SCHEDULE_STREAMS); do \
@@ -39,7 +39,7 @@ bench-schedule:
 	    if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "pass: Verilator, streams $$stream"; else echo "FAIL: Verilator, streams $$stream, see $$log"; status=1; fi; \
 	    log=$(SCHEDULE_OUT)/simulator_$$stream.log; \
-	    if tools/checks_bench.sh '$(SIM)' rast_schedule_tb $$log $(SCHEDULE_FILES) +stream=$$stream \
+	    if tools/checks_bench.sh '$(SIM)' rast_schedule_tb $$log -DTILE_PROBES $(SCHEDULE_FILES) +stream=$$stream \
 	        +period_ns=$(SCHEDULE_PERIOD_NS) > /dev/null; then \
 	        echo "pass: simulator, streams $$stream"; else echo "FAIL: simulator, streams $$stream, see $$log"; status=1; fi; \
 	done; \

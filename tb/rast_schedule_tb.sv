@@ -106,6 +106,9 @@ module rast_schedule_tb;
   );
 
   // window issue and hold as the tiles see them on their ports
+  // The probes reach inside the top, which the sign-off's mutant and netlist builds do not keep, so they are
+  // compiled only with TILE_PROBES defined (make bench-schedule); without it the link and lanes are checked alone.
+`ifdef TILE_PROBES
   logic [15:0] tile_active;
   logic [15:0] tile_hold;
   logic [15:0][2:0][41:0] tile_edge;
@@ -119,6 +122,7 @@ module rast_schedule_tb;
       assign tile_edge[4 * row + column][2] = dut.g_tile_row[row].g_tile_column[column].u_tile.win_e2;
     end
   end
+`endif
 
   string stream_name;
   string stream_choice;
@@ -443,6 +447,7 @@ module rast_schedule_tb;
                          quad_text(lanes_model_quads[lane])));
     end
 
+`ifdef TILE_PROBES
     active_expected = stage_valid[0] ? stage[0].active : 16'h0000;
     if (tile_active !== active_expected) begin
       if (stage_valid[0])
@@ -462,6 +467,7 @@ module rast_schedule_tb;
     end
     if (tile_hold !== {16{hold_model}})
       fail($sformatf("the tiles see hold %h, the ideal schedule has %b", tile_hold, hold_model));
+`endif
     if (overflows != 0)
       fail($sformatf("%0d quads reached the shader launch without credit", overflows));
   endfunction
@@ -802,6 +808,9 @@ module rast_schedule_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+`ifndef TILE_PROBES
+    $display("note: tile ports not probed, so window issue and hold are checked only through the lanes");
+`endif
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     stream_name = "setup";
 
