@@ -303,16 +303,19 @@ the record in runs/, that covers it.
        next live primitive issues one cycle after the stated schedule
        (stream PA, PB, PC, degenerate PD, PE with credits never short).
      - serious
-     - Measure B was not kept in the design; no run covers the case because
-       the design does not have it.
-     - run r28 (measure B, reverted)
+     - Measure B was not kept in the design. The schedule bench checks the
+       stream on every front end, with the degenerate primitive behind walks
+       of one to four windows and behind held windows.
+     - run r28 (measure B, reverted); the schedule bench's p1 streams
    * - P2
      - With measure B, a degenerate primitive in C at a held edge blocks the
        direct take of the next primitive, which issues one cycle late, if C
        keeps its contents under ``hold`` as the Hold section states.
      - serious
-     - As P1: measure B was not kept.
-     - run r28 (measure B, reverted)
+     - As P1: measure B was not kept. The schedule bench offers the
+       degenerate primitive at each edge around a hold, followed by a live
+       one.
+     - run r28 (measure B, reverted); the schedule bench's p2 streams
    * - P3
      - After the three measures partial load is still about 78.7% of full
        load on the r17 split; the tiles and the packer alone take 50.3%, so
