@@ -32,7 +32,6 @@ module rast_schedule_tb;
     prim_record_t record;
     bit degenerate;
     int index;
-    longint take_edge;
     longint take_unheld;
   } entry_t;
 
@@ -404,7 +403,6 @@ module rast_schedule_tb;
       entry.record = record;
       entry.degenerate = is_degenerate(record);
       entry.index = stream_index;
-      entry.take_edge = edge_count;
       entry.take_unheld = unheld_edges;
       link_queue.push_back(entry);
       if (trace)
