@@ -1072,7 +1072,7 @@ changes.
      - r40, pJ
      - Budget, pJ
      - Measure
-   * - tiles (sixteen, 2.24 activations a primitive)
+   * - tiles (sixteen, 2.26 activations a primitive)
      - 21.5
      - 11.0
      - tile energy per activation
