@@ -62,7 +62,7 @@ def run(command, log, cwd):
 def prove(case, kept, reset_rule):
     level = case["level"]
     top = case["top"]
-    name = "%s_%d" % (level, case["number"])
+    name = key_of(case)
     if kept is not None:
         name += "_tile%d%d" % tuple(kept)
     if not reset_rule:
@@ -120,19 +120,29 @@ def prove(case, kept, reset_rule):
     return name, verdict or "no verdict", code
 
 
+def key_of(case):
+    key = "%s_%d" % (case["level"], case["number"])
+    if "variant" in case:
+        key += "_" + case["variant"]
+    return key
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", default=[])
+    parser.add_argument("--kept", nargs="*", default=[],
+                        help="tiles to keep, as RC (for example 01), of a case that lists several")
     parser.add_argument("--reset-rule-off", action="store_true",
                         help="let a reset last one cycle, which must make the reset-length cases fail")
     args = parser.parse_args()
 
     failed = 0
     for case in json.load(open(CASES)):
-        key = "%s_%d" % (case["level"], case["number"])
-        if args.only and key not in args.only:
+        if args.only and key_of(case) not in args.only:
             continue
         for kept in case.get("kept", [None]):
+            if args.kept and kept is not None and "%d%d" % tuple(kept) not in args.kept:
+                continue
             name, verdict, code = prove(case, kept, not args.reset_rule_off)
             print("%-28s exit %d  %s" % (name, code, verdict), flush=True)
 
