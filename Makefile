@@ -12,6 +12,27 @@ LEVELS := rast_tile rast_top
 model-test:
 	python3 -m pytest -q model
 
+# a surviving tile mutant against the tile, by induction at cycle level
+# Each gated clock becomes the enable of its registers, one proof step per cycle, and the proof needs every
+# always_ff of the tile in that form, so a copy that still holds an edge is refused.
+TILE_PROOF_FILES := rtl/tile/rast_tile_edge.sv rtl/tile/rast_tile_plane.sv rtl/tile/rast_tile_round_bary.sv \
+    rtl/tile/rast_tile_round_depth.sv rtl/tile/rast_tile.sv
+TILE_PROOF_CYCLES := sed -e 's/always_ff @(posedge \([a-z_0-9]*\)) begin/always_ff @($$global_clock) if (\1) begin/'
+
+proof-tile-mutant-%: tests/cases/mutants/rast_tile_%.patch tb/rast_tile_mutant_proof.sv tb/rast_tile_mutant_proof.sby
+	rm -rf build/mutant_proofs/rast_tile_$*_cycles
+	mkdir -p build/mutant_proofs/rast_tile_$*_cycles
+	cat $(TILE_PROOF_FILES) | $(TILE_PROOF_CYCLES) > build/mutant_proofs/rast_tile_$*_cycles/golden.sv
+	patch -s -o - rtl/tile/rast_tile.sv $< | $(TILE_PROOF_CYCLES) -e 's/^module rast_tile (/module rast_tile_mutant (/' \
+	    > build/mutant_proofs/rast_tile_$*_cycles/mutant.sv
+	! grep -n posedge build/mutant_proofs/rast_tile_$*_cycles/golden.sv build/mutant_proofs/rast_tile_$*_cycles/mutant.sv
+	cp tb/rast_tile_mutant_proof.sv tb/rast_tile_mutant_proof.sby build/mutant_proofs/rast_tile_$*_cycles/
+	cd build/mutant_proofs/rast_tile_$*_cycles && timeout $(TILE_PROOF_SECONDS) sby -f rast_tile_mutant_proof.sby -d run \
+	    > proof.log 2>&1 || { tail -4 proof.log; exit 1; }
+	@tail -1 build/mutant_proofs/rast_tile_$*_cycles/proof.log
+
+TILE_PROOF_SECONDS ?= 3600
+
 # testbench, its coverage and mutants, and the design description at each level, as sign-off judges them
 $(addprefix front-,$(LEVELS)): front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/front_$*
