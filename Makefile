@@ -12,26 +12,42 @@ LEVELS := rast_tile rast_top
 model-test:
 	python3 -m pytest -q model
 
-# a surviving tile mutant against the tile, by induction at cycle level
+# surviving mutants proved at cycle level by induction
 # Each gated clock becomes the enable of its registers, one proof step per cycle, and the proof needs every
-# always_ff of the tile in that form, so a copy that still holds an edge is refused.
+# always_ff of the tile in that form, so a copy that still holds an edge is refused. Mutant 5 is proved against
+# the tile alone. Mutants 107 (every tile) and 93 (tile (0,1) held out of reset) are proved against the tile under
+# the reset rules that the top gives each tile.
 TILE_PROOF_FILES := rtl/tile/rast_tile_edge.sv rtl/tile/rast_tile_plane.sv rtl/tile/rast_tile_round_bary.sv \
     rtl/tile/rast_tile_round_depth.sv rtl/tile/rast_tile.sv
 TILE_PROOF_CYCLES := sed -e 's/always_ff @(posedge \([a-z_0-9]*\)) begin/always_ff @($$global_clock) if (\1) begin/'
-
-proof-tile-mutant-%: tests/cases/mutants/rast_tile_%.patch tb/rast_tile_mutant_proof.sv tb/rast_tile_mutant_proof.sby
-	rm -rf build/mutant_proofs/rast_tile_$*_cycles
-	mkdir -p build/mutant_proofs/rast_tile_$*_cycles
-	cat $(TILE_PROOF_FILES) | $(TILE_PROOF_CYCLES) > build/mutant_proofs/rast_tile_$*_cycles/golden.sv
-	patch -s -o - rtl/tile/rast_tile.sv $< | $(TILE_PROOF_CYCLES) -e 's/^module rast_tile (/module rast_tile_mutant (/' \
-	    > build/mutant_proofs/rast_tile_$*_cycles/mutant.sv
-	! grep -n posedge build/mutant_proofs/rast_tile_$*_cycles/golden.sv build/mutant_proofs/rast_tile_$*_cycles/mutant.sv
-	cp tb/rast_tile_mutant_proof.sv tb/rast_tile_mutant_proof.sby build/mutant_proofs/rast_tile_$*_cycles/
-	cd build/mutant_proofs/rast_tile_$*_cycles && timeout $(TILE_PROOF_SECONDS) sby -f rast_tile_mutant_proof.sby -d run \
-	    > proof.log 2>&1 || { tail -4 proof.log; exit 1; }
-	@tail -1 build/mutant_proofs/rast_tile_$*_cycles/proof.log
-
 TILE_PROOF_SECONDS ?= 3600
+
+# 107_short lets a reset last one cycle and must find a run in which the packer takes a quad_early that the two
+# tiles disagree on
+proof_harness_5 := rast_tile_mutant_proof
+proof_harness_107 := rast_tile_reset_proof
+proof_harness_107_short := rast_tile_reset_proof
+proof_harness_93 := rast_tile_reset_proof
+proof_patch_5 := tests/cases/mutants/rast_tile_5.patch
+proof_patch_107 := tests/cases/mutants/rast_tile_107.patch
+proof_patch_107_short := tests/cases/mutants/rast_tile_107.patch
+proof_task_107 := mutant_107
+proof_task_107_short := short_reset_107
+proof_task_93 := mutant_93
+
+proof-mutant-%: tb/rast_clock_gate_cycles.sv
+	rm -rf build/mutant_proofs/cycles_$*
+	mkdir -p build/mutant_proofs/cycles_$*
+	cat $(TILE_PROOF_FILES) | $(TILE_PROOF_CYCLES) > build/mutant_proofs/cycles_$*/golden.sv
+	$(if $(proof_patch_$*),patch -s -o - rtl/tile/rast_tile.sv $(proof_patch_$*),cat rtl/tile/rast_tile.sv) \
+	    | $(TILE_PROOF_CYCLES) -e 's/^module rast_tile (/module rast_tile_mutant (/' \
+	    > build/mutant_proofs/cycles_$*/mutant.sv
+	! grep -n posedge build/mutant_proofs/cycles_$*/golden.sv build/mutant_proofs/cycles_$*/mutant.sv
+	cp $< tb/$(proof_harness_$*).sv tb/$(proof_harness_$*).sby build/mutant_proofs/cycles_$*/
+	cd build/mutant_proofs/cycles_$* && timeout $(TILE_PROOF_SECONDS) sby -f $(proof_harness_$*).sby $(proof_task_$*) \
+	    > proof.log 2>&1 || { tail -4 proof.log; exit 1; }
+	@tail -1 build/mutant_proofs/cycles_$*/proof.log
+
 
 # testbench, its coverage and mutants, and the design description at each level, as sign-off judges them
 $(addprefix front-,$(LEVELS)): front-%:
