@@ -229,7 +229,8 @@ Mutants 93, 107 and 5 stay alive. The proofs of 93 and 5 are undecided, and
 property-directed run of yosys-abc (``pdr``) on a miter of the tile and mutant
 5, made by hand outside the committed flow, gave no answer in the ten
 minutes it was given either. These three need an invariant that ties each stage's data registers
-to its valid flag, which the checker did not find on its own.
+to its valid flag, which the checker did not find on its own. They are taken
+up again, and proved at cycle level, in Surviving mutants after release 1.0.
 
 Gate-level simulation of the changed runs was not part of these runs
 (``--only`` left it out). Besides the sign-off's Verilator runs, the changed
