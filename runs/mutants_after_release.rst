@@ -78,6 +78,9 @@ jobs. Mutant 107 was run on the tile alone, on one thread.
    rast_tile_5         exit 2  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
                        used up its share at 3372 s; no-proof no relation between the registers was found
    rast_tile_107_alone exit 1  NOT-EQUIVALENT (exit 1)
+   rast_tile_107_top_tile00
+                       exit 2  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+                       used up its share at 3315 s; no-proof no relation between the registers was found
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +101,17 @@ jobs. Mutant 107 was run on the tile alone, on one thread.
      - ``rast_tile`` alone
      - not run
      - different at ``quad_early`` in frame 5, within 20 s
+   * - tile 107
+     - ``rast_proof_top``, tile (0,0) kept, 15 tiles boxed
+     - not run
+     - undecided, no relation in 3,315 s
 
 Mutant 107 on the tile alone is different, as it must be, because the tile's
 own ports allow a window or a set flag during the reset. Its question needs the
 reset rules of the top, and the checker can take them only through the whole
-top with one tile kept, which is the set-up of mutant 93 once per tile. One of
-those sixteen runs was made (see below).
+top with one tile kept, which is the set-up of mutant 93 once per tile. The
+run with tile (0,0) kept started once top 93 and tile 5 had ended, on three
+threads, and was undecided like top 93. The other fifteen were not made.
 
 Induction at cycle level
 ------------------------
@@ -198,7 +206,7 @@ Results
 * Killed: none. No legal test shows them.
 * Undecided in the equivalence checker: top 93 (search share of 3,520 s used,
   59 minutes in all), tile 5 (3,372 s, 56 minutes) and tile 107 on the top
-  with tile (0,0) kept (TOP107).
+  with tile (0,0) kept (3,315 s, 55 minutes on three threads).
 * Not run: tile 107 on the top with each of the other fifteen tiles kept.
 
 What the proofs rest on
