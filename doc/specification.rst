@@ -1053,6 +1053,131 @@ settled.
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
 
+Partial-load measures
+---------------------
+
+Repeater sizes
+~~~~~~~~~~~~~~
+
+In the release every hand-placed repeater of the broadcast and the band
+crossings is a BUFx12f and every record repeater a BUFx6f (see Repeaters).
+The size was chosen for the worst span, and on a partial load each fresh
+primitive switches the whole broadcast. In run r40 the 21,574 hand-placed
+cells draw 11.0 mW of the 34.9 mW at partial load, about 20.8 pJ of each
+primitive (one every two cycles, 1.886 ns), and 4.1 mW of the 35.8 mW at
+full load. Of the partial figure, 4.1 mW is the cells' internal power and
+6.9 mW the switching of the nets that they drive, which are mostly wire.
+Their setup slack is far larger than the block's. At SS after the ECO, the
+median slack at a trunk repeater's output is 270 ps and only one operand
+bit's chain of six cells comes within 40 ps, while output slews stay under
+85 ps against the kit's limit of 320 ps.
+
+Each of these cells is therefore given the smallest size that the wire and
+load behind it allow. The ECO stage sizes them on the routed wires with
+their extracted parasitics, before its own repair, by the following rule.
+
+1. Every hand-placed repeater is set to the smallest buffer of the ladder
+   BUFx2, BUFx3, BUFx4, BUFx5, BUFx6f, BUFx8, BUFx10, BUFx12f.
+2. Timing is updated at SS and FF. Every repeater whose output slew at SS is
+   above 100 ps, or whose worst setup slack at its output is below 40 ps,
+   takes the next size of the ladder.
+3. Step 2 repeats until no repeater changes. A repeater that still fails
+   at BUFx12f keeps that size.
+
+The ladder leaves out BUFx4f, BUFx12, BUFx16f and BUFx24, because at the
+loads of these spans each is slower, larger in input capacitance or in
+internal energy than its neighbour in the ladder. The slew bound of 100 ps
+is under a third of the limit, so a span whose coupling doubles in the
+reroute still stays inside the limit. The slack bound covers the ECO's own
+setup margin of 12 ps, which it cannot spend on these cells because they
+stay kept from repair, and the 4 to 7 ps that the reroute takes back, with
+room for the repair's hold buffers on kept nets. The ECO's repair and
+reroute then run as before. They run even when the routed design has no
+violation, because the sized cells have new pin shapes.
+
+The measure changes cell sizes only. The RTL, the netlist's logic, the
+registers and the pipeline stay as released, so the latency of 6 cycles,
+the absence of bubbles and every cycle count of the testbench are
+unchanged. Smaller repeaters make the broadcast slower, which only adds to
+hold slack.
+
+The size on paper comes from the routed top of run r40 with the three
+testbench activities, the repeaters resized by this rule on its extracted
+wires and the power computed again at SS. The wires were not routed again
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Cells, run r40 wires, SS
+     - Count
+     - Full, before (mW)
+     - Full, sized (mW)
+     - Partial, before (mW)
+     - Partial, sized (mW)
+   * - column trunk buffers
+     - 2,692
+     - 0.325
+     - 0.229
+     - 2.410
+     - 1.771
+   * - channel repeaters of the trunks
+     - 8,076
+     - 0.814
+     - 0.531
+     - 5.888
+     - 4.028
+   * - band feeds and branch buffers
+     - 1,779
+     - 0.216
+     - 0.151
+     - 1.643
+     - 1.188
+   * - ``win_active`` chains
+     - 40
+     - 0.001
+     - 0.000
+     - 0.026
+     - 0.017
+   * - band crossings
+     - 635
+     - 0.154
+     - 0.102
+     - 0.322
+     - 0.211
+   * - record repeaters
+     - 8,352
+     - 2.552
+     - 2.100
+     - 0.727
+     - 0.588
+   * - whole top with tiles
+     - 
+     - 35.816
+     - 34.824
+     - 34.907
+     - 31.623
+
+The rule gives 5,301 BUFx2, 7,144 BUFx3, 3,499 BUFx4, 3,969 BUFx5, 1,490
+BUFx6f, 39 BUFx8, 87 BUFx10 and 45 BUFx12f. It saves 3.3 mW at partial load
+(6.2 pJ of each primitive) and 1.0 mW at full load, so the partial share
+falls from 97.5% to about 90.8%, and idle falls from 2.57 to 2.43 mW with
+the smaller cells' leakage. At partial load 2.6 mW of the saving is the
+cells' internal power and 0.5 mW the smaller input capacitance. The wires'
+own switching, 6.2 mW of what remains, does not change with the driver's
+size. No cell is added, and the repeaters' area falls from about 4,690 to
+2,090 um2. A slew bound of 160 ps would save 0.2 mW more,
+and was not chosen because it leaves less room for the reroute.
+
+The measure is accepted on the routed top, built by the release's flow with
+the rule in its ECO stage and measured as the release was: the flow's setup
+and hold at SS and FF after the ECO at least 0 ps, no slew, capacitance or
+fanout violation, no detailed-route violation, global-route overflow no
+larger than the release's 12 tracks, tile-flop insertion within 595 ps,
+and a partial share below the release's with full load measured the same
+way. The spread of these figures is measured over three placement draws.
+
 Credit link
 -----------
 
