@@ -1053,6 +1053,72 @@ settled.
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
 
+The partial-load budget is counted per primitive, since the partial stream
+offers one primitive every two cycles (1.90 ns for each primitive in the
+testbench's partial run, 513 primitives in 975.1 ns). At 45% of the release's
+full load (35.82 mW at SS) the partial load may draw 16.12 mW, so one
+primitive may cost 30.6 pJ at SS, the clock tree and leakage included. On the
+routed top of run r40 it costs 66.4 pJ. The table splits that figure by unit,
+from the testbench's activity on the routed netlists and parasitics
+(``make report-power-units-rast_top``), and gives each unit its share of the
+30.6 pJ. Every measure below is sized against the share of the units that it
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Unit
+     - r40, pJ
+     - Budget, pJ
+     - Measure
+   * - tiles (sixteen, 2.24 activations a primitive)
+     - 21.5
+     - 11.0
+     - tile energy per activation
+   * - column trunk buffers and channel repeaters
+     - 15.8
+     - 3.5
+     - column isolation, repeater sizes
+   * - branch and feed repeaters, band-crossing trunks
+     - 3.7
+     - 1.0
+     - column isolation, repeater sizes
+   * - repair buffers
+     - 7.4
+     - 1.5
+     - follows the trunks and the front end
+   * - link register, skid and cull
+     - 3.0
+     - 1.2
+     - front-end register copy
+   * - walker
+     - 3.2
+     - 1.6
+     - front-end register copy
+   * - window registers and ``win_active``
+     - 2.1
+     - 1.0
+     - column isolation
+   * - lane registers, credits, packer, sideband and record repeaters
+     - 5.3
+     - 5.3
+     - none (the same quads reach the lanes at every load)
+   * - clock tree, configuration, APB, resets and scan
+     - 4.4
+     - 4.4
+     - none (idle floor)
+   * - total
+     - 66.4
+     - 30.5
+     -
+
+The last two rows do not change with the primitive rate, and the idle run
+alone costs 4.9 pJ in the same 1.90 ns, so about 20 pJ is left for the units
+that switch with each fresh primitive, against 57 pJ today. A measure that
+also lowers full-load power raises every ratio, so full load is measured the
+same way after each measure.
+
 Partial-load measures
 ---------------------
 
@@ -1063,9 +1129,8 @@ In the release every hand-placed repeater of the broadcast and the band
 crossings is a BUFx12f and every record repeater a BUFx6f (see Repeaters).
 The size was chosen for the worst span, and on a partial load each fresh
 primitive switches the whole broadcast. In run r40 the 21,574 hand-placed
-cells draw 11.0 mW of the 34.9 mW at partial load, about 20.8 pJ of each
-primitive (one every two cycles, 1.886 ns), and 4.1 mW of the 35.8 mW at
-full load. Of the partial figure, 4.1 mW is the cells' internal power and
+cells draw 11.0 mW of the 34.9 mW at partial load, about 20.9 pJ of each
+primitive, and 4.1 mW of the 35.8 mW at full load. Of the partial figure, 4.1 mW is the cells' internal power and
 6.9 mW the switching of the nets that they drive, which are mostly wire.
 Their setup slack is far larger than the block's. At SS after the ECO, the
 median slack at a trunk repeater's output is 270 ps and only one operand
@@ -1170,6 +1235,14 @@ size. No cell is added, and the repeaters' area falls from about 4,690 to
 2,090 um2. A slew bound of 160 ps would save 0.2 mW more,
 and was not chosen because it leaves less room for the reroute.
 
+Against the budget above, the trunk buffers and channel repeaters fall from
+15.8 to about 11.0 pJ for a share of 3.5 pJ, and the branch, feed and
+band-crossing cells from 3.7 to about 2.7 pJ for a share of 1.0 pJ. Sizing
+alone therefore meets neither share. The rest has to come from stopping the
+trunks of columns without an active tile. The two savings overlap and do
+not add, because sizing saves nothing on a trunk that isolation keeps
+still.
+
 The measure is accepted on the routed top, built by the release's flow with
 the rule in its ECO stage and measured as the release was: the flow's setup
 and hold at SS and FF after the ECO at least 0 ps, no slew, capacitance or
@@ -1243,13 +1316,15 @@ which includes the latency of 6 cycles from issue.
      - the lane stream in ``tests/cases/edges_lanes.hex`` exactly
    * - core_reset
      - core resets in mid-traffic with the lanes' buffers full, accesses
-       during each reset and in the first cycle after it, ``CREDITS``
+       during each reset and in the first cycle after it, a primitive offered
+       on the link from the last cycles of the reset on, ``CREDITS``
        reprogrammed to 4, then traffic
-     - the reset outcomes, ``CREDITS`` writes refused once loaded, no
+     - the reset outcomes, ``CREDITS`` writes refused once loaded, the
+       offered primitive waiting until ``CTRL.enable`` and then sent, no
        overflow
    * - apb_reset
      - APB resets in mid-traffic, accesses during each reset and in the first
-       cycle after it
+       cycle after it, with primitives still offered on the link
      - traffic unchanged, the access outcomes
    * - apb
      - every register, with reads, writes, refused writes and unused
