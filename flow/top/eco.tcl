@@ -37,7 +37,54 @@ proc violations {} {
     expr {$setup < 0 || $hold < 0 || $electrical > 0}
 }
 
-if {[violations]} {
+# repeater sizes
+# The hand-placed repeaters of the broadcast, the records and the band crossings all start at the smallest size,
+# and each one that misses the slew or slack bound below takes the next size, until none changes. With one large
+# size everywhere they drew 11.0 mW of the 34.9 mW at partial load (run r40), and their slack was mostly over 200 ps.
+set ladder [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+set repeater_slew 100
+set repeater_slack 40
+set repeaters {}
+set released {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend repeaters $inst
+        dict set released $inst [$inst getMaster]
+        $inst setDoNotTouch 0
+        $inst swapMaster [lindex $ladder 0]
+    }
+}
+for {set pass 1} {1} {incr pass} {
+    set raised 0
+    foreach inst $repeaters {
+        set output [get_pins [$inst getName]/Y]
+        if {[get_property $output slew_max] > $repeater_slew || [get_property $output slack_max] < $repeater_slack} {
+            set size [lsearch -exact $ladder [$inst getMaster]]
+            if {$size < [llength $ladder] - 1} {
+                $inst swapMaster [lindex $ladder [expr {$size + 1}]]
+                incr raised
+            }
+        }
+    }
+    puts "repeater sizes, pass $pass: $raised raised"
+    if {$raised == 0} {
+        break
+    }
+}
+set resized 0
+set sizes {}
+foreach inst $repeaters {
+    $inst setDoNotTouch 1
+    dict incr sizes [[$inst getMaster] getName]
+    if {[$inst getMaster] ne [dict get $released $inst]} {
+        incr resized
+    }
+}
+puts "repeater sizes: $resized of [llength $repeaters] changed; $sizes"
+
+# The resized cells have pins of other shapes, so the repair's reroute also runs where nothing else is to be done.
+if {[violations] || $resized > 0} {
     remove_fillers
 
     # Design repair runs only on real slew, capacitance or fanout violations. On routed nets it also buffers long
