@@ -41,6 +41,8 @@ proc violations {} {
 # The hand-placed repeaters of the broadcast, the records and the band crossings all start at the smallest size,
 # and each one that misses the slew or slack bound below takes the next size, until none changes. With one large
 # size everywhere they drew 11.0 mW of the 34.9 mW at partial load (run r40), and their slack was mostly over 200 ps.
+# None grows past the size that the placement gave it, because it stays fixed where that size was legalized, and
+# record repeaters grown to BUFx8 and more overlapped their neighbours (run r50).
 set ladder [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
 set repeater_slew 100
 set repeater_slack 40
@@ -61,7 +63,7 @@ for {set pass 1} {1} {incr pass} {
         set output [get_pins [$inst getName]/Y]
         if {[get_property $output slew_max] > $repeater_slew || [get_property $output slack_max] < $repeater_slack} {
             set size [lsearch -exact $ladder [$inst getMaster]]
-            if {$size < [llength $ladder] - 1} {
+            if {$size < [lsearch -exact $ladder [dict get $released $inst]]} {
                 $inst swapMaster [lindex $ladder [expr {$size + 1}]]
                 incr raised
             }
