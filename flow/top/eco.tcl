@@ -44,8 +44,10 @@ proc violations {} {
 # None grows past the size that the placement gave it, because it stays fixed where that size was legalized, and
 # record repeaters grown to BUFx8 and more overlapped their neighbours (run r50).
 set ladder [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+# The reroute below moves the slack at a tile pin by up to 148 ps, and more where the drivers are small (runs r40
+# and r51), so the slack bound holds that much in hand.
 set repeater_slew 100
-set repeater_slack 40
+set repeater_slack 150
 set repeaters {}
 set released {}
 foreach inst [$block getInsts] {
@@ -74,12 +76,18 @@ for {set pass 1} {1} {incr pass} {
         break
     }
 }
+# A resized cell keeps the centre of its placed footprint, which lies under its trunk. Left at its old origin, a
+# small cell's pins stood up to four trunk pitches aside, and the jogs overflowed the channels (run r51).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set resized 0
 set sizes {}
 foreach inst $repeaters {
     $inst setDoNotTouch 1
     dict incr sizes [[$inst getMaster] getName]
-    if {[$inst getMaster] ne [dict get $released $inst]} {
+    set shift [expr {([[dict get $released $inst] getWidth] - [[$inst getMaster] getWidth]) / 2}]
+    if {$shift > 0} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift / $site_width * $site_width}] $y
         incr resized
     }
 }
