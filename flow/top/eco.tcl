@@ -87,7 +87,9 @@ foreach inst $repeaters {
     set shift [expr {([[dict get $released $inst] getWidth] - [[$inst getMaster] getWidth]) / 2}]
     if {$shift > 0} {
         lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + $shift / $site_width * $site_width}] $y
+        $inst setPlacementStatus FIRM
         incr resized
     }
 }
