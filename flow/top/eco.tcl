@@ -38,11 +38,12 @@ proc violations {} {
 }
 
 # repeater sizes
-# The hand-placed repeaters of the broadcast, the records and the band crossings all start at the smallest size,
-# and each one that misses the slew or slack bound below takes the next size, until none changes. With one large
-# size everywhere they drew 11.0 mW of the 34.9 mW at partial load (run r40), and their slack was mostly over 200 ps.
-# None grows past the size that the placement gave it, because it stays fixed where that size was legalized, and
-# record repeaters grown to BUFx8 and more overlapped their neighbours (run r50).
+# The hand-placed repeaters of the broadcast and the band crossings all start at the smallest size, and each one
+# that misses the slew or slack bound below takes the next size, until none changes. At one size everywhere they
+# drew 10.3 mW of the 34.9 mW at partial load (run r40), with their slack mostly over 200 ps. None grows past the
+# size that the placement gave it, because it stays fixed where that size was legalized (run r50).
+# Record repeaters keep their size. Records switch with the quads sent, which are the same at every load, so
+# smaller ones lowered full load by 0.45 mW and partial load by 0.14 mW, which raises the partial share.
 set ladder [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
 # The reroute below moves the slack at a tile pin by up to 148 ps, and more where the drivers are small (runs r40
 # and r51), so the slack bound holds that much in hand.
@@ -51,7 +52,7 @@ set repeater_slack 150
 set repeaters {}
 set released {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]
+    if {[regexp {^(column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]
         && [string match BUF* [[$inst getMaster] getName]]} {
         lappend repeaters $inst
         dict set released $inst [$inst getMaster]
@@ -63,7 +64,9 @@ for {set pass 1} {1} {incr pass} {
     set raised 0
     foreach inst $repeaters {
         set output [get_pins [$inst getName]/Y]
-        if {[get_property $output slew_max] > $repeater_slew || [get_property $output slack_max] < $repeater_slack} {
+        set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets -of_objects $output]] {
+            get_property $pin slew_max}]]
+        if {$slew > $repeater_slew || [get_property $output slack_max] < $repeater_slack} {
             set size [lsearch -exact $ladder [$inst getMaster]]
             if {$size < [lsearch -exact $ladder [dict get $released $inst]]} {
                 $inst swapMaster [lindex $ladder [expr {$size + 1}]]
