@@ -11,7 +11,9 @@ register, the window inputs' minimum delay) were reviewed the same way, which
 added A1 to A4. After the first full pass, the plan's changes for closure
 were reviewed once more, which added B1 to B5, and the specification's
 partial-load measures were reviewed by a reviewer who had only the
-requirements and the specification, which added P1 to P7. Every fix below is
+requirements and the specification, which added P1 to P7. The repeater
+sizes among the measures after release 1.0 were reviewed the same way, which
+added E1. Every fix below is
 part of the Specification, and the last column names the testbench run, or
 the record in runs/, that covers it.
 
@@ -350,3 +352,22 @@ the record in runs/, that covers it.
        their heights from the derated tracks of all three, and the top's
        global route with tile abstracts confirms them.
      - run r37, global route
+   * - E1
+     - The sizing rule holds only flat setup slack, so the top's part of a
+       tile path can pass the tile's input budget of 0.40 ns (``win_*``,
+       ``win_active``) or its output budget of 0.55 ns (``quad_data``):
+       a ``win_e0`` bit to tile (3,3) through the branch, the trunk buffer
+       and three channel repeaters, all small, can take well over 400 ps
+       while its flat slack stays large.
+     - serious
+     - No budget bound was added, because no size meets it. With BUFx12f
+       throughout, the top's part already reached 678 ps and passed 400 ps
+       at 4,592 of 10,784 window pins in run r40. The paths hold because
+       the tile's timing view asks a window input only about 30 ps before
+       the clock at its clock pin. The Port budgets section now states
+       this, and that a tile change lengthening its input path is timed
+       with the top through its new views before the top uses them. Record
+       repeaters keep their size, so ``quad_data`` is unchanged. The rule's
+       slack bound was raised to 150 ps for the reroute (run r51).
+     - run r53: setup at the tile pins in the ECO's figures, the flat
+       timing check, the top's part measured at every window pin

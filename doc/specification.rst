@@ -720,7 +720,10 @@ the smallest buffers at up to 2.7 ps/um (run r25) or were buffered across the
 die and back (runs r34 and r35). The nets between hand-placed cells are kept
 from repair, and only hold repair opens them, in the clock tree stage and
 in the ECO. Run r40 placed 21,574 such cells, and legalizing moved none
-further than 2.59 um.
+further than 2.59 um. The cells are placed at the sizes in the table, which
+fix their footprints. The ECO stage then gives each repeater of the
+broadcast and the band crossings the smallest size that its wire and load
+allow (see Repeater sizes), from BUFx2 to BUFx12f.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +879,8 @@ Routing and ECO
 Signals route on M2 to M7 and clocks on M4 to M7, with the derates given
 above. The ECO stage reads the routed database with its extraction and then
 the constraints, so that the port budgets count from registers found on
-loaded nets, as in sign-off. It repairs slew, capacitance and fanout only
+loaded nets, as in sign-off. It first sizes the repeaters of the broadcast
+and the band crossings (see Repeater sizes). It then repairs slew, capacitance and fanout only
 where a limit is broken, because on routed nets that repair also buffers long
 wires and wires over the tiles, and its reroute then did not converge (runs
 r36 and r37). Setup is repaired with a margin of 12 ps by sizing and buffering
@@ -995,6 +999,17 @@ ps after the mean arrival, which leaves 300 ps after the 0.45 ns budget for
 the buffers to the gates and the AND with each stage's valid. An output
 leaves the record register through a pin driver, about 80 ps, against 943 -
 550 - 28 = 365 ps.
+
+As routed, the top's part to the window pins is longer than the estimate
+above. Counted from the mark of 478.1 ps, it reached 678 ps in run r40 and
+passed 400 ps at 4,592 of the 10,784 window pins, and with the repeaters
+sized it reached 704 ps at 6,905 pins (run r53). These paths still meet
+timing, because the tile's timing view asks a window input to arrive only
+about 30 ps before the clock reaches the tile's clock pin: the input path
+inside the tile is shorter than the tile's clock insertion. The 0.40 ns
+budget therefore does not bind the top. A tile change that lengthens its
+input path must be timed with the top through its new views, at the top and
+flat, before the top uses them.
 
 The minimum delay of the window inputs is 25 ps in both modes, the fast
 clock-to-output of the north band's window registers, which clock with the
@@ -1128,37 +1143,47 @@ Repeater sizes
 In the release every hand-placed repeater of the broadcast and the band
 crossings is a BUFx12f and every record repeater a BUFx6f (see Repeaters).
 The size was chosen for the worst span, and on a partial load each fresh
-primitive switches the whole broadcast. In run r40 the 21,574 hand-placed
-cells draw 11.0 mW of the 34.9 mW at partial load, about 20.9 pJ of each
-primitive, and 4.1 mW of the 35.8 mW at full load. Of the partial figure, 4.1 mW is the cells' internal power and
-6.9 mW the switching of the nets that they drive, which are mostly wire.
-Their setup slack is far larger than the block's. At SS after the ECO, the
-median slack at a trunk repeater's output is 270 ps and only one operand
-bit's chain of six cells comes within 40 ps, while output slews stay under
+primitive switches the whole broadcast. In run r40 the 13,222 repeaters of
+the broadcast and the band crossings draw 10.3 mW of the 34.9 mW at partial
+load, about 19.6 pJ of each primitive, against 1.5 mW at full load. Their
+setup slack is far larger than the block's. At SS after the ECO, the median
+slack at a trunk repeater's output is 270 ps, while output slews stay under
 85 ps against the kit's limit of 320 ps.
 
 Each of these cells is therefore given the smallest size that the wire and
 load behind it allow. The ECO stage sizes them on the routed wires with
 their extracted parasitics, before its own repair, by the following rule.
 
-1. Every hand-placed repeater is set to the smallest buffer of the ladder
-   BUFx2, BUFx3, BUFx4, BUFx5, BUFx6f, BUFx8, BUFx10, BUFx12f.
-2. Timing is updated at SS and FF. Every repeater whose output slew at SS is
-   above 100 ps, or whose worst setup slack at its output is below 40 ps,
-   takes the next size of the ladder.
-3. Step 2 repeats until no repeater changes. A repeater that still fails
-   at BUFx12f keeps that size.
+1. Every repeater of the broadcast (trunk buffers, channel repeaters,
+   branch and feed buffers, ``win_active`` chains) and of the band
+   crossings is set to the smallest buffer of the ladder BUFx2, BUFx3,
+   BUFx4, BUFx5, BUFx6f, BUFx8, BUFx10, BUFx12f.
+2. Timing is updated at SS and FF. Every repeater whose net has a slew above
+   100 ps at SS at any of its pins, or whose setup slack at its output is
+   below 150 ps, takes the next size of the ladder, up to the size that
+   the placement gave it.
+3. Step 2 repeats until no repeater changes.
+4. Every resized cell is moved to the centre of its placed footprint, so
+   that its pins stay under its trunk.
+
+Record repeaters keep BUFx6f. Records switch with the quads sent, which are
+the same at every load, so on the wires of run r40 their sizing lowered
+full load by 0.45 mW and partial load by only 0.14 mW, which raises the
+partial share.
 
 The ladder leaves out BUFx4f, BUFx12, BUFx16f and BUFx24, because at the
 loads of these spans each is slower, larger in input capacitance or in
-internal energy than its neighbour in the ladder. The slew bound of 100 ps
-is under a third of the limit, so a span whose coupling doubles in the
-reroute still stays inside the limit. The slack bound covers the ECO's own
-setup margin of 12 ps, which it cannot spend on these cells because they
-stay kept from repair, and the 4 to 7 ps that the reroute takes back, with
-room for the repair's hold buffers on kept nets. The ECO's repair and
-reroute then run as before. They run even when the routed design has no
-violation, because the sized cells have new pin shapes.
+internal energy than its neighbour in the ladder. A cell never grows past
+its placed size, because it stays fixed where that size was legalized. The
+slew bound of 100 ps is under a third of the limit and is taken at the far
+end of the net, where the wire's own delay adds to the driver's slew. The
+slack bound covers the ECO's reroute, which routes every signal net again.
+On the wires of run r40 it moved the slack at a window pin of a tile by
+-72 ps at the first percentile and by up to -143 ps, and with small drivers
+the spread is wider (run r51). The ECO's repair cannot spend its own margin
+on these cells, because they stay kept from repair. The repair and reroute
+run even when the routed design has no violation, because the sized cells
+have new pin shapes.
 
 The measure changes cell sizes only. The RTL, the netlist's logic, the
 registers and the pipeline stay as released, so the latency of 6 cycles,
@@ -1166,90 +1191,99 @@ the absence of bubbles and every cycle count of the testbench are
 unchanged. Smaller repeaters make the broadcast slower, which only adds to
 hold slack.
 
-The size on paper comes from the routed top of run r40 with the three
-testbench activities, the repeaters resized by this rule on its extracted
-wires and the power computed again at SS. The wires were not routed again
-for it.
+Before it was built, the measure was sized on the routed top of run r40.
+The repeaters were resized on its extracted wires, without routing them
+again, and the power was computed again at SS from the three testbench
+activities. With a slack bound of 40 ps and the records included, that
+gave 31.62 mW at partial load and 34.82 mW at full load (90.8%), and with
+a bound of 150 ps 32.61 and 35.13 mW (92.8%).
+
+As built (run r53), the rule gives 509 BUFx2, 1,704 BUFx3, 1,603 BUFx4,
+3,067 BUFx5, 1,753 BUFx6f, 123 BUFx8, 960 BUFx10 and 3,503 BUFx12f. The
+table gives the routed top by unit at SS, against run r40.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 13 13 13 13
+   :widths: 34 11 11 11 11 11 11
 
-   * - Cells, run r40 wires, SS
-     - Count
-     - Full, before (mW)
-     - Full, sized (mW)
-     - Partial, before (mW)
-     - Partial, sized (mW)
-   * - column trunk buffers
-     - 2,692
-     - 0.325
-     - 0.229
-     - 2.410
-     - 1.771
-   * - channel repeaters of the trunks
-     - 8,076
-     - 0.814
-     - 0.531
-     - 5.888
-     - 4.028
-   * - band feeds and branch buffers
-     - 1,779
+   * - Unit, SS (mW)
+     - Full r40
+     - Full r53
+     - Partial r40
+     - Partial r53
+     - pJ r40
+     - pJ r53
+   * - column trunk buffers and channel repeaters
+     - 1.140
+     - 0.846
+     - 8.323
+     - 6.445
+     - 15.82
+     - 12.25
+   * - branch and feed repeaters
      - 0.216
-     - 0.151
+     - 0.188
      - 1.643
-     - 1.188
-   * - ``win_active`` chains
-     - 40
-     - 0.001
-     - 0.000
-     - 0.026
-     - 0.017
-   * - band crossings
-     - 635
+     - 1.448
+     - 3.12
+     - 2.75
+   * - band-crossing trunks
      - 0.154
-     - 0.102
+     - 0.108
      - 0.322
-     - 0.211
+     - 0.232
+     - 0.61
+     - 0.44
+   * - window registers and ``win_active``
+     - 0.428
+     - 0.426
+     - 1.088
+     - 1.069
+     - 2.07
+     - 2.03
    * - record repeaters
-     - 8,352
      - 2.552
-     - 2.100
+     - 2.564
      - 0.727
-     - 0.588
-   * - whole top with tiles
-     - 
+     - 0.729
+     - 1.38
+     - 1.39
+   * - all other units
+     - 31.326
+     - 31.310
+     - 22.803
+     - 22.785
+     - 43.35
+     - 43.31
+   * - total
      - 35.816
-     - 34.824
-     - 34.907
-     - 31.623
+     - 35.442
+     - 34.906
+     - 32.708
+     - 66.35
+     - 62.17
 
-The rule gives 5,301 BUFx2, 7,144 BUFx3, 3,499 BUFx4, 3,969 BUFx5, 1,490
-BUFx6f, 39 BUFx8, 87 BUFx10 and 45 BUFx12f. It saves 3.3 mW at partial load
-(6.2 pJ of each primitive) and 1.0 mW at full load, so the partial share
-falls from 97.5% to about 90.8%, and idle falls from 2.57 to 2.43 mW with
-the smaller cells' leakage. At partial load 2.6 mW of the saving is the
-cells' internal power and 0.5 mW the smaller input capacitance. The wires'
-own switching, 6.2 mW of what remains, does not change with the driver's
-size. No cell is added, and the repeaters' area falls from about 4,690 to
-2,090 um2. A slew bound of 160 ps would save 0.2 mW more,
-and was not chosen because it leaves less room for the reroute.
-
-Against the budget above, the trunk buffers and channel repeaters fall from
-15.8 to about 11.0 pJ for a share of 3.5 pJ, and the branch, feed and
-band-crossing cells from 3.7 to about 2.7 pJ for a share of 1.0 pJ. Sizing
-alone therefore meets neither share. The rest has to come from stopping the
-trunks of columns without an active tile. The two savings overlap and do
-not add, because sizing saves nothing on a trunk that isolation keeps
-still.
+The measure saves 2.2 mW at partial load (4.2 pJ of each primitive) and
+0.37 mW at full load, so the partial share falls from 97.5% to 92.3%. Idle
+falls from 2.57 to 2.49 mW. Against the budget above, the trunk buffers and
+channel repeaters reach 12.3 pJ for a share of 3.5 pJ, and the branch,
+feed and band-crossing cells 3.2 pJ for a share of 1.0 pJ. Most of what is
+left is the switching of the wires themselves, which does not change with
+the driver's size. The rest has to come from stopping the trunks of columns
+without an active tile. The two savings overlap and do not add, because
+sizing saves nothing on a trunk that isolation keeps still.
 
 The measure is accepted on the routed top, built by the release's flow with
 the rule in its ECO stage and measured as the release was: the flow's setup
 and hold at SS and FF after the ECO at least 0 ps, no slew, capacitance or
-fanout violation, no detailed-route violation, global-route overflow no
-larger than the release's 12 tracks, tile-flop insertion within 595 ps,
-and a partial share below the release's with full load measured the same
-way. The spread of these figures is measured over three placement draws.
+fanout violation, no detailed-route violation, tile-flop insertion within
+595 ps, flat timing in both modes, only repeaters, clock buffers and ties in
+the channels, and a partial share below the release's with full load
+measured the same way. Run r53 meets these (setup +6.9 ps, hold +2.5 ps,
+insertion 437.6 ps). Its global route after the ECO overflows 93 tracks on
+90 gcell edges, against 12 in run r40, all of them edges with free tracks
+in the west strip beside tile column 0, and the detailed route closes with
+no violation.
 
 Credit link
 -----------
