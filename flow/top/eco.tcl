@@ -37,7 +37,69 @@ proc violations {} {
     expr {$setup < 0 || $hold < 0 || $electrical > 0}
 }
 
-if {[violations]} {
+# repeater sizes
+# The hand-placed repeaters of the broadcast and the band crossings all start at the smallest size, and each one
+# that misses the slew or slack bound below takes the next size, until none changes. At one size everywhere they
+# drew 10.3 mW of the 34.9 mW at partial load (run r40), with their slack mostly over 200 ps. None grows past the
+# size that the placement gave it, because it stays fixed where that size was legalized (run r50).
+# Record repeaters keep their size. Records switch with the quads sent, which are the same at every load, so
+# smaller ones lowered full load by 0.45 mW and partial load by 0.14 mW, which raises the partial share.
+set ladder [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+# The reroute below moves the slack at a tile pin by up to 148 ps, and more where the drivers are small (runs r40
+# and r51), so the slack bound holds that much in hand.
+set repeater_slew 100
+set repeater_slack 150
+set repeaters {}
+set released {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend repeaters $inst
+        dict set released $inst [$inst getMaster]
+        $inst setDoNotTouch 0
+        $inst swapMaster [lindex $ladder 0]
+    }
+}
+for {set pass 1} {1} {incr pass} {
+    set raised 0
+    foreach inst $repeaters {
+        set output [get_pins [$inst getName]/Y]
+        set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets -of_objects $output]] {
+            get_property $pin slew_max}]]
+        if {$slew > $repeater_slew || [get_property $output slack_max] < $repeater_slack} {
+            set size [lsearch -exact $ladder [$inst getMaster]]
+            if {$size < [lsearch -exact $ladder [dict get $released $inst]]} {
+                $inst swapMaster [lindex $ladder [expr {$size + 1}]]
+                incr raised
+            }
+        }
+    }
+    puts "repeater sizes, pass $pass: $raised raised"
+    if {$raised == 0} {
+        break
+    }
+}
+# A resized cell keeps the centre of its placed footprint, which lies under its trunk. Left at its old origin, a
+# small cell's pins stood up to four trunk pitches aside, and the jogs overflowed the channels (run r51).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set resized 0
+set sizes {}
+foreach inst $repeaters {
+    $inst setDoNotTouch 1
+    dict incr sizes [[$inst getMaster] getName]
+    set shift [expr {([[dict get $released $inst] getWidth] - [[$inst getMaster] getWidth]) / 2}]
+    if {$shift > 0} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $shift / $site_width * $site_width}] $y
+        $inst setPlacementStatus FIRM
+        incr resized
+    }
+}
+puts "repeater sizes: $resized of [llength $repeaters] changed; $sizes"
+
+# The resized cells have pins of other shapes, so the repair's reroute also runs where nothing else is to be done.
+if {[violations] || $resized > 0} {
     remove_fillers
 
     # Design repair runs only on real slew, capacitance or fanout violations. On routed nets it also buffers long
