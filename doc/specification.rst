@@ -1053,6 +1053,122 @@ settled.
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
 
+Partial-load measures
+---------------------
+
+Front-end slots
+~~~~~~~~~~~~~~~
+
+In the release a live primitive is written twice in the north band, into the
+link register and then into the cull register C, and a primitive that meets a
+stall is written a third time into a skid entry. The measure keeps one
+672-bit copy. The link register, the two skid entries and C are replaced by
+three slots, each loaded straight from ``tri_data`` at the edge that takes the
+primitive. The primitive stays in its slot until the walker takes it or it
+is dropped as degenerate. What moves from the link position through the
+skid to C is the slot's number, and the walker reads C's slot through a
+three-way select.
+
+The slot to be written is the lowest free slot after the edge before the
+take. It is held as a one-hot write select register, which is 0 in every cycle
+where ``tri_ready`` is 0. Each slot's clock gate is enabled by ``tri_valid``
+AND its write select bit, so ``tri_data`` reaches only the slots' data
+inputs and ``tri_valid`` only one AND gate ahead of three gate enables, as
+it reached the release's link register gate. A slot is freed at the edge where
+the walker takes it from C, or where it leaves the queue head as degenerate.
+The degenerate test is made on each slot's contents, so the test's adder and
+comparators switch only when their slot is written.
+
+Three slots are enough. ``tri_ready`` is 1 in a cycle only when the link
+position and the skid hold at most one primitive together, so at most two
+primitives are in the front end before a take and at most three after it,
+and a free slot exists at every take. The write select and the occupancy are
+computed from registered state and from the frees of the same edge, which
+come from ``hold``, the walker's take and the degenerate test.
+
+The walker's row-start registers hold the first window of the current row,
+not of the next one. A new row adds 8 b_k to each E_k of the row start and
+eight y steps to each plane, and loads the sums into both the current window
+and the row start. The walker's take
+then copies the primitive's values without an adder, and it loads the
+row-start registers only for a box of more than one window row, because a
+one-row box never starts a new row.
+
+The control is that of the release with slot numbers in place of data. The
+link position's valid flag, the skid's count and pointers, C's valid flag,
+``tri_ready``, the pop of a degenerate head whether or not C is free, and
+C's load all change at the same edges as before, and the walker's windows
+are the same sums, so the latency of 6 cycles, the absence of bubbles and
+every cycle count are unchanged. This includes the streams of review rows
+P1 and P2, where a degenerate primitive meets a backed-up queue or a held
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Registers
+     - Release
+     - Measure
+   * - link register, skid entries and C, data
+     - 2,688
+     - 2,016
+   * - their flags, pointers and slot numbers
+     - 7
+     - 23
+   * - walker row-start registers
+     - 273
+     - 273
+   * - 672-bit writes per live primitive without a stall
+     - 2
+     - 1
+
+Size on paper
+^^^^^^^^^^^^^
+
+On the placed top of run r27 the link register, skid and C drew 2.86 mW and
+the walker 1.75 mW at partial load, which is 5.4 pJ and 3.3 pJ for each
+primitive (one every two cycles, 1.886 ns). Run r28 removed one 672-bit
+write per primitive and saved 1.35 mW in the front end, and loading the
+walker's row-start registers only for boxes of more than one row saved
+0.39 mW. The measure removes the second write, C's clock branch, the head
+select into C and the walker's three edge and three plane adders of the take
+(273 adder bits), and 672 data flops. It adds the three-way read select,
+whose outputs switch when C's slot changes as C's outputs did, two more
+degenerate tests, which switch only when their slot is written, and 16
+control flops. The expected saving at partial load is about 1.7 mW (3.2 pJ
+per primitive) and at full load under 0.1 mW, where the front end draws
+0.37 mW. On the routed top of run r40 this gives about 33.2 mW of 35.8 mW,
+or 92.8%.
+
+The timing risk lies in two paths. The walker's take path, which ended at
+the row-start registers with 12.7 ps to spare on run r40 after a 42-bit
+adder, becomes the read select and the take select with no adder. The new
+row path adds 8 b_k to the row start ahead of the next-window select, which
+has the shape of the column step path (11.4 ps on run r40). The ``tri_*``
+paths keep their shape (235 ps to spare at the link register's data and
+147 ps at its gate on run r40).
+
+Acceptance
+^^^^^^^^^^
+
+The measure is kept only if all of the following hold:
+
+* every run of the testbench passes with the release's cycle counts, and the
+  directed streams of rows P1 and P2 meet the ideal schedule with credits
+  never short, on the release first and then on the measure;
+* a bound assertion module checks that a slot is never written while it is
+  occupied, that the write select is one-hot exactly when ``tri_ready`` is
+  1, and that C's slot is occupied while C is valid, and each of its checks
+  is seen to fail on a mutant;
+* on the placed top at SS, ``tri_data`` reaches only slot data inputs and
+  ``tri_valid`` only the slots' gate enables through one gate, with
+  positive slack against the 380 ps budget;
+* the routed top after the ECO has no setup or hold violation, no slew
+  violation and no global-route overflow, and insertion stays within 595 ps;
+* partial-load power at SS falls as a share of full load, with full load
+  measured as in run r40.
+
 Credit link
 -----------
 
