@@ -1,11 +1,12 @@
 module rast_cull (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
   input  logic         head_valid,
-  input  logic [671:0] head_data,
+  input  logic [2:0]   head_slot,
   input  logic         head_degenerate,
   output logic         head_pop,
+  input  logic [671:0] slot_data [3],
+  output logic [2:0]   freed_slot,
   input  logic         walker_take,
   input  logic         hold,
   output logic         primitive_valid,
@@ -13,33 +14,36 @@ module rast_cull (
   output logic         culled
 );
 
-  logic register_free;
-  logic load;
-  logic primitive_clk;
+  logic       register_free;
+  logic       load;
+  logic [2:0] primitive_slot;
 
-  // degenerate primitives leave the queue whether or not the register is free
+  // degenerate primitives leave the queue whether or not C is free
   assign register_free = (!primitive_valid & !hold) | walker_take;
   assign head_pop = head_valid & (head_degenerate | register_free);
   assign load = head_valid & !head_degenerate & register_free;
 
-  clock_gate u_primitive_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (test_mode),
-    .gated_clk   (primitive_clk)
-  );
-
-  always_ff @(posedge primitive_clk) begin
-    primitive_data <= head_data;
-  end
-
+  // C holds the number of the slot that the walker reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       primitive_valid <= 1'b0;
+      primitive_slot <= 3'b000;
       culled <= 1'b0;
     end else begin
       primitive_valid <= load | (primitive_valid & !walker_take);
+      if (load) begin
+        primitive_slot <= head_slot;
+      end
       culled <= head_valid & head_degenerate;
+    end
+  end
+
+  assign freed_slot = walker_take ? primitive_slot : 3'b000;
+
+  always_comb begin
+    primitive_data = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      primitive_data = primitive_data | (slot_data[slot] & {672{primitive_slot[slot]}});
     end
   end
 

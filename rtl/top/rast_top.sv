@@ -47,11 +47,13 @@ module rast_top (
   logic hold_east;
   logic hold_south;
 
-  // skid and cull
+  // slots and cull
+  logic [671:0] slot_data [3];
   logic         head_valid;
-  logic [671:0] head_data;
+  logic [2:0]   head_slot;
   logic         head_degenerate;
   logic         head_pop;
+  logic [2:0]   freed_slot;
   logic         primitive_taken;
   logic         primitive_culled;
   logic         primitive_valid;
@@ -148,10 +150,12 @@ module rast_top (
     .tri_valid       (tri_valid),
     .tri_data        (tri_data),
     .tri_ready       (tri_ready),
+    .slot_data       (slot_data),
     .head_valid      (head_valid),
-    .head_data       (head_data),
+    .head_slot       (head_slot),
     .head_degenerate (head_degenerate),
     .head_pop        (head_pop),
+    .freed_slot      (freed_slot),
     .taken           (primitive_taken),
     .busy            (unit_busy[0])
   );
@@ -159,11 +163,12 @@ module rast_top (
   rast_cull u_cull (
     .clk             (clk),
     .rst_n           (north_reset_n),
-    .test_mode       (test_mode),
     .head_valid      (head_valid),
-    .head_data       (head_data),
+    .head_slot       (head_slot),
     .head_degenerate (head_degenerate),
     .head_pop        (head_pop),
+    .slot_data       (slot_data),
+    .freed_slot      (freed_slot),
     .walker_take     (walker_take),
     .hold            (hold_north),
     .primitive_valid (primitive_valid),

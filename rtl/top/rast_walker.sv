@@ -54,9 +54,6 @@ module rast_walker (
   logic [48:0] start_bary [2];
   // Each step sum is kept whole. Synthesis otherwise shares one adder between the sums that a select chooses,
   // which puts the select, fanned out to every operand bit, ahead of the carry chain.
-  (* keep *) logic [41:0] start_lower_edge [3];
-  (* keep *) logic [48:0] start_lower_depth;
-  (* keep *) logic [48:0] start_lower_bary [2];
   (* keep *) logic [41:0] column_edge [3];
   (* keep *) logic [48:0] column_depth;
   (* keep *) logic [48:0] column_bary [2];
@@ -84,6 +81,7 @@ module rast_walker (
   logic        constant_clk;
   logic        current_clk;
   logic        lower_clk;
+  logic        single_row;
   logic [7:0]  column_in_box;
   logic [7:0]  row_in_box;
 
@@ -150,11 +148,10 @@ module rast_walker (
     single_column <= (start_xmin[14:3] == start_xmax[14:3]);
   end
 
-  // every step is summed in parallel and chosen late, and the lower registers
-  // already hold the first window of the next row, so a new row needs no adder
+  // every step is summed in parallel and chosen late; the lower registers hold
+  // the first window of the current row, so the take copies without an adder
   for (genvar k = 0; k < 3; k++) begin : g_edge
     assign start_edge[k] = {{2{primitive_data[88*k+87]}}, primitive_data[88*k+48 +: 40]};
-    assign start_lower_edge[k] = start_edge[k] + edge_step(primitive_data[88*k+24 +: 24]);
     assign column_edge[k] = edge_value[k] + edge_step(edge_a[k]);
     assign step_lower_edge[k] = lower_edge[k] + edge_step(edge_b[k]);
   end
@@ -164,9 +161,6 @@ module rast_walker (
   assign start_bary[0] = {{17{primitive_data[391]}}, primitive_data[391:360]};
   assign start_bary[1] = {{17{primitive_data[487]}}, primitive_data[487:456]};
 
-  assign start_lower_depth = start_depth + plane_step(primitive_data[359:328]);
-  assign start_lower_bary[0] = start_bary[0] + plane_step(primitive_data[455:424]);
-  assign start_lower_bary[1] = start_bary[1] + plane_step(primitive_data[551:520]);
   assign column_depth = depth + plane_step(depth_dx);
   assign column_bary[0] = bary[0] + plane_step(bary_dx[0]);
   assign column_bary[1] = bary[1] + plane_step(bary_dx[1]);
@@ -185,11 +179,11 @@ module rast_walker (
       next_first_column = 1'b1;
       next_last_column = (start_xmin[14:3] == start_xmax[14:3]);
       next_first_row = 1'b1;
-      next_last_row = (start_ymin[14:3] == start_ymax[14:3]);
+      next_last_row = single_row;
     end else if (last_column) begin
-      next_edge = lower_edge;
-      next_depth = lower_depth;
-      next_bary = lower_bary;
+      next_edge = step_lower_edge;
+      next_depth = step_lower_depth;
+      next_bary = step_lower_bary;
       next_x = start_x;
       next_y = window_y + 12'd1;
       next_first_column = 1'b1;
@@ -211,9 +205,9 @@ module rast_walker (
 
   always_comb begin
     if (take_select) begin
-      next_lower_edge = start_lower_edge;
-      next_lower_depth = start_lower_depth;
-      next_lower_bary = start_lower_bary;
+      next_lower_edge = start_edge;
+      next_lower_depth = start_depth;
+      next_lower_bary = start_bary;
     end else begin
       next_lower_edge = step_lower_edge;
       next_lower_depth = step_lower_depth;
@@ -241,10 +235,12 @@ module rast_walker (
     last_row <= next_last_row;
   end
 
-  // first window of the next row
+  // first window of the current row, not needed by a box of one window row
+  assign single_row = (start_ymin[14:3] == start_ymax[14:3]);
+
   clock_gate u_lower_gate (
     .clk         (clk),
-    .enable      (walker_take | new_row),
+    .enable      ((walker_take & !single_row) | new_row),
     .test_enable (test_mode),
     .gated_clk   (lower_clk)
   );
