@@ -177,6 +177,27 @@ check-power-%:
 	    CHECK_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) \
 	    $(call run_session,$(CHECKS)/$*/power/power.log,$(CHECK_SCRIPTS)/power.tcl)
 
+# the front end's slot checks, bound into the RTL, over every run of the testbench
+# A run passes only when the bench passes and the bound module reports the cycles it checked.
+FRONT_CHECKS := tb/rast_front_checks.sv
+bench_runs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+    designs/$(1).json
+
+check-front-rast_top:
+	@$(call need,$(FRONT_CHECKS))
+	@$(call bench_runs,rast_top) | { passed=0; failed=0; while read -r run; do \
+	    log=$(CHECKS)/rast_top/front/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+	    if tools/checks_bench.sh '$(SIM)' $(call bench_field,rast_top,top) $$log $(RTL_CELL_MODELS) $(SOURCES_rast_top) \
+	        $(call bench_field,rast_top,files) $(FRONT_CHECKS) $$run +period_ns=$(call clock_period,rast_top) > /dev/null \
+	        && grep -qE 'front checks: [1-9][0-9]* cycles checked' $$log; then \
+	        echo "pass: $$run"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL: $$run, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0; }
+
+.PHONY: check-front-rast_top
+
 # the block-wide figures are those of the top
 check-slvt: check-slvt-rast_top
 check-power: check-power-rast_top
