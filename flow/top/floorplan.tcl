@@ -118,6 +118,70 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Logic whose outputs reach registers and ports of one band only joins that band, so that a path crosses the die at
+# most once, at its start. Ports count for the band at their edge, in this rule and in the vote. Left to the vote below, the gates of an OR over both bands' busy flags, and of the reset and hold
+# term shared by the issue stage and the held-cycle counter, alternated between the bands, and their paths crossed
+# the die three times (up to -572 ps after the clock tree, run r60).
+set port_bands {tri_* north lane_* south apb_* apb}
+proc port_band {bterm} {
+    global port_bands
+    foreach {pattern band} $port_bands {
+        if {[string match $pattern [$bterm getName]]} {
+            return $band
+        }
+    }
+    return ""
+}
+
+set reached {}
+proc bands_reached {inst} {
+    global band_of reached
+    set name [$inst getName]
+    if {[dict exists $reached $name]} {
+        return [dict get $reached $name]
+    }
+    dict set reached $name {}
+    set bands {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach port [$net getBTerms] {
+            lappend bands {*}[port_band $port]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set other [$load getInst]
+            set other_name [$other getName]
+            if {[dict exists $band_of $other_name]} {
+                lappend bands [dict get $band_of $other_name]
+            } elseif {![[$other getMaster] isBlock] && ![[$other getMaster] isSequential]} {
+                lappend bands {*}[bands_reached $other]
+            }
+        }
+    }
+    set bands [lsort -unique $bands]
+    dict set reached $name $bands
+    return $bands
+}
+
+set left {}
+set joined {}
+foreach inst $unsorted {
+    set bands [bands_reached $inst]
+    if {[llength $bands] == 1} {
+        lappend joined [$inst getName] [lindex $bands 0]
+    } else {
+        lappend left $inst
+    }
+}
+set band_of [dict merge $band_of $joined]
+set unsorted $left
+puts "logic joined by the registers it reaches: [expr {[llength $joined] / 2}], left to the vote: [llength $unsorted]"
+
 # Fanout trees on wide nets get a second pass that counts those nets too.
 foreach wide_net {32 100000} {
     while {[llength $unsorted] > 0} {
@@ -134,6 +198,12 @@ foreach wide_net {32 100000} {
                     set neighbour [[$other getInst] getName]
                     if {[dict exists $band_of $neighbour]} {
                         dict incr votes [dict get $band_of $neighbour]
+                    }
+                }
+                foreach port [$net getBTerms] {
+                    set band [port_band $port]
+                    if {$band ne ""} {
+                        dict incr votes $band
                     }
                 }
             }
