@@ -400,9 +400,9 @@ Meeting requests
    * - a credit returned in the cycle its lane sends
      - both count; the counter is unchanged
    * - a primitive offered while a window drains
-     - it waits in the link register or the skid. ``tri_ready`` is 1 in
+     - it waits at the link position or in the skid. ``tri_ready`` is 1 in
        cycle t exactly when ``CTRL.enable`` is 1, the core is not in reset,
-       and the link register and the skid's two entries hold at most one
+       and the link position and the skid's two entries hold at most one
        primitive together
    * - back-to-back one-window primitives
      - one window per cycle, with no bubble between primitives

@@ -27,17 +27,17 @@ Units
    * - Unit
      - Place
      - Contents
-   * - link register, skid
+   * - slots, link position, skid
      - north band
-     - The link register takes ``tri_data`` at every edge where ``tri_valid``
-       and ``tri_ready`` are both 1. The two-entry skid is written only when
-       the cull register cannot take the primitive, so at partial load
-       primitives pass through one register. ``tri_ready`` is registered.
+     - Three 672-bit slots. A primitive is written once, into a free slot,
+       at the edge where ``tri_valid`` and ``tri_ready`` are both 1. The link
+       position and the two-entry skid hold slot numbers in arrival order.
+       ``tri_ready`` is registered.
    * - cull, cull register C
      - north band
-     - The edge sum and the box check are made on each primitive on its way
-       into C. A degenerate primitive is counted in ``CULLED`` and never
-       enters C.
+     - The edge sum and the box check are made on each slot's contents. C
+       holds the number of the slot that the walker reads. A degenerate
+       primitive is counted in ``CULLED`` and never enters C.
    * - walker
      - north band
      - Holds the current primitive and steps from window to window by adding
@@ -95,10 +95,10 @@ and credits available. A primitive is taken at edge n.
      - Where the primitive or its first window is
      - Cycle
    * - n
-     - link register
+     - its slot, at the link position
      -
    * - n+1
-     - cull register C
+     - its slot, at C
      -
    * - n+2
      - walker, as its current window
@@ -1021,8 +1021,9 @@ only when a tile of that pair is active, so the other pair's bus, which runs
 the height of the array, stays still. Each tile's input register loads only
 when its quad is in the box (``win_active``), and every operand input of the
 tile is forced to zero while ``win_active`` is low, so that the tiles of an
-active pair that take no window see no toggles behind their input pins. The
-skid is written only on a stall.
+active pair that take no window see no toggles behind their input pins. A
+primitive is written once, into a slot, and the walker's row-start
+registers load only for a box of more than one window row.
 
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
 leakage counts in idle. Only the top's routed ECO may choose SLVT cells, in
@@ -1074,7 +1075,10 @@ take. It is held as a one-hot write select register, which is 0 in every cycle
 where ``tri_ready`` is 0. Each slot's clock gate is enabled by ``tri_valid``
 AND its write select bit, so ``tri_data`` reaches only the slots' data
 inputs and ``tri_valid`` only one AND gate ahead of three gate enables, as
-it reached the release's link register gate. A slot is freed at the edge where
+it reached the release's link register gate. Beyond these, ``tri_valid``
+reaches only the flow control registers (``tri_ready``, the link position's
+valid flag, the write select and the occupancy) through a few gates, as
+``tri_ready`` was reached in the release. A slot is freed at the edge where
 the walker takes it from C, or where it leaves the queue head as degenerate.
 The degenerate test is made on each slot's contents, so the test's adder and
 comparators switch only when their slot is written.
@@ -1162,8 +1166,8 @@ The measure is kept only if all of the following hold:
   1, and that C's slot is occupied while C is valid, and each of its checks
   is seen to fail on a mutant;
 * on the placed top at SS, ``tri_data`` reaches only slot data inputs and
-  ``tri_valid`` only the slots' gate enables through one gate, with
-  positive slack against the 380 ps budget;
+  ``tri_valid`` only the slots' gate enables through one gate and the flow
+  control registers, with positive slack against the 380 ps budget;
 * the routed top after the ECO has no setup or hold violation, no slew
   violation and no global-route overflow, and insertion stays within 595 ps;
 * partial-load power at SS falls as a share of full load, with full load
