@@ -11,9 +11,11 @@ register, the window inputs' minimum delay) were reviewed the same way, which
 added A1 to A4. After the first full pass, the plan's changes for closure
 were reviewed once more, which added B1 to B5, and the specification's
 partial-load measures were reviewed by a reviewer who had only the
-requirements and the specification, which added P1 to P7. Every fix below is
-part of the Specification, and the last column names the testbench run, or
-the record in runs/, that covers it.
+requirements and the specification, which added P1 to P7. After release
+1.0, the front-end slots of the partial-load measures were reviewed the same
+way, which added G1 to G3. Every fix below is part of the Specification, and
+the last column names the testbench run, or the record in runs/, that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +352,35 @@ the record in runs/, that covers it.
        their heights from the derated tracks of all three, and the top's
        global route with tile abstracts confirms them.
      - run r37, global route
+   * - G1
+     - The front-end slots were sized on the placed top of runs r27 and r28
+       and applied to the routed top of run r40, whose front end draws
+       1.55 mW at partial load, not 2.86 mW. One 672-bit write of about
+       1.3 pJ stays with each primitive, so the front end can save at most
+       about 0.9 mW and, with the walker's 0.4 mW, the measure about
+       1.3 mW, which leaves partial load at 94% of full load or more, not
+       92.8%.
+     - serious
+     - The size on paper is restated from the routed split of run r40, and
+       the measure is judged on the routed top against a baseline built by
+       the same flow.
+     - runs r62 and r63, split by unit
+   * - G2
+     - The acceptance asked that ``tri_valid`` reach only the slots' gate
+       enables through one gate. No correct design passes that, because a
+       take must also set the link position's valid flag, the occupancy,
+       the write select and the next ``tri_ready``, as ``tri_ready`` did in
+       the release.
+     - minor
+     - The one-gate rule holds for the slot gate enables, and ``tri_valid``
+       may also reach the flow control registers, with positive slack
+       against the 380 ps budget.
+     - runs r62 and r63, endpoints and slack of the ``tri_*`` paths
+   * - G3
+     - The measure named the streams of rows P1 and P2, which the
+       specification did not define, so its first acceptance item could not
+       be checked from the specification.
+     - minor
+     - The subsection states both streams and the rule that each must meet.
+     - the schedule bench's p1 and p2 streams, on the release and on the
+       measure

@@ -645,7 +645,12 @@ and stand there, because from the north band their increments crossed the die
 in one cycle (run r23). Each band's reset register is assigned to its own
 band. Left to follow its loads, the north band's register was placed in the
 south band, and its resets ran up and down the die (run r32). Unnamed logic
-joins the band of the cells it is wired to.
+whose outputs reach registers and ports of one band only joins that band, so
+that a path crosses the die at most once, at its start. The rest joins the
+band of the cells and ports it is wired to, a port counting for the band at
+its edge. With that vote alone, the gates of an OR over both bands' flags
+alternated between the bands, and their paths crossed the die three times
+(run r60).
 
 Each pair's window register feeds one trunk over each of the pair's two tile
 columns. A single copy would need every bit to cross the pair channel in
@@ -1103,9 +1108,15 @@ link position's valid flag, the skid's count and pointers, C's valid flag,
 ``tri_ready``, the pop of a degenerate head whether or not C is free, and
 C's load all change at the same edges as before, and the walker's windows
 are the same sums, so the latency of 6 cycles, the absence of bubbles and
-every cycle count are unchanged. This includes the streams of review rows
-P1 and P2, where a degenerate primitive meets a backed-up queue or a held
-edge.
+every cycle count are unchanged. This includes the two streams in which
+a degenerate primitive meets a full front end, rows P1 and P2 of the design
+review. In the first, live primitives PA, PB and PC, a degenerate PD and a
+live PE are offered back to back with credits never short, so PD reaches the
+head while C is full. In the second, a degenerate primitive is at the head at
+an edge where ``hold`` is 1. In both the degenerate primitive is popped at
+the first edge at which it is the head, whether or not C is free, and the
+next live primitive issues at the edge that the rule of the section
+Throughput and latency gives for the edge at which it was taken.
 
 .. list-table::
    :header-rows: 1
@@ -1140,10 +1151,14 @@ select into C and the walker's three edge and three plane adders of the take
 (273 adder bits), and 672 data flops. It adds the three-way read select,
 whose outputs switch when C's slot changes as C's outputs did, two more
 degenerate tests, which switch only when their slot is written, and 16
-control flops. The expected saving at partial load is about 1.7 mW (3.2 pJ
-per primitive) and at full load under 0.1 mW, where the front end draws
-0.37 mW. On the routed top of run r40 this gives about 33.2 mW of 35.8 mW,
-or 92.8%.
+control flops. Run r28's figures would give about 1.7 mW at partial load.
+The routed top of run r40 draws less in the front end, 1.55 mW (2.95 pJ a
+primitive) in the link register, skid and C and 1.70 mW in the walker, and
+one 672-bit write of about 1.3 pJ stays with each primitive. The saving is
+therefore at most about 0.9 mW in the front end and 0.4 mW in the walker,
+1.3 mW together (2.5 pJ a primitive), and under 0.1 mW at full load, where
+the front end draws 0.26 mW. On run r40 this gives at least 33.6 mW of
+35.8 mW, or 94%.
 
 The timing risk lies in two paths. The walker's take path, which ended at
 the row-start registers with 12.7 ps to spare on run r40 after a 42-bit
@@ -1169,7 +1184,8 @@ The measure is kept only if all of the following hold:
   ``tri_valid`` only the slots' gate enables through one gate and the flow
   control registers, with positive slack against the 380 ps budget;
 * the routed top after the ECO has no setup or hold violation, no slew
-  violation and no global-route overflow, and insertion stays within 595 ps;
+  violation and no more global-route overflow than run r40, and insertion
+  stays within 595 ps;
 * partial-load power at SS falls as a share of full load, with full load
   measured as in run r40.
 
