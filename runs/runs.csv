@@ -46,3 +46,8 @@ r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repa
 d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
 d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
 r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters; rebuilt byte for byte by make signoff at commit 7e082f5 (release 1.0): SIGNOFF PASS for both levels; project checks all pass but partial load (97.5% of full at SS); flow's own figures +8.0 ps and +8.1 ps
+r60,2026-12-22,rast_top,clock tree,-572.0,-10822.1,1.9,,,,,front-end slots (commit 09ec4f5) through the release's flow: synthesis 26339 cells and 4294.5 um2 against 28504 and 4562.6; placed -521 ps; the busy OR and the shared reset and hold term crossed the die three times; stopped after the clock tree
+r61,2026-12-22,rast_top,clock tree,-312.3,-1940.1,20.0,,,,,as r60 with logic sorted into the band of the registers it reaches; ports not counted so the inverter behind lane_valid joined the north band; stopped in the detailed route
+r62,2026-12-22,rast_top,routed,-88.7,,1.5,20,0,,,as r61 with ports counted at their edge (commit 894811d); clock tree -0.6 ps; figures before the ECO; three slew violations started the ECO's design repair (4356 buffers) and its reroute kept about 16000 faults and was stopped; power before the ECO 36.110/34.418/2.638 mW (95.3%)
+r63,2026-12-22,rast_top,routed,-103.7,,,67,0,,,baseline: the release's RTL with the floorplan of r62; clock tree -63.6 ps; figures before the ECO; the ECO not run; power before the ECO 36.261/35.486/2.603 mW (97.9%)
+r64,2026-12-22,rast_top,routed,21.1,0,5.4,29,0,73543,,as r62 with placement draw PLACE_SEED=2; clock tree +8.2 ps; flow's own figures after the ECO and the port buffers; insertion 442.0 ps; power 35.967/33.869/2.565 mW (94.2% against 97.5% in r40); overflow of the ECO's global route against 9 in r40
