@@ -27,17 +27,17 @@ Units
    * - Unit
      - Place
      - Contents
-   * - link register, skid
+   * - slots, link position, skid
      - north band
-     - The link register takes ``tri_data`` at every edge where ``tri_valid``
-       and ``tri_ready`` are both 1. The two-entry skid is written only when
-       the cull register cannot take the primitive, so at partial load
-       primitives pass through one register. ``tri_ready`` is registered.
+     - Three 672-bit slots. A primitive is written once, into a free slot,
+       at the edge where ``tri_valid`` and ``tri_ready`` are both 1. The link
+       position and the two-entry skid hold slot numbers in arrival order.
+       ``tri_ready`` is registered.
    * - cull, cull register C
      - north band
-     - The edge sum and the box check are made on each primitive on its way
-       into C. A degenerate primitive is counted in ``CULLED`` and never
-       enters C.
+     - The edge sum and the box check are made on each slot's contents. C
+       holds the number of the slot that the walker reads. A degenerate
+       primitive is counted in ``CULLED`` and never enters C.
    * - walker
      - north band
      - Holds the current primitive and steps from window to window by adding
@@ -95,10 +95,10 @@ and credits available. A primitive is taken at edge n.
      - Where the primitive or its first window is
      - Cycle
    * - n
-     - link register
+     - its slot, at the link position
      -
    * - n+1
-     - cull register C
+     - its slot, at C
      -
    * - n+2
      - walker, as its current window
@@ -645,7 +645,12 @@ and stand there, because from the north band their increments crossed the die
 in one cycle (run r23). Each band's reset register is assigned to its own
 band. Left to follow its loads, the north band's register was placed in the
 south band, and its resets ran up and down the die (run r32). Unnamed logic
-joins the band of the cells it is wired to.
+whose outputs reach registers and ports of one band only joins that band, so
+that a path crosses the die at most once, at its start. The rest joins the
+band of the cells and ports it is wired to, a port counting for the band at
+its edge. With that vote alone, the gates of an OR over both bands' flags
+alternated between the bands, and their paths crossed the die three times
+(run r60).
 
 Each pair's window register feeds one trunk over each of the pair's two tile
 columns. A single copy would need every bit to cross the pair channel in
@@ -1036,8 +1041,9 @@ only when a tile of that pair is active, so the other pair's bus, which runs
 the height of the array, stays still. Each tile's input register loads only
 when its quad is in the box (``win_active``), and every operand input of the
 tile is forced to zero while ``win_active`` is low, so that the tiles of an
-active pair that take no window see no toggles behind their input pins. The
-skid is written only on a stall.
+active pair that take no window see no toggles behind their input pins. A
+primitive is written once, into a slot, and the walker's row-start
+registers load only for a box of more than one window row.
 
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
 leakage counts in idle. Only the top's routed ECO may choose SLVT cells, in
@@ -1284,6 +1290,134 @@ insertion 437.6 ps). Its global route after the ECO overflows 93 tracks on
 90 gcell edges, against 12 in run r40, all of them edges with free tracks
 in the west strip beside tile column 0, and the detailed route closes with
 no violation.
+
+Front-end slots
+~~~~~~~~~~~~~~~
+
+In the release a live primitive is written twice in the north band, into the
+link register and then into the cull register C, and a primitive that meets a
+stall is written a third time into a skid entry. The measure keeps one
+672-bit copy. The link register, the two skid entries and C are replaced by
+three slots, each loaded straight from ``tri_data`` at the edge that takes the
+primitive. The primitive stays in its slot until the walker takes it or it
+is dropped as degenerate. What moves from the link position through the
+skid to C is the slot's number, and the walker reads C's slot through a
+three-way select.
+
+The slot to be written is the lowest free slot after the edge before the
+take. It is held as a one-hot write select register, which is 0 in every cycle
+where ``tri_ready`` is 0. Each slot's clock gate is enabled by ``tri_valid``
+AND its write select bit, so ``tri_data`` reaches only the slots' data
+inputs and ``tri_valid`` only one AND gate ahead of three gate enables, as
+it reached the release's link register gate. Beyond these, ``tri_valid``
+reaches only the flow control registers (``tri_ready``, the link position's
+valid flag, the write select and the occupancy) through a few gates, as
+``tri_ready`` was reached in the release. A slot is freed at the edge where
+the walker takes it from C, or where it leaves the queue head as degenerate.
+The degenerate test is made on each slot's contents, so the test's adder and
+comparators switch only when their slot is written.
+
+Three slots are enough. ``tri_ready`` is 1 in a cycle only when the link
+position and the skid hold at most one primitive together, so at most two
+primitives are in the front end before a take and at most three after it,
+and a free slot exists at every take. The write select and the occupancy are
+computed from registered state and from the frees of the same edge, which
+come from ``hold``, the walker's take and the degenerate test.
+
+The walker's row-start registers hold the first window of the current row,
+not of the next one. A new row adds 8 b_k to each E_k of the row start and
+eight y steps to each plane, and loads the sums into both the current window
+and the row start. The walker's take
+then copies the primitive's values without an adder, and it loads the
+row-start registers only for a box of more than one window row, because a
+one-row box never starts a new row.
+
+The control is that of the release with slot numbers in place of data. The
+link position's valid flag, the skid's count and pointers, C's valid flag,
+``tri_ready``, the pop of a degenerate head whether or not C is free, and
+C's load all change at the same edges as before, and the walker's windows
+are the same sums, so the latency of 6 cycles, the absence of bubbles and
+every cycle count are unchanged. This includes the two streams in which
+a degenerate primitive meets a full front end, rows P1 and P2 of the design
+review. In the first, live primitives PA, PB and PC, a degenerate PD and a
+live PE are offered back to back with credits never short, so PD reaches the
+head while C is full. In the second, a degenerate primitive is at the head at
+an edge where ``hold`` is 1. In both the degenerate primitive is popped at
+the first edge at which it is the head, whether or not C is free, and the
+next live primitive issues at the edge that the rule of the section
+Throughput and latency gives for the edge at which it was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Registers
+     - Release
+     - Measure
+   * - link register, skid entries and C, data
+     - 2,688
+     - 2,016
+   * - their flags, pointers and slot numbers
+     - 7
+     - 23
+   * - walker row-start registers
+     - 273
+     - 273
+   * - 672-bit writes per live primitive without a stall
+     - 2
+     - 1
+
+Size on paper
+^^^^^^^^^^^^^
+
+On the placed top of run r27 the link register, skid and C drew 2.86 mW and
+the walker 1.75 mW at partial load, which is 5.4 pJ and 3.3 pJ for each
+primitive (one every two cycles, 1.886 ns). Run r28 removed one 672-bit
+write per primitive and saved 1.35 mW in the front end, and loading the
+walker's row-start registers only for boxes of more than one row saved
+0.39 mW. The measure removes the second write, C's clock branch, the head
+select into C and the walker's three edge and three plane adders of the take
+(273 adder bits), and 672 data flops. It adds the three-way read select,
+whose outputs switch when C's slot changes as C's outputs did, two more
+degenerate tests, which switch only when their slot is written, and 16
+control flops. Run r28's figures would give about 1.7 mW at partial load.
+The routed top of run r40 draws less in the front end, 1.55 mW (2.95 pJ a
+primitive) in the link register, skid and C and 1.70 mW in the walker, and
+one 672-bit write of about 1.3 pJ stays with each primitive. The saving is
+therefore at most about 0.9 mW in the front end and 0.4 mW in the walker,
+1.3 mW together (2.5 pJ a primitive), and under 0.1 mW at full load, where
+the front end draws 0.26 mW. On run r40 this gives at least 33.6 mW of
+35.8 mW, or 94%.
+
+The timing risk lies in two paths. The walker's take path, which ended at
+the row-start registers with 12.7 ps to spare on run r40 after a 42-bit
+adder, becomes the read select and the take select with no adder. The new
+row path adds 8 b_k to the row start ahead of the next-window select, which
+has the shape of the column step path (11.4 ps on run r40). The ``tri_*``
+paths keep their shape (235 ps to spare at the link register's data and
+147 ps at its gate on run r40).
+
+Acceptance
+^^^^^^^^^^
+
+The measure is kept only if all of the following hold:
+
+* every run of the testbench passes with the release's cycle counts, and the
+  directed streams of rows P1 and P2 meet the ideal schedule with credits
+  never short, on the release first and then on the measure;
+* a bound assertion module checks that a slot is never written while it is
+  occupied, that the write select is one-hot exactly when ``tri_ready`` is
+  1, and that C's slot is occupied while C is valid, and each of its checks
+  is seen to fail on a mutant;
+* on the placed top at SS, ``tri_data`` reaches only slot data inputs and
+  ``tri_valid`` only the slots' gate enables through one gate and the flow
+  control registers, with positive slack against the 380 ps budget;
+* the routed top after the ECO has no setup or hold violation, no slew
+  violation and no more global-route overflow than run r40, and insertion
+  stays within 595 ps;
+* partial-load power at SS falls as a share of full load, with full load
+  measured as in run r40.
+
 
 Credit link
 -----------

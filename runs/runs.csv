@@ -50,3 +50,8 @@ r41,2026-12-22,rast_top,power split,,,,,,74609,12069.7,power by unit on the rout
 r42,2026-12-22,rast_top,clock tree,-410.5,-8517.7,1.2,99,,,,top synthesis with kept modules optimised over their borders and cells named by unit; floorplan sorted the named logic into bands by module: 191 band crossings against 127; placed -293.3 ps; the ECO's design repair added 4258 buffers and its reroute was stopped at 35862 violations; overflow of the global route in tracks (16 for r40); not kept
 r43,2026-12-22,rast_top,routed,-192.3,-3650.9,5.8,17,0,80932,12550.7,as r42 with only registers and clock gates sorted into bands by name: placed -257.4 ps; clock tree -320.8 ps; 13760 and 2792 hold buffers; power at SS full 36.78 mW; partial 36.15 mW (98.3%); idle 2.58 mW; not kept
 r44,2026-12-22,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,synthesis and floorplan scripts as released after r43: synthesis and the top to the port ECO byte for byte as r40
+r60,2026-12-22,rast_top,clock tree,-572.0,-10822.1,1.9,,,,,front-end slots (commit 09ec4f5) through the release's flow: synthesis 26339 cells and 4294.5 um2 against 28504 and 4562.6; placed -521 ps; the busy OR and the shared reset and hold term crossed the die three times; stopped after the clock tree
+r61,2026-12-22,rast_top,clock tree,-312.3,-1940.1,20.0,,,,,as r60 with logic sorted into the band of the registers it reaches; ports not counted so the inverter behind lane_valid joined the north band; stopped in the detailed route
+r62,2026-12-22,rast_top,routed,-88.7,,1.5,20,0,,,as r61 with ports counted at their edge (commit 894811d); clock tree -0.6 ps; figures before the ECO; three slew violations started the ECO's design repair (4356 buffers) and its reroute kept about 16000 faults and was stopped; power before the ECO 36.110/34.418/2.638 mW (95.3%)
+r63,2026-12-22,rast_top,routed,-103.7,,,67,0,,,baseline: the release's RTL with the floorplan of r62; clock tree -63.6 ps; figures before the ECO; the ECO not run; power before the ECO 36.261/35.486/2.603 mW (97.9%)
+r64,2026-12-22,rast_top,routed,21.1,0,5.4,29,0,73543,,as r62 with placement draw PLACE_SEED=2; clock tree +8.2 ps; flow's own figures after the ECO and the port buffers; insertion 442.0 ps; power 35.967/33.869/2.565 mW (94.2% against 97.5% in r40); overflow of the ECO's global route against 9 in r40
