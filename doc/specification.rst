@@ -1053,6 +1053,126 @@ settled.
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
 
+Partial-load measures
+---------------------
+
+Isolation by tile column
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile column gets its own window register, the column head, in place of
+the two pair registers. The head of column c holds the 673 operand bits of
+the broadcast for the four tiles (r, c) and loads at an edge without ``hold``
+when a tile of column c is active (``active`` bits 4r + c). Its outputs drive
+that column's trunk alone, so a window that touches one column leaves the
+trunks of the other three still. Each head has its own clock gate, and its
+flops are not reset, as the pair registers were not.
+
+The heads take the place of the pair registers at window issue (after edge
+n+3), so the pipeline keeps its latency of 6 cycles, its bubbles and its
+cycle counts. A tile reads its operands only while its ``win_active`` is 1,
+and an active tile's column head has loaded at the same edge, so every tile
+sees exactly the operands that it saw from its pair register. Under ``hold``
+the heads keep their contents, as the pair registers did.
+
+The heads stand in the north band above their columns, where their trunks
+start. Each head flop is placed by the placement script beside the trunk
+buffer of its bit, in rows of its own over the column, with the head's clock
+gate at the middle of those rows. The walker's operands reach the four heads
+along the band: each bit gets a feed buffer at each head, beside the head's
+flop, and a root buffer that the placer puts between the walker and the two
+inner heads. The root drives the feed buffers of columns 1 and 2, and these
+drive the head's flop and the feed buffer of the outer column beside them.
+These nets are kept from repair like the trunks. The trunk code builds a
+trunk for every operand net at the tile pins, whatever the number of columns
+that it reaches. Run r27 built the heads without it, and repair buffered
+their nets instead.
+
+Size
+^^^^
+
+The size is taken from the routed split of run r40 at SS and from the
+partial run's windows (513, one for each primitive), which activate 2.26
+tiles, 1.50 columns and 1.16 pairs each on average. Isolation by pair
+switches 2.32 column trunks for each primitive and isolation by column 1.50,
+so the trunks' power falls to 65%. The heads load 1.50 times for each
+primitive, against 1.16 pair loads. The feed to the heads, about 230 um for
+each bit from the walker across the four heads, switches on every window,
+while the two pair feeds (130 um each) switched only for an active pair.
+Run r27 measured 0.41 mW less in the tiles, whose input pins no longer see
+the other column's operands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit, routed, SS, mW
+     - Partial, r40
+     - Partial, heads
+     - Full, r40
+     - Full, heads
+   * - window registers
+     - 0.74
+     - 0.96
+     - 0.37
+     - 0.75
+   * - column trunk buffers and channel repeaters
+     - 8.30
+     - 5.35
+     - 1.14
+     - 1.14
+   * - feeds from the walker or the pair registers
+     - 1.64
+     - 2.50
+     - 0.22
+     - 0.19
+   * - tiles
+     - 11.30
+     - 10.89
+     - 18.93
+     - 18.93
+   * - rest of the top
+     - 12.93
+     - 12.93
+     - 15.16
+     - 15.16
+   * - total
+     - 34.91 (97.5%)
+     - 32.63 (90.2%)
+     - 35.82
+     - 36.17
+
+The measure saves about 2.3 mW at partial load, or 4.3 pJ of the 66 pJ that
+a partial-load primitive costs, and adds about 0.35 mW at full load. It adds
+1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f), and removes
+the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
+about 2,950 cells and 420 um2 in all. The north band keeps its height, which
+its wires set: one feed for each bit now runs along it, against two at a
+pair's axis before. The scan chains of the north band (chains 2 to 6) take
+the new flops, about 270 more each.
+
+The broadcast's path loses the pair feed and its branch buffer, about 130 um,
+so it gains setup. The walker's path to a head runs about 230 um through
+the root and two feed buffers, about 215 ps against 895 ps. The enables of
+the four head gates reach up to 110 um further than those of the pair gates.
+The head gates are balanced to the tile flops' arrival like the pair gates,
+and the H-tree to the tile pins does not change.
+
+Acceptance
+^^^^^^^^^^
+
+The heads are first judged on a placed trial with the clock tree built (row
+B1). It is accepted when the latest tile flop is clocked within 595 ps, the
+clock tree stage adds no more hold buffers than the release's 11,032, and
+the global route overflows on no more gcell edges than the release's (16
+tracks on 16 edges, each with free tracks left). The top is then taken
+through the release's flow to the ECO and its power measured at full,
+partial and idle load. The measure is kept if the partial-load share falls
+while the routed top meets setup and hold after the ECO with no slew,
+capacitance or fanout violation, at least 90% of flops are gated and every
+flop is on a chain. A bound assertion module checks at every edge that a
+head loads the walker's operands when a tile of its column is active and
+holds its contents otherwise.
+
 Credit link
 -----------
 
