@@ -33,7 +33,7 @@
    "rtl/top/rast_issue.sv",
    "rtl/top/rast_packer.sv",
    "rtl/top/rast_pair_packer.sv",
-   "rtl/top/rast_pair_window.sv",
+   "rtl/top/rast_column_window.sv",
    "rtl/top/rast_regs.sv",
    "rtl/top/rast_sideband.sv",
    "rtl/top/rast_skid.sv",

@@ -21,19 +21,19 @@ module rast_issue (
   input  logic [7:0]  cols,
   input  logic [7:0]  rows,
   input  logic [15:0] active,
-  output logic [41:0] pair_edge_value [2][3],
-  output logic [23:0] pair_edge_a [2][3],
-  output logic [23:0] pair_edge_b [2][3],
-  output logic [48:0] pair_depth [2],
-  output logic [31:0] pair_depth_dx [2],
-  output logic [31:0] pair_depth_dy [2],
-  output logic [48:0] pair_bary [2][2],
-  output logic [31:0] pair_bary_dx [2][2],
-  output logic [31:0] pair_bary_dy [2][2],
-  output logic [23:0] pair_zmin [2],
-  output logic [23:0] pair_zmax [2],
-  output logic [7:0]  pair_cols [2],
-  output logic [7:0]  pair_rows [2],
+  output logic [41:0] column_edge_value [4][3],
+  output logic [23:0] column_edge_a [4][3],
+  output logic [23:0] column_edge_b [4][3],
+  output logic [48:0] column_depth [4],
+  output logic [31:0] column_depth_dx [4],
+  output logic [31:0] column_depth_dy [4],
+  output logic [48:0] column_bary [4][2],
+  output logic [31:0] column_bary_dx [4][2],
+  output logic [31:0] column_bary_dy [4][2],
+  output logic [23:0] column_zmin [4],
+  output logic [23:0] column_zmax [4],
+  output logic [7:0]  column_cols [4],
+  output logic [7:0]  column_rows [4],
   output logic [15:0] tile_active,
   output logic        issue_valid,
   output logic [11:0] issue_tag,
@@ -42,17 +42,17 @@ module rast_issue (
   output logic        window_issued
 );
 
-  // tiles of each pair
-  localparam logic [15:0] PairTiles [2] = '{16'h3333, 16'hcccc};
+  // tiles of each column
+  localparam logic [15:0] ColumnTiles = 16'h1111;
 
   logic sideband_clk;
 
-  // operand copy per pair
-  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    rast_pair_window u_window (
+  // operand copy per column
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    rast_column_window u_window (
       .clk            (clk),
       .test_mode      (test_mode),
-      .load           (!hold & |(active & PairTiles[pair])),
+      .load           (!hold & |(active & (ColumnTiles << column))),
       .edge_value     (edge_value),
       .edge_a         (edge_a),
       .edge_b         (edge_b),
@@ -66,19 +66,19 @@ module rast_issue (
       .zmax           (zmax),
       .cols           (cols),
       .rows           (rows),
-      .win_edge_value (pair_edge_value[pair]),
-      .win_edge_a     (pair_edge_a[pair]),
-      .win_edge_b     (pair_edge_b[pair]),
-      .win_depth      (pair_depth[pair]),
-      .win_depth_dx   (pair_depth_dx[pair]),
-      .win_depth_dy   (pair_depth_dy[pair]),
-      .win_bary       (pair_bary[pair]),
-      .win_bary_dx    (pair_bary_dx[pair]),
-      .win_bary_dy    (pair_bary_dy[pair]),
-      .win_zmin       (pair_zmin[pair]),
-      .win_zmax       (pair_zmax[pair]),
-      .win_cols       (pair_cols[pair]),
-      .win_rows       (pair_rows[pair])
+      .win_edge_value (column_edge_value[column]),
+      .win_edge_a     (column_edge_a[column]),
+      .win_edge_b     (column_edge_b[column]),
+      .win_depth      (column_depth[column]),
+      .win_depth_dx   (column_depth_dx[column]),
+      .win_depth_dy   (column_depth_dy[column]),
+      .win_bary       (column_bary[column]),
+      .win_bary_dx    (column_bary_dx[column]),
+      .win_bary_dy    (column_bary_dy[column]),
+      .win_zmin       (column_zmin[column]),
+      .win_zmax       (column_zmax[column]),
+      .win_cols       (column_cols[column]),
+      .win_rows       (column_rows[column])
     );
   end
 

@@ -79,19 +79,19 @@ module rast_top (
   logic [15:0] active;
 
   // window issue
-  logic [41:0] pair_edge_value [2][3];
-  logic [23:0] pair_edge_a [2][3];
-  logic [23:0] pair_edge_b [2][3];
-  logic [48:0] pair_depth [2];
-  logic [31:0] pair_depth_dx [2];
-  logic [31:0] pair_depth_dy [2];
-  logic [48:0] pair_bary [2][2];
-  logic [31:0] pair_bary_dx [2][2];
-  logic [31:0] pair_bary_dy [2][2];
-  logic [23:0] pair_zmin [2];
-  logic [23:0] pair_zmax [2];
-  logic [7:0]  pair_cols [2];
-  logic [7:0]  pair_rows [2];
+  logic [41:0] column_edge_value [4][3];
+  logic [23:0] column_edge_a [4][3];
+  logic [23:0] column_edge_b [4][3];
+  logic [48:0] column_depth [4];
+  logic [31:0] column_depth_dx [4];
+  logic [31:0] column_depth_dy [4];
+  logic [48:0] column_bary [4][2];
+  logic [31:0] column_bary_dx [4][2];
+  logic [31:0] column_bary_dy [4][2];
+  logic [23:0] column_zmin [4];
+  logic [23:0] column_zmax [4];
+  logic [7:0]  column_cols [4];
+  logic [7:0]  column_rows [4];
   logic [15:0] tile_active;
   logic        issue_valid;
   logic [11:0] issue_tag;
@@ -204,47 +204,47 @@ module rast_top (
   assign unit_busy[2] = window_valid;
 
   rast_issue u_issue (
-    .clk             (clk),
-    .rst_n           (north_reset_n),
-    .test_mode       (test_mode),
-    .hold            (hold_north),
-    .window_valid    (window_valid),
-    .edge_value      (edge_value),
-    .edge_a          (edge_a),
-    .edge_b          (edge_b),
-    .depth           (depth),
-    .depth_dx        (depth_dx),
-    .depth_dy        (depth_dy),
-    .bary            (bary),
-    .bary_dx         (bary_dx),
-    .bary_dy         (bary_dy),
-    .zmin            (zmin),
-    .zmax            (zmax),
-    .tag             (tag),
-    .window_x        (window_x),
-    .window_y        (window_y),
-    .cols            (cols),
-    .rows            (rows),
-    .active          (active),
-    .pair_edge_value (pair_edge_value),
-    .pair_edge_a     (pair_edge_a),
-    .pair_edge_b     (pair_edge_b),
-    .pair_depth      (pair_depth),
-    .pair_depth_dx   (pair_depth_dx),
-    .pair_depth_dy   (pair_depth_dy),
-    .pair_bary       (pair_bary),
-    .pair_bary_dx    (pair_bary_dx),
-    .pair_bary_dy    (pair_bary_dy),
-    .pair_zmin       (pair_zmin),
-    .pair_zmax       (pair_zmax),
-    .pair_cols       (pair_cols),
-    .pair_rows       (pair_rows),
-    .tile_active     (tile_active),
-    .issue_valid     (issue_valid),
-    .issue_tag       (issue_tag),
-    .issue_x         (issue_x),
-    .issue_y         (issue_y),
-    .window_issued   (window_issued)
+    .clk               (clk),
+    .rst_n             (north_reset_n),
+    .test_mode         (test_mode),
+    .hold              (hold_north),
+    .window_valid      (window_valid),
+    .edge_value        (edge_value),
+    .edge_a            (edge_a),
+    .edge_b            (edge_b),
+    .depth             (depth),
+    .depth_dx          (depth_dx),
+    .depth_dy          (depth_dy),
+    .bary              (bary),
+    .bary_dx           (bary_dx),
+    .bary_dy           (bary_dy),
+    .zmin              (zmin),
+    .zmax              (zmax),
+    .tag               (tag),
+    .window_x          (window_x),
+    .window_y          (window_y),
+    .cols              (cols),
+    .rows              (rows),
+    .active            (active),
+    .column_edge_value (column_edge_value),
+    .column_edge_a     (column_edge_a),
+    .column_edge_b     (column_edge_b),
+    .column_depth      (column_depth),
+    .column_depth_dx   (column_depth_dx),
+    .column_depth_dy   (column_depth_dy),
+    .column_bary       (column_bary),
+    .column_bary_dx    (column_bary_dx),
+    .column_bary_dy    (column_bary_dy),
+    .column_zmin       (column_zmin),
+    .column_zmax       (column_zmax),
+    .column_cols       (column_cols),
+    .column_rows       (column_rows),
+    .tile_active       (tile_active),
+    .issue_valid       (issue_valid),
+    .issue_tag         (issue_tag),
+    .issue_x           (issue_x),
+    .issue_y           (issue_y),
+    .window_issued     (window_issued)
   );
 
   // tile array
@@ -269,28 +269,28 @@ module rast_top (
         .tile_col     (2'(column)),
         .win_active   (tile_active[Index]),
         .hold         ((Pair == 0) ? hold_west : hold_east),
-        .win_e0       (pair_edge_value[Pair][0]),
-        .win_e1       (pair_edge_value[Pair][1]),
-        .win_e2       (pair_edge_value[Pair][2]),
-        .win_ea0      (pair_edge_a[Pair][0]),
-        .win_eb0      (pair_edge_b[Pair][0]),
-        .win_ea1      (pair_edge_a[Pair][1]),
-        .win_eb1      (pair_edge_b[Pair][1]),
-        .win_ea2      (pair_edge_a[Pair][2]),
-        .win_eb2      (pair_edge_b[Pair][2]),
-        .win_depth    (pair_depth[Pair]),
-        .win_depth_dx (pair_depth_dx[Pair]),
-        .win_depth_dy (pair_depth_dy[Pair]),
-        .win_bary0    (pair_bary[Pair][0]),
-        .win_bary1    (pair_bary[Pair][1]),
-        .win_bary0_dx (pair_bary_dx[Pair][0]),
-        .win_bary0_dy (pair_bary_dy[Pair][0]),
-        .win_bary1_dx (pair_bary_dx[Pair][1]),
-        .win_bary1_dy (pair_bary_dy[Pair][1]),
-        .win_cols     (pair_cols[Pair]),
-        .win_rows     (pair_rows[Pair]),
-        .win_zmin     (pair_zmin[Pair]),
-        .win_zmax     (pair_zmax[Pair]),
+        .win_e0       (column_edge_value[column][0]),
+        .win_e1       (column_edge_value[column][1]),
+        .win_e2       (column_edge_value[column][2]),
+        .win_ea0      (column_edge_a[column][0]),
+        .win_eb0      (column_edge_b[column][0]),
+        .win_ea1      (column_edge_a[column][1]),
+        .win_eb1      (column_edge_b[column][1]),
+        .win_ea2      (column_edge_a[column][2]),
+        .win_eb2      (column_edge_b[column][2]),
+        .win_depth    (column_depth[column]),
+        .win_depth_dx (column_depth_dx[column]),
+        .win_depth_dy (column_depth_dy[column]),
+        .win_bary0    (column_bary[column][0]),
+        .win_bary1    (column_bary[column][1]),
+        .win_bary0_dx (column_bary_dx[column][0]),
+        .win_bary0_dy (column_bary_dy[column][0]),
+        .win_bary1_dx (column_bary_dx[column][1]),
+        .win_bary1_dy (column_bary_dy[column][1]),
+        .win_cols     (column_cols[column]),
+        .win_rows     (column_rows[column]),
+        .win_zmin     (column_zmin[column]),
+        .win_zmax     (column_zmax[column]),
         .quad_early   (quad_early[Index]),
         .quad_data    (quad_data[Index]),
         .scan_en      (scan_en),

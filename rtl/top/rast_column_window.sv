@@ -1,4 +1,4 @@
-module rast_pair_window (
+module rast_column_window (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        load,
