@@ -84,6 +84,14 @@ check-xprop-%:
 	    $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/xprop/$(level).v) $(CHECK_SCRIPTS)/$(XPROP_BENCH_$*).sv \
 	    +label=netlist
 
+# column heads: the testbench's runs on the RTL with the heads' bound assertions
+COLUMN_RUNS := full partial mixed random,seed=1 random,seed=2
+check-columns-rast_top:
+	@$(foreach run,$(COLUMN_RUNS),tools/checks_bench.sh '$(SIM)' $(call bench_field,rast_top,top) \
+	    $(CHECKS)/rast_top/columns/$(subst $(comma),_,$(subst =,,$(run))).log $(RTL_CELL_MODELS) $(SOURCES_rast_top) \
+	    $(call bench_field,rast_top,files) tb/rast_column_checks.sv $(addprefix +,$(subst $(comma), ,test=$(run))) \
+	    +period_ns=$(call clock_period,rast_top) && echo "pass: run $(run), column heads as asserted" &&) true
+
 # every chain traced and shifted on the routed netlists
 SCAN_STAGE_rast_tile ?= $(ROUTED_STAGE_rast_tile)
 SCAN_STAGE_rast_top ?= $(ROUTED_STAGE_rast_top)
