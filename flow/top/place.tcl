@@ -19,10 +19,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # broadcast trunks
-# Each operand bit of a pair register feeds one trunk buffer at the foot of the north band above each column's
-# pins. A trunk runs straight down on M7 over the tiles and gets a repeater in every row channel that it crosses,
-# right above the next row's pins, so that no span is longer than one tile and one channel. The dense trunks load
-# each span with about 28 fF, so trunk buffers and repeaters are of the strongest size that fits the channel rows.
+# Each operand bit of a column head feeds one trunk buffer at the foot of the north band above its column's pins.
+# A trunk runs straight down on M7 over the tiles and gets a repeater in every row channel that it crosses, right
+# above the next row's pins, so that no span is longer than one tile and one channel. The dense trunks load each
+# span with about 28 fF, so trunk buffers and repeaters are of the strongest size that fits the channel rows.
 # All of these cells stand in rows of their own, so that legalizing moves none of them off its wire.
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set repeater_master [$db findMaster BUFx12f_ASAP7_75t_R]
@@ -97,11 +97,42 @@ proc column_chain {prefix driver_net iterms slot rows} {
     }
 }
 
-# The nets from the pair registers to the trunk buffers are kept apart, to be routed through the band once the
-# registers are placed.
+# column heads
+# Each head flop stands over its trunk buffer, in rows of its own above the band's crossings, and its clock gate in
+# the middle of them. The head flop drives its trunk through the register's output inverter, which placement
+# puts between the two.
+set flop_width [[$db findMaster SDFHx1_ASAP7_75t_R] getWidth]
+set head_base [expr {$trunk_rows + 12}]
+set head_rows [expr {int(ceil(1.3 * $operands * $flop_width / ($tile_width * $dbu)))}]
+set heads {}
+set head_columns {}
+set head_gates {}
+proc head_flop {net} {
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match u_issue.g_column* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            return $inst
+        }
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return NULL
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return NULL
+}
+
+# Every net of operand pins gets its trunks, one for each column that it reaches. Run r27 gave each column its own
+# register, which reaches one column, and this loop, which then took only nets of two columns, built no trunk:
+# repair buffered those nets instead, for 9.9 mW more at partial load.
 set trunks 0
 set column_slots {}
 set feeds {}
+set missing_heads 0
 foreach net [$block getNets] {
     set columns {}
     foreach iterm [$net getITerms] {
@@ -111,23 +142,136 @@ foreach net [$block getNets] {
             dict lappend columns [[$inst getBBox] xMin] $iterm
         }
     }
-    if {[dict size $columns] < 2} {
+    if {[dict size $columns] == 0} {
         continue
     }
-    lappend feeds $net
+    set flop [head_flop $net]
+    if {$flop eq "NULL" || [dict size $columns] > 1} {
+        incr missing_heads
+        lappend feeds $net
+    } else {
+        lappend kept $net
+    }
     dict for {column iterms} $columns {
         set name column_trunk_$trunks
         set trunk [odb::dbNet_create $block ${name}_out]
         lappend kept $trunk
-        set x [expr {[pin_x [lindex $iterms 0]] - [$trunk_master getWidth] / 2}]
+        set pin [pin_x [lindex $iterms 0]]
         dict incr column_slots $column
         set slot [dict get $column_slots $column]
-        hand_place $name $trunk_master $north $net $trunk $x [expr {$band_foot + ($slot % $trunk_rows) * $row_dbu}]
+        hand_place $name $trunk_master $north $net $trunk [expr {$pin - [$trunk_master getWidth] / 2}] \
+            [expr {$band_foot + ($slot % $trunk_rows) * $row_dbu}]
         column_chain column_trunk_$trunks $trunk $iterms $slot $repeater_rows
+        if {$flop ne "NULL" && [dict size $columns] == 1} {
+            $flop setLocation [expr {($pin - $flop_width / 2) / $site_dbu * $site_dbu}] \
+                [expr {$band_foot + ($head_base + $slot % $head_rows) * $row_dbu}]
+            $flop setPlacementStatus FIRM
+            lappend heads $flop
+            dict set head_columns $flop [lsearch -exact $column_edges $column]
+            set gate [[[$flop findITerm CLK] getNet] getFirstOutput]
+            if {$gate ne "NULL"} {
+                dict set head_gates [[$gate getInst] getName] [list [$gate getInst] $column]
+            }
+        }
         incr trunks
     }
 }
+if {$missing_heads > 0} {
+    puts "broadcast: $missing_heads operand nets without a column head, fed through the band"
+}
+dict for {name gate} $head_gates {
+    lassign $gate inst column
+    set x [expr {($column + $tile_dbu / 2 - [[$inst getMaster] getWidth] / 2) / $site_dbu * $site_dbu}]
+    $inst setLocation $x [expr {$band_foot + ($head_base + $head_rows / 2) * $row_dbu}]
+    $inst setPlacementStatus FIRM
+    lappend heads $inst
+}
+puts "column heads: [llength $heads] cells in $head_rows rows, [dict size $head_gates] clock gates"
+
+# walker feeds
+# The walker's operands reach the heads along the band. Each bit gets a feed buffer beside its head flop in every
+# column and a root between the two inner columns, which the walker's net drives. The root drives the inner feed
+# buffers, and each of these drives its own head and the outer column's feed buffer beside it, so that no span is
+# longer than a column pitch.
+set feed_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set tap_base [expr {$head_base + $head_rows + 1}]
+set tap_rows [expr {int(ceil(1.3 * $operands * [$feed_master getWidth] / ($tile_width * $dbu)))}]
+set root_base [expr {$tap_base + $tap_rows + 1}]
+set by_source {}
+dict for {flop column} $head_columns {
+    set data [$flop findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        continue
+    }
+    dict lappend by_source [[$data getNet] getName] [list $column $data]
+}
+set feed_count 0
+set tap_slots {}
+set root_slot 0
+dict for {source entries} $by_source {
+    set net [$block findNet $source]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set by_column {}
+    foreach entry $entries {
+        lassign $entry column data
+        dict lappend by_column $column $data
+    }
+    set name walker_feed_$feed_count
+    set root_net [odb::dbNet_create $block ${name}_root]
+    lappend kept $root_net
+    set taps {}
+    foreach column [lsort -integer [dict keys $by_column]] {
+        set pins [dict get $by_column $column]
+        set tap_net [odb::dbNet_create $block ${name}_$column]
+        lappend kept $tap_net
+        foreach data $pins {
+            $data disconnect
+            $data connect $tap_net
+        }
+        dict incr tap_slots $column
+        set x [lindex [[[lindex $pins 0] getInst] getLocation] 0]
+        set y [expr {$band_foot + ($tap_base + [dict get $tap_slots $column] % $tap_rows) * $row_dbu}]
+        set tap [odb::dbInst_create $block $feed_master ${name}_tap_$column]
+        $north addInst $tap
+        [$tap findITerm Y] connect $tap_net
+        $tap setLocation [expr {$x / $site_dbu * $site_dbu}] $y
+        $tap setPlacementStatus FIRM
+        lappend heads $tap
+        dict set taps $column $tap
+    }
+    set inner [lmap column {1 2} {expr {[dict exists $taps $column] ? [dict get $taps $column] : [continue]}}]
+    if {[llength $inner] == 0} {
+        set inner [dict values $taps]
+    }
+    dict for {column tap} $taps {
+        if {$tap in $inner} {
+            [$tap findITerm A] connect $root_net
+        } else {
+            set neighbour [expr {$column == 0 ? 1 : 2}]
+            if {[dict exists $taps $neighbour]} {
+                [$tap findITerm A] connect [[[dict get $taps $neighbour] findITerm Y] getNet]
+            } else {
+                [$tap findITerm A] connect $root_net
+            }
+        }
+    }
+    set xs [lmap tap $inner {lindex [$tap getLocation] 0}]
+    set root [odb::dbInst_create $block $feed_master ${name}_root]
+    $north addInst $root
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $root_net
+    $root setLocation [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / $site_dbu * $site_dbu}] \
+        [expr {$band_foot + ($root_base + $root_slot % $tap_rows) * $row_dbu}]
+    $root setPlacementStatus FIRM
+    lappend heads $root
+    incr root_slot
+    incr feed_count
+}
 puts "broadcast: $trunks column trunks in $trunk_rows rows, $repeaters channel repeaters"
+puts "walker feeds: $feed_count bits, feed buffers in $tap_rows rows"
 
 # tile enables
 # Each tile's win_active bit gets a buffer at the band's foot above its column and a repeater in each row channel on
@@ -417,7 +561,7 @@ foreach net $kept {
     $net setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]} {
+    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_|walker_feed_)} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -459,8 +603,8 @@ dict for {part iterms} $parts {
     puts "scan enable $part: [llength $iterms] loads"
 }
 
-# The feeds from the pair registers are kept from the placement's own buffering, which put strings of the smallest
-# buffers on them (up to 110 ps a stage, run r36), and are buffered by hand once the registers stand.
+# The feeds to the enable trunks are kept from the placement's own buffering, which put strings of the smallest
+# buffers on them (up to 110 ps a stage, run r36), and are buffered by hand once their registers stand.
 foreach net $feeds {
     $net setDoNotTouch 1
 }
@@ -473,10 +617,9 @@ set draw [expr {[info exists ::env(PLACE_SEED)] ? [list -random_seed $::env(PLAC
 global_placement -routability_driven -timing_driven -density 0.6 {*}$draw
 
 # feeds through the band
-# Once the pair registers stand, each operand bit gets a branch buffer in its register's row, at the register's x
-# if that lies between the bit's two trunk buffers, else at the nearer one, and the way from the register there
-# gets a repeater every 60 um. An enable bit goes the same way to its one trunk buffer. Left to repair, these nets
-# were buffered with the smallest buffers, up to 2.7 ps/um (run r25).
+# Once the win_active flops stand, the way from each to its trunk buffer gets a repeater every 60 um, and a net
+# with loads in several columns a branch buffer between them. Left to repair, the pair registers' feeds were
+# buffered with the smallest buffers, up to 2.7 ps/um (run r25).
 set feed_step 60000
 set core_y0 [expr {round($core_margin * $dbu)}]
 set branches 0
@@ -575,8 +718,12 @@ dict for {column count} $crossing_slots {
 # Trunk and record repeaters are legalized once, with little around them, and then stay where they are.
 set moved 0.0
 set hand_placed {}
+foreach inst $heads {
+    set head([$inst getName]) 1
+}
 foreach inst [$block getInsts] {
-    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]} {
+    if {[regexp {^(record_|column_trunk_|broadcast_|enable_|crossing_|walker_feed_)} [$inst getName]] ||
+        [info exists head([$inst getName])]} {
         $inst setPlacementStatus PLACED
         lappend hand_placed $inst [$inst getLocation]
     }
