@@ -118,7 +118,48 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Fanout trees on wide nets get a second pass that counts those nets too.
+# Logic whose loads all stand in one band joins that band first, back from the registers, so that a path into a
+# band's register crosses the array once. Left to the vote below alone, the gates of the busy flag and of the
+# held-cycle counter were split between the bands, and their paths crossed the array three times, -175 ps after
+# placement (run r55). A gate that drives a port stays with the vote.
+set joined 1
+while {$joined} {
+    set joined 0
+    set left {}
+    foreach inst $unsorted {
+        set bands {}
+        set open 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                set open 1
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set name [[$load getInst] getName]
+                if {[dict exists $band_of $name]} {
+                    dict set bands [dict get $band_of $name] 1
+                } else {
+                    set open 1
+                }
+            }
+        }
+        if {!$open && [dict size $bands] == 1} {
+            dict set band_of [$inst getName] [lindex [dict keys $bands] 0]
+            set joined 1
+        } else {
+            lappend left $inst
+        }
+    }
+    set unsorted $left
+}
+
+# Fanout trees on wide nets get a second pass that counts those nets too. The band of an input's driver weighs a
+# little more than a load's, so that a tie goes to the side the signal comes from.
 foreach wide_net {32 100000} {
     while {[llength $unsorted] > 0} {
         set joined {}
@@ -133,7 +174,7 @@ foreach wide_net {32 100000} {
                 foreach other [$net getITerms] {
                     set neighbour [[$other getInst] getName]
                     if {[dict exists $band_of $neighbour]} {
-                        dict incr votes [dict get $band_of $neighbour]
+                        dict incr votes [dict get $band_of $neighbour] [expr {[$iterm isInputSignal] && [$other isOutputSignal] ? 3 : 2}]
                     }
                 }
             }
