@@ -350,3 +350,12 @@ the record in runs/, that covers it.
        their heights from the derated tracks of all three, and the top's
        global route with tile abstracts confirms them.
      - run r37, global route
+   * - F1
+     - The acceptance of the column heads named a placed trial as row B1,
+       which the specification does not hold, so the stage and run on which
+       the insertion, hold-buffer and overflow limits are measured were not
+       defined.
+     - minor
+     - The trial is named as the release's flow through the clock tree
+       stage and the global route after it.
+     - runs r55 and r56 (trial figures in their record)

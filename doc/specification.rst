@@ -45,9 +45,9 @@ Units
        the start of the window row.
    * - window registers
      - north band
-     - One copy of the broadcast operands for each tile pair, loaded only when
-       a tile of that pair is active, and one ``win_active`` flop for each
-       tile.
+     - One copy of the broadcast operands for each tile column (its head),
+       loaded only when a tile of that column is active, and one
+       ``win_active`` flop for each tile.
    * - sideband
      - bands
      - The window position and the tag, four stages held by ``hold`` like the
@@ -490,16 +490,16 @@ no band flop's scan input reaches a register or an output either.
      - 5,636
    * - 2 to 5
      - ``clk``
-     - 856, chain 4 857 (north band)
+     - 1,125, chains 3 and 5 1,126 (north band)
      - 5 each (tile rows 0 to 2)
      - 6
-     - 5,846, chain 4 5,847
+     - 6,115, chains 3 and 5 6,116
    * - 6
      - ``clk``
-     - 1,855 (north band, east end)
+     - 2,124 (north band, east end)
      - 4 (tiles (0,2), (0,3))
      - 5
-     - 5,847
+     - 6,116
    * - 7
      - ``apb_pclk``
      - 57 (APB block)
@@ -507,10 +507,9 @@ no band flop's scan input reaches a register or an output either.
      - 0
      - 57
 
-A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
-lengths are those of the stitching of run r40. ``make check-scan-rast_top``
-last traced and shifted the chains on run r25, whose chains held the same
-40,561 flops with one band flop in chain 1 instead of chain 4.
+A full load or unload takes 6,116 shift cycles, 61.2 us at 10 ns. The
+lengths are those of the stitching of run r56, whose 41,907 flops ``make
+check-scan-rast_top`` traced and shifted through every chain.
 
 Floorplan
 ---------
@@ -615,9 +614,10 @@ the 673 bits of a column's trunks.
        21.3 um, rounded up to whole steps of 0.432 um.
    * - north band
      - 46.98 um
-     - 2 x 673 = 1,346 wires across a pair's axis (the two trunks' feeds
-       and the walker's feed to the pair register) at 60% use of the
-       horizontal tracks, rounded up to whole rows. The band's cells
+     - 2 x 673 = 1,346 wires across any cut (a bit's feed crosses it at
+       most twice, the walker's leg to its root and the root's leg to an
+       inner column head) at 60% use of the horizontal tracks, rounded up
+       to whole rows. The band's cells
        (15,020, 2,378 um2) need only 15 um at 50% utilization.
    * - south band
      - 51.30 um
@@ -647,10 +647,10 @@ band. Left to follow its loads, the north band's register was placed in the
 south band, and its resets ran up and down the die (run r32). Unnamed logic
 joins the band of the cells it is wired to.
 
-Each pair's window register feeds one trunk over each of the pair's two tile
-columns. A single copy would need every bit to cross the pair channel in
-every row channel, because the mirrored columns place a bit's two pins on
-opposite sides of the channel. Because the trunks fill M7 over the tiles, the
+Each column head feeds one trunk over its column. A single copy for a pair
+of columns would need every bit to cross the pair channel in every row
+channel, because the mirrored columns place a bit's two pins on opposite
+sides of the channel. Because the trunks fill M7 over the tiles, the
 records (``quad_data``) of rows 0 and 1 leave sideways in the row channel
 below the tile. The outer columns send them to their strip. An inner column
 sends the bits of the two thirds of its edge nearer its pair channel into the
@@ -731,21 +731,30 @@ further than 2.59 um.
      - Cell
      - Run r40
    * - column trunks
-     - For every operand bit of a pair register, a trunk buffer at the foot
-       of the north band over each column's pins, in rows of its own, and a
+     - For every operand bit of a column head, a trunk buffer at the foot
+       of the north band over the column's pins, in rows of its own, and a
        repeater in every row channel that the trunk crosses, right above the
        next row's pins. No span is longer than a tile and a channel
        (71.0 um), which the dense trunks load with about 28 fF (run r30).
      - BUFx12f
      - 2,692 trunks in 15 rows, 8,076 channel repeaters
-   * - band feeds
-     - After global placement, each feed from a pair register gets a branch
-       buffer in the register's row, at the register's x if that lies
-       between the bit's two trunk buffers and otherwise at the nearer one,
-       and a repeater every 60 um on the way there.
+   * - column heads
+     - Each head flop over its trunk buffer, in rows of its own above the
+       band crossings, with the head's clock gate in the middle of them.
+     - SDFHx1
+     - 2,692 flops in 20 rows, 4 gates (run r55)
+   * - walker feeds
+     - For every operand bit, a root between the two inner heads, which the
+       walker drives, and a feed buffer beside the head flop in each column.
+       The root drives the inner feed buffers, and each of these its head
+       and the outer column's feed buffer.
+     - BUFx4f
+     - 673 roots, 2,692 feed buffers in 7 rows (run r55)
+   * - enable feeds
+     - After global placement, each ``win_active`` flop's way to its trunk
+       buffer gets a repeater every 60 um.
      - BUFx12f
-     - 1,362 feeds (1,346 operand and 16 enable bits), 1,362 branch buffers,
-       417 repeaters
+     - 16 feeds, no repeater (run r55)
    * - ``win_active``
      - The same chain as a trunk, with a buffer at the band's foot over the
        tile's column and a repeater in each row channel on the way down.
@@ -946,9 +955,9 @@ data with tiles are balanced to that arrival, a budget is the time that the
 top's own part of the path may take. The estimates below assume, at SS, about
 45 ps per 100 um of repeated wire on M4 to M7 (M7 has 12.5 ohm and 0.15 fF
 per um in the kit), 50 ps clock to output, 20 ps flop setup, 30 ps clock-gate
-setup and 5% OCV. As built, the window operands and ``win_active`` reach the
-tiles through the band feed's repeaters and branch buffer, the column's trunk
-buffer and up to three channel repeaters (see Repeaters), and the routed
+setup and 5% OCV. As built, the window operands reach the tiles from the
+column head through its trunk buffer and up to three channel repeaters, and
+``win_active`` through the enable feed as well (see Repeaters). The routed
 figures of run r40 are given under Routing and ECO.
 
 .. list-table::
@@ -1016,12 +1025,12 @@ window, covered or not. At least 90% of the flops are behind
 gates. With no primitives the walker, the bands' data registers and the
 tiles are gated off, so idle power is the clock trunk and leakage.
 
-Operand isolation sits on the broadcast. Each pair's window register loads
-only when a tile of that pair is active, so the other pair's bus, which runs
-the height of the array, stays still. Each tile's input register loads only
+Operand isolation sits on the broadcast. Each column head loads only when a
+tile of its column is active, so the trunks of the other columns, which run
+the height of the array, stay still. Each tile's input register loads only
 when its quad is in the box (``win_active``), and every operand input of the
 tile is forced to zero while ``win_active`` is low, so that the tiles of an
-active pair that take no window see no toggles behind their input pins. The
+active column that take no window see no toggles behind their input pins. The
 skid is written only on a stall.
 
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
@@ -1146,8 +1155,9 @@ a partial-load primitive costs, and adds about 0.35 mW at full load. It adds
 1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f), and removes
 the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
 about 2,950 cells and 420 um2 in all. The north band keeps its height, which
-its wires set: one feed for each bit now runs along it, against two at a
-pair's axis before. The scan chains of the north band (chains 2 to 6) take
+its wires set: a bit's feed crosses any cut of the band at most twice (the
+walker's leg to the root and the root's leg to an inner head), as many times
+as at a pair's axis before. The scan chains of the north band (chains 2 to 6) take
 the new flops, about 270 more each.
 
 The broadcast's path loses the pair feed and its branch buffer, about 130 um,
@@ -1160,11 +1170,12 @@ and the H-tree to the tile pins does not change.
 Acceptance
 ^^^^^^^^^^
 
-The heads are first judged on a placed trial with the clock tree built (row
-B1). It is accepted when the latest tile flop is clocked within 595 ps, the
-clock tree stage adds no more hold buffers than the release's 11,032, and
-the global route overflows on no more gcell edges than the release's (16
-tracks on 16 edges, each with free tracks left). The top is then taken
+The heads are first judged on a trial: the release's flow through the clock
+tree stage (``6_cts``) and the global route after it. The trial is accepted
+when the latest tile flop is clocked within 595 ps, the clock tree stage
+adds no more hold buffers than the release's 11,032, and the global route
+overflows by no more than the release's 16 tracks, each on a gcell edge with
+free tracks left. The top is then taken
 through the release's flow to the ECO and its power measured at full,
 partial and idle load. The measure is kept if the partial-load share falls
 while the routed top meets setup and hold after the ECO with no slew,
@@ -1172,6 +1183,20 @@ capacitance or fanout violation, at least 90% of flops are gated and every
 flop is on a chain. A bound assertion module checks at every edge that a
 head loads the walker's operands when a tile of its column is active and
 holds its contents otherwise.
+
+Result
+^^^^^^
+
+Runs r55 and r56 measured the heads on the routed top at SS: partial load
+33.37 and 34.80 mW, full load 36.38 and 37.29 mW, a share of 91.7% and 93.3%
+against the release's 97.5%. The two layouts differ only in the band vote of
+the floorplan and its effect on routing and hold repair. The trunks fell to
+5.38 mW at partial load, as sized, the walker's feed took 2.91 mW, 0.41 mW
+more than sized, and the heads 1.07 mW. Run r55 met the trial: latest tile
+flop 526.3 ps on estimated wires (525.7 ps for the release measured the same
+way), 10,100 hold buffers and 2 tracks of overflow. No run closed setup
+after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), and
+that closure stays open.
 
 Credit link
 -----------
