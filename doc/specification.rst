@@ -1088,9 +1088,10 @@ start. Each head flop is placed by the placement script beside the trunk
 buffer of its bit, in rows of its own over the column, with the head's clock
 gate at the middle of those rows. The walker's operands reach the four heads
 along the band: each bit gets a feed buffer at each head, beside the head's
-flop, and a root buffer that the placer puts between the walker and the two
-inner heads. The root drives the feed buffers of columns 1 and 2, and these
-drive the head's flop and the feed buffer of the outer column beside them.
+flop, and a root buffer halfway between the feed buffers of columns 1 and 2,
+which the walker drives. The root drives those two feed buffers, and each of
+them drives its head's flop and the feed buffer of the outer column beside
+it.
 These nets are kept from repair like the trunks. The trunk code builds a
 trunk for every operand net at the tile pins, whatever the number of columns
 that it reaches. Run r27 built the heads without it, and repair buffered
@@ -1157,8 +1158,8 @@ the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
 about 2,950 cells and 420 um2 in all. The north band keeps its height, which
 its wires set: a bit's feed crosses any cut of the band at most twice (the
 walker's leg to the root and the root's leg to an inner head), as many times
-as at a pair's axis before. The scan chains of the north band (chains 2 to 6) take
-the new flops, about 270 more each.
+as at a pair's axis before. The scan chains of the north band (chains 2 to
+6) take the new flops, about 270 more each.
 
 The broadcast's path loses the pair feed and its branch buffer, about 130 um,
 so it gains setup. The walker's path to a head runs about 230 um through
@@ -1175,9 +1176,8 @@ tree stage (``6_cts``) and the global route after it. The trial is accepted
 when the latest tile flop is clocked within 595 ps, the clock tree stage
 adds no more hold buffers than the release's 11,032, and the global route
 overflows by no more than the release's 16 tracks, each on a gcell edge with
-free tracks left. The top is then taken
-through the release's flow to the ECO and its power measured at full,
-partial and idle load. The measure is kept if the partial-load share falls
+free tracks left. The top is then taken through the release's flow to the
+ECO and its power measured at full, partial and idle load. The measure is kept if the partial-load share falls
 while the routed top meets setup and hold after the ECO with no slew,
 capacitance or fanout violation, at least 90% of flops are gated and every
 flop is on a chain. A bound assertion module checks at every edge that a
@@ -1195,8 +1195,8 @@ the floorplan and its effect on routing and hold repair. The trunks fell to
 more than sized, and the heads 1.07 mW. Run r55 met the trial: latest tile
 flop 526.3 ps on estimated wires (525.7 ps for the release measured the same
 way), 10,100 hold buffers and 2 tracks of overflow. No run closed setup
-after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), and
-that closure stays open.
+after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), so
+the measure is not yet accepted, and its closure stays open.
 
 Credit link
 -----------

@@ -253,8 +253,9 @@ What failed or was not checked
 No run closed setup after the ECO, so the measure does not yet meet the
 closure that the release holds. The trunks, heads and feeds met their
 timing in every run, and none of the misses lies on the broadcast. The
-measure stays on its branch because it lowers the partial-load share by 4.2
-to 5.8 points, with the trial met in r55. On r56, ``make
+measure lowers the partial-load share by 4.2 to 5.8 points with the trial
+met in r55, but by the specification's acceptance it is not yet kept: that
+needs a routed top that meets setup and hold after the ECO. On r56, ``make
 check-scan-rast_top`` traced and shifted all eight chains (17 passed, 0
 failed; chains 2 to 6 hold 6,115 or 6,116 flops), 99.46% of the flops are
 gated, and the latest tile flop is clocked at 470.8 ps. The flat timing,
