@@ -49,3 +49,4 @@ r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with th
 r55,2026-12-22,rast_top,routed power,-63.9,-628.1,3.7,27,0,77993,12464.5,column heads with their trunks and walker feeds (commits baf2c77 and 1995f5c): trial met (latest tile flop 526.3 ps on estimated wires; 10100 hold buffers in the clock tree stage; 2 tracks of global-route overflow); full 36.38 mW; partial 33.37 mW (91.7%); idle 2.65 mW (7.3%); setup misses on the busy flag and held-cycle counter crossing the array three times
 r56,2026-12-22,rast_top,routed power,-15.5,-21.4,-0.2,6185,0,81688,12826.3,r55 with the floorplan's band vote by loads (commit 229990a): placed -6.9 ps; trial overflow 55 tracks; the ECO added 3550 hold buffers and left 21 slew violations; full 37.29 mW; partial 34.80 mW (93.3%); idle 2.67 mW; scan chains shifted; insertion 470.8 ps
 r57,2026-12-22,rast_top,routed,-75.9,,2.4,17,,,,r56 with placement seed 2: trial 9197 hold buffers and 17 tracks of overflow; the ECO's design repair added 3624 buffers on routed nets and its reroute stayed at 12698 violations after 15 minutes; stopped
+r58,2026-12-22,rast_top,clock tree,-105.4,-1043.0,5.0,30052,,,,r56 with placement seed 3: trial failed with 12477 hold buffers and 30052 tracks of global-route overflow (930% over tile (0,2)); tile pins' mean arrival 352.2 ps; stopped in the detailed route
