@@ -407,3 +407,12 @@ names the testbench run, or the record in runs/, that covers it.
      - The subsection states both streams and the rule that each must meet.
      - the schedule bench's p1 and p2 streams, on the release and on the
        measure
+   * - F1
+     - The acceptance of the column heads named a placed trial as row B1,
+       which the specification does not hold, so the stage and run on which
+       the insertion, hold-buffer and overflow limits are measured were not
+       defined.
+     - minor
+     - The trial is named as the release's flow through the clock tree
+       stage and the global route after it.
+     - runs r55 and r56 (trial figures in their record)
