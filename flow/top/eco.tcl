@@ -108,8 +108,35 @@ if {[violations] || $resized > 0} {
     # which did not converge.
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
+    # Only the nets that break a limit are open to it, because on the whole design it also buffers routed wires
+    # that break nothing: two slew violations brought 4,019 buffers and a reroute that did not converge (run r65).
     if {$electrical > 0} {
-        repair_design -max_wire_length 180
+        with_output_to_variable text {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators
+        }
+        set violated {}
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+                foreach net [get_nets -of_objects [get_pins $name]] {
+                    dict set violated [get_full_name $net] 1
+                }
+            }
+        }
+        puts "design repair on [dict size $violated] nets: [dict keys $violated]"
+        set closed {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net isDoNotTouch] == [expr {![dict exists $violated [$net getName]]}]} {
+                continue
+            }
+            $net setDoNotTouch [expr {![$net isDoNotTouch]}]
+            lappend closed $net
+        }
+        set open [llength [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? "" : $net}}] {}]]
+        puts "design repair: $open nets open to it"
+        repair_design
+        foreach net $closed {
+            $net setDoNotTouch [expr {![$net isDoNotTouch]}]
+        }
     }
     # Rebuilt cones and cloned gates would be new logic cells where the repair puts them, which can be a channel
     # (run r25), so setup repair only sizes and buffers. Its finish, which closes near misses, is kept: without
