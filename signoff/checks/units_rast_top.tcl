@@ -4,12 +4,12 @@ unit {clock tree (buffers and gates)} clkbuf_* clock_* north_band_clock_* south_
 # front end
 unit {link register, skid and cull} u_skid.* u_cull.*
 unit walker u_walker.*
-unit {window registers and win_active} u_issue.g_pair* u_issue.tile_active* u_issue.issue_valid* \
+unit {window registers and win_active} u_issue.g_pair* u_issue.g_column* u_issue.tile_active* u_issue.issue_valid* \
     u_issue.window_issued* u_issue._*
 
 # broadcast and records, built by the placement script
 unit {column trunk buffers and channel repeaters} column_trunk_* enable_trunk_*
-unit {branch and feed repeaters} broadcast_branch_* broadcast_feed_*
+unit {branch and feed repeaters} broadcast_branch_* broadcast_feed_* walker_feed_*
 unit {record repeaters} record_*
 unit {band-crossing trunks} crossing_*
 
