@@ -44,9 +44,6 @@ proc violations {} {
 # size that the placement gave it, because it stays fixed where that size was legalized (run r50).
 # Record repeaters keep their size. Records switch with the quads sent, which are the same at every load, so
 # smaller ones lowered full load by 0.45 mW and partial load by 0.14 mW, which raises the partial share.
-# The trunk buffers at the band's foot keep their size too. Each takes its input at the far end of a branch net
-# through the band, whose slew the reroute took to 323 ps in one draw, and a BUFx5 behind it then took 173 ps and
-# missed setup by 20 ps (run r53, seed 3).
 set ladder [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
 # The reroute below moves the slack at a tile pin by up to 148 ps, and more where the drivers are small (runs r40
 # and r51), so the slack bound holds that much in hand.
@@ -55,7 +52,7 @@ set repeater_slack 150
 set repeaters {}
 set released {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(column_trunk_\d+_repeater_|enable_trunk_\d+_repeater_|broadcast_|crossing_)} [$inst getName]]
+    if {[regexp {^(column_trunk_|broadcast_|enable_|crossing_)} [$inst getName]]
         && [string match BUF* [[$inst getMaster] getName]]} {
         lappend repeaters $inst
         dict set released $inst [$inst getMaster]
