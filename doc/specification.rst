@@ -1285,6 +1285,16 @@ insertion 437.6 ps). Its global route after the ECO overflows 93 tracks on
 in the west strip beside tile column 0, and the detailed route closes with
 no violation.
 
+The rule does not hold over placement draws. With seed 3 the same flow
+misses setup by 20.1 ps on a window path and the slew limit by 3.2 ps at a
+trunk buffer's input, where the release's ECO passes on the same routed
+database. The ECO's reroute is built on wires routed for the old sizes and
+moves the slack and the far-end slew of the long band nets by more than the
+bounds leave. Keeping the trunk buffers at BUFx12f moved the fault to the
+branch nets' far ends (run r54). Sizing the repeaters before the first
+route, so that the clock tree stage and both routes see the final cells,
+is the untried next step. The records are in runs r50 to r54.
+
 Credit link
 -----------
 

@@ -46,3 +46,10 @@ r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repa
 d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
 d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
 r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters; rebuilt byte for byte by make signoff at commit 7e082f5 (release 1.0): SIGNOFF PASS for both levels; project checks all pass but partial load (97.5% of full at SS); flow's own figures +8.0 ps and +8.1 ps
+r50,2026-12-22,rast_top,eco,,,,,,,,repeaters sized in the ECO from BUFx2 by slew 100 ps and slack 40 ps up to BUFx12f (commit 8b7c993); stopped at the placement check: three record repeaters grown past BUFx6f overlapped their neighbours
+r51,2026-12-22,rast_top,routed,-76.0,-608.6,-14.5,125,0,74569,9540.9,as r50 with no cell past its placed size; the reroute took up to 123 ps from sized window paths (row 3); small cells at the old origin stood beside their trunks and overflowed 107 gcell edges; not kept
+r52,2026-12-22,rast_top,routed,8.7,0,5.5,77,0,74569,10233.7,cells centred in their old footprint and slack bound 150 ps; three trunk buffer inputs over the slew limit (350.9 ps) at the far end of sized branch nets; not kept
+r53,2026-12-22,rast_top,routed,6.9,0,2.5,93,0,74609,10699.7,broadcast and band-crossing repeaters sized in the ECO (slew 100 ps at every pin and slack 150 ps; records kept at BUFx6f; commit 7b5cfc5): full 35.44 mW; partial 32.71 mW (92.3%); idle 2.49 mW; insertion 437.6 ps; flat timing passes; kept
+r53s2,2026-12-22,rast_top,routed,-5.7,-15.9,-4.4,14,0,74702,10863.2,placement draw with seed 2 of the configuration of r53 taken through the ECO: misses in the walker (setup) and at the link register (hold) on paths without sized cells; the release's ECO not run on this draw
+r53s3,2026-12-22,rast_top,routed,-20.1,-20.1,1.7,15,0,74167,10713.2,placement draw with seed 3 of the configuration of r53: a window path behind a BUFx5 trunk buffer misses setup and one trunk input misses slew (323.2 ps); the release's ECO on the same routed database gives +2.5 ps setup and +6.8 ps hold
+r54,2026-12-22,rast_top,routed,6.2,0,3.8,62,0,74609,10939.3,as r53 with the trunk buffers kept at BUFx12f (commit ced55b7): three trunk inputs over the slew limit (361.1 ps) at the far end of branch nets; not kept
