@@ -59,3 +59,10 @@ r55,2026-12-22,rast_top,routed power,-63.9,-628.1,3.7,27,0,77993,12464.5,column 
 r56,2026-12-22,rast_top,routed power,-15.5,-21.4,-0.2,6185,0,81688,12826.3,r55 with the floorplan's band vote by loads (commit 229990a): placed -6.9 ps; trial overflow 55 tracks; the ECO added 3550 hold buffers and left 21 slew violations; full 37.29 mW; partial 34.80 mW (93.3%); idle 2.67 mW; scan chains shifted; insertion 470.8 ps
 r57,2026-12-22,rast_top,routed,-75.9,,2.4,17,,,,r56 with placement seed 2: trial 9197 hold buffers and 17 tracks of overflow; the ECO's design repair added 3624 buffers on routed nets and its reroute stayed at 12698 violations after 15 minutes; stopped
 r58,2026-12-22,rast_top,clock tree,-105.4,-1043.0,5.0,30052,,,,r56 with placement seed 3: trial failed with 12477 hold buffers and 30052 tracks of global-route overflow (930% over tile (0,2)); tile pins' mean arrival 352.2 ps; stopped in the detailed route
+r50,2026-12-22,rast_top,eco,,,,,,,,repeaters sized in the ECO from BUFx2 by slew 100 ps and slack 40 ps up to BUFx12f (commit 8b7c993); stopped at the placement check: three record repeaters grown past BUFx6f overlapped their neighbours
+r51,2026-12-22,rast_top,routed,-76.0,-608.6,-14.5,125,0,74569,9540.9,as r50 with no cell past its placed size; the reroute took up to 123 ps from sized window paths (row 3); small cells at the old origin stood beside their trunks and overflowed 107 gcell edges; not kept
+r52,2026-12-22,rast_top,routed,8.7,0,5.5,77,0,74569,10233.7,cells centred in their old footprint and slack bound 150 ps; three trunk buffer inputs over the slew limit (350.9 ps) at the far end of sized branch nets; not kept
+r53,2026-12-22,rast_top,routed,6.9,0,2.5,93,0,74609,10699.7,broadcast and band-crossing repeaters sized in the ECO (slew 100 ps at every pin and slack 150 ps; records kept at BUFx6f; commit 7b5cfc5): full 35.44 mW; partial 32.71 mW (92.3%); idle 2.49 mW; insertion 437.6 ps; flat timing passes; kept
+r53s2,2026-12-22,rast_top,routed,-5.7,-15.9,-4.4,14,0,74702,10863.2,placement draw with seed 2 of the configuration of r53 taken through the ECO: misses in the walker (setup) and at the link register (hold) on paths without sized cells; the release's ECO not run on this draw
+r53s3,2026-12-22,rast_top,routed,-20.1,-20.1,1.7,15,0,74167,10713.2,placement draw with seed 3 of the configuration of r53: a window path behind a BUFx5 trunk buffer misses setup and one trunk input misses slew (323.2 ps); the release's ECO on the same routed database gives +2.5 ps setup and +6.8 ps hold
+r54,2026-12-22,rast_top,routed,6.2,0,3.8,62,0,74609,10939.3,as r53 with the trunk buffers kept at BUFx12f (commit ced55b7): three trunk inputs over the slew limit (361.1 ps) at the far end of branch nets; not kept

@@ -80,7 +80,8 @@ for {set pass 1} {1} {incr pass} {
     }
 }
 # A resized cell keeps the centre of its placed footprint, which lies under its trunk. Left at its old origin, a
-# small cell's pins stood up to four trunk pitches aside, and the jogs overflowed the channels (run r51).
+# small cell's pins stood up to four trunk pitches aside, and the global route overflowed 125 tracks, against 77
+# with the cells centred (runs r51 and r52).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set resized 0
 set sizes {}
