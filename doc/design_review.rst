@@ -12,7 +12,8 @@ added A1 to A4. After the first full pass, the plan's changes for closure
 were reviewed once more, which added B1 to B5, and the specification's
 partial-load measures were reviewed by a reviewer who had only the
 requirements and the specification, which added P1 to P7. After release
-1.0, each partial-load measure was reviewed the same way by a reviewer who
+1.0, the plan for partial-load power was reviewed, which added C1 to C6,
+and each partial-load measure was reviewed the same way by a reviewer who
 had no part in it, which added D rows for the tile's stage registers, E1 for
 the repeater sizes, F1 for the column heads and G1 to G3 for the front-end
 slots. Every fix below is part of the Specification, and the last column
@@ -356,6 +357,58 @@ names the testbench run, or the record in runs/, that covers it.
        their heights from the derated tracks of all three, and the top's
        global route with tile abstracts confirms them.
      - run r37, global route
+   * - C1
+     - The edge test per quad at window issue was sized on a box that
+       reaches about twice the tiles a primitive touches. The partial run
+       counts 1,160 active tile windows, 134 of them uncovered (2.26
+       activations per primitive against 2.00 covered), so the test saves at
+       most about 1.2 mW and its own 6,000 cells cost about 0.8 mW.
+     - serious
+     - Ranked last and not built: its net gain of about 0.4 mW is smaller
+       than the 1.4 mW that one RTL moved between two layouts (runs r55 and
+       r56).
+     - run r41, activation count
+   * - C2
+     - The plan's figure for the measures together did not recompute; on the
+       routed basis the front end, the edge test and column isolation left
+       partial load at about 66% to 70% of full load.
+     - serious
+     - The specification's Power section gives each unit's share of the
+       30.6 pJ that a primitive may cost, from the routed split of run r40,
+       and every measure is sized against it.
+     - runs r41 and r65, split by unit
+   * - C3
+     - The tile measure of the plan saves nothing once the input register is
+       gated, and the tile's own pixel test was measured at -0.02 mW (run
+       r29); the tiles take about 20 of the 30 pJ.
+     - serious
+     - The tile's split by stage came first, and the measure follows from it
+       (stage-2 copies only when overtaken, sums as wide as their use).
+     - runs r45 to r49 and r68, tile split and sign-off items
+   * - C4
+     - The edge test in the issue stage is a 42-bit add, a sign, an AND over
+       three edges and an OR over four tiles, then about 100 um to the
+       column heads, beyond the setup slack that the walker leaves, and a
+       new stage would make the latency 7.
+     - serious
+     - Not built, with the edge test (row C1).
+     - none; the measure was not built
+   * - C5
+     - The held testbench cannot show that the front-end copy keeps the
+       schedule, since only runs without degenerate primitives check it.
+     - serious
+     - Directed streams for the cases of rows P1 and P2 in a new bench,
+       checked every cycle against the ideal schedule with credits never
+       short, passed on the released RTL and then on the front-end slots.
+     - the schedule bench's p1 and p2 streams (``make bench-schedule``)
+   * - C6
+     - The claim that the tiles and the packer alone exceed 45% came from the
+       first split.
+     - minor
+     - Restated from the routed split of run r40: the tiles, the packer with
+       its sideband, the lane registers and the record repeaters take 39.3%
+       of full load at partial load.
+     - run r41, split by unit
    * - E1
      - The sizing rule holds only flat setup slack, so the top's part of a
        tile path can pass the tile's input budget of 0.40 ns (``win_*``,
