@@ -100,97 +100,105 @@ foreach inst $repeaters {
 puts "repeater sizes: $resized of [llength $repeaters] changed; $sizes"
 
 # The resized cells have pins of other shapes, so the repair's reroute also runs where nothing else is to be done.
-if {[violations] || $resized > 0} {
-    remove_fillers
+# A second round repairs on the extracted wires of the first reroute, which can move a path past the margins
+# below: a packer slot's data ended at -36.8 ps after one round in a placement draw (run r70).
+for {set round 1} {$round <= 2} {incr round} {
+    puts "eco: round $round"
+    if {[violations] || $resized > 0} {
+        remove_fillers
 
-    # Design repair runs only on real slew, capacitance or fanout violations. On routed nets it also buffers long
-    # wires and wires over the tiles: it added 4,020 buffers with a length limit of 70 um (run r36) and 3,322 with
-    # 180 um where no limit was broken (run r37), and the south band's top rows then overflowed in the reroute,
-    # which did not converge.
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-        + [sta::max_fanout_violation_count]}]
-    # Only the nets that break a limit are open to it, because on the whole design it also buffers routed wires
-    # that break nothing: two slew violations brought 4,019 buffers and a reroute that did not converge (run r65).
-    if {$electrical > 0} {
-        with_output_to_variable text {
-            report_check_types -max_slew -max_capacitance -max_fanout -violators
-        }
-        set violated {}
-        foreach line [split $text \n] {
-            if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-                foreach net [get_nets -of_objects [get_pins $name]] {
-                    dict set violated [get_full_name $net] 1
+        # Design repair runs only on real slew, capacitance or fanout violations. On routed nets it also buffers long
+        # wires and wires over the tiles: it added 4,020 buffers with a length limit of 70 um (run r36) and 3,322 with
+        # 180 um where no limit was broken (run r37), and the south band's top rows then overflowed in the reroute,
+        # which did not converge.
+        set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+            + [sta::max_fanout_violation_count]}]
+        # Only the nets that break a limit are open to it, because on the whole design it also buffers routed wires
+        # that break nothing: two slew violations brought 4,019 buffers and a reroute that did not converge (run r65).
+        if {$electrical > 0} {
+            with_output_to_variable text {
+                report_check_types -max_slew -max_capacitance -max_fanout -violators
+            }
+            set violated {}
+            foreach line [split $text \n] {
+                if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+                    foreach net [get_nets -of_objects [get_pins $name]] {
+                        dict set violated [get_full_name $net] 1
+                    }
                 }
             }
-        }
-        puts "design repair on [dict size $violated] nets: [dict keys $violated]"
-        set closed {}
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net isDoNotTouch] == [expr {![dict exists $violated [$net getName]]}]} {
-                continue
+            puts "design repair on [dict size $violated] nets: [dict keys $violated]"
+            set closed {}
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net isDoNotTouch] == [expr {![dict exists $violated [$net getName]]}]} {
+                    continue
+                }
+                $net setDoNotTouch [expr {![$net isDoNotTouch]}]
+                lappend closed $net
             }
-            $net setDoNotTouch [expr {![$net isDoNotTouch]}]
-            lappend closed $net
+            set open [llength [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? "" : $net}}] {}]]
+            puts "design repair: $open nets open to it"
+            repair_design
+            foreach net $closed {
+                $net setDoNotTouch [expr {![$net isDoNotTouch]}]
+            }
         }
-        set open [llength [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? "" : $net}}] {}]]
-        puts "design repair: $open nets open to it"
-        repair_design
-        foreach net $closed {
-            $net setDoNotTouch [expr {![$net isDoNotTouch]}]
+        # Rebuilt cones and cloned gates would be new logic cells where the repair puts them, which can be a channel
+        # (run r25), so setup repair only sizes and buffers. Its finish, which closes near misses, is kept: without
+        # it the repair stopped at -28.1 ps after sizing 16 cells (run r37). The reroute below took 6.5 ps of the
+        # 5 ps margin that the repair reached (run r38), so it aims at 12 ps.
+        repair_timing -setup -setup_margin 12 -skip_remap -skip_gate_cloning
+        # The reroute below moves wires that the repair could only estimate, which cost 12 to 16 ps of hold (runs
+        # r19, r25), so the margin covers that. The clock tree stage repairs hold with a margin too, which leaves
+        # few buffers to this stage: with a margin of 15 ps here alone, 3,035 buffers crowded the west pair
+        # channel's mouth and the reroute left 50 faults (run r24).
+        set kept_nets [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : ""}}] {}]
+        foreach net $kept_nets {
+            $net setDoNotTouch 0
         }
-    }
-    # Rebuilt cones and cloned gates would be new logic cells where the repair puts them, which can be a channel
-    # (run r25), so setup repair only sizes and buffers. Its finish, which closes near misses, is kept: without
-    # it the repair stopped at -28.1 ps after sizing 16 cells (run r37). The reroute below took 6.5 ps of the
-    # 5 ps margin that the repair reached (run r38), so it aims at 12 ps.
-    repair_timing -setup -setup_margin 12 -skip_remap -skip_gate_cloning
-    # The reroute below moves wires that the repair could only estimate, which cost 12 to 16 ps of hold (runs
-    # r19, r25), so the margin covers that. The clock tree stage repairs hold with a margin too, which leaves
-    # few buffers to this stage: with a margin of 15 ps here alone, 3,035 buffers crowded the west pair
-    # channel's mouth and the reroute left 50 faults (run r24).
-    set kept_nets [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : ""}}] {}]
-    foreach net $kept_nets {
-        $net setDoNotTouch 0
-    }
-    repair_timing -hold -hold_margin 18 -skip_last_gasp
-    foreach net $kept_nets {
-        $net setDoNotTouch 1
-    }
-    detailed_placement
-    check_placement
+        repair_timing -hold -hold_margin 18 -skip_last_gasp
+        foreach net $kept_nets {
+            $net setDoNotTouch 1
+        }
+        detailed_placement
+        check_placement
 
-    # The router goes over every signal net again, with the derates of the first route. An incremental route of
-    # the repaired nets left the detailed router with 58,000 violations, while a whole route closes in minutes.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        # The router goes over every signal net again, with the derates of the first route. An incremental route of
+        # the repaired nets left the detailed router with 58,000 violations, while a whole route closes in minutes.
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2-M6 0.25
+        set_global_routing_layer_adjustment M7 0.1
+        global_route -critical_nets_percentage 0 -congestion_iterations 100 -allow_congestion \
+            -congestion_report_file $build/8_eco_overflow.rpt
+        detailed_route -output_drc $build/8_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+        global_connect
+        check_placement -verbose
+    } else {
+        puts "eco: nothing to repair"
     }
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M6 0.25
-    set_global_routing_layer_adjustment M7 0.1
-    global_route -critical_nets_percentage 0 -congestion_iterations 100 -allow_congestion \
-        -congestion_report_file $build/8_eco_overflow.rpt
-    detailed_route -output_drc $build/8_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    global_connect
-    check_placement -verbose
-} else {
-    puts "eco: nothing to repair"
+
+    write_db $build/8_eco.odb
+    write_def $build/8_eco.def
+    write_verilog $build/8_eco.v
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/8_eco.spef
+
+    # figures on the new wires
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/8_eco.spef
+    }
+    set resized 0
+    if {![violations]} {
+        break
+    }
 }
-
-write_db $build/8_eco.odb
-write_def $build/8_eco.def
-write_verilog $build/8_eco.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_eco.spef
-
-# figures on the new wires
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/8_eco.spef
-}
-violations
 with_output_to_variable text {
     report_worst_slack -max
     report_tns -max
