@@ -1053,6 +1053,135 @@ settled.
 Idle power must be at most 15% of full-load power and partial-load power at
 most 45%, both counted for the standard cells.
 
+Partial-load measures
+---------------------
+
+Tile stage registers
+~~~~~~~~~~~~~~~~~~~~
+
+On the routed top of the release a tile spends 4.24 pJ on a window at full
+load and 8.57 pJ at partial load. The figures are the sixteen tiles' power
+less their idle power, over the windows that they take (an edge with
+``win_active`` and without ``hold``): 4,240 windows in the full run and 1,160
+in the partial run, of which 1,026 are covered. Cells are grouped by the
+stage whose registers they feed, and clock-tree cells and gates form their
+own group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Tile stage, SS
+     - Full, mW
+     - Partial, mW
+     - Full, pJ
+     - Partial, pJ
+   * - input register and isolation
+     - 3.41
+     - 3.25
+     - 0.75
+     - 2.52
+   * - quad base (stage 2)
+     - 5.56
+     - 3.73
+     - 1.24
+     - 2.84
+   * - third stage
+     - 3.11
+     - 1.82
+     - 0.71
+     - 1.43
+   * - rounding and clamping
+     - 0.75
+     - 0.43
+     - 0.17
+     - 0.31
+   * - record
+     - 1.98
+     - 0.55
+     - 0.47
+     - 0.45
+   * - clock tree and gates
+     - 4.05
+     - 1.42
+     - 0.90
+     - 0.98
+   * - valid flags and scan
+     - 0.07
+     - 0.09
+     - 0.01
+     - 0.05
+   * - sixteen tiles
+     - 18.93
+     - 11.30
+     - 4.24
+     - 8.57
+
+The flops take most of a window's energy. At full load a tile's windows
+belong to one primitive and differ only in E and the plane bases, so the
+registers mostly pay for their clock pins. At partial load every window is a
+fresh primitive, and about half of the 673 input bits, the 787 quad base bits
+and their sums change. The input stage also pays for broadcast toggles that
+reach its port buffers and isolation gates while the tile is idle.
+
+The measure changes two things in the tile.
+
+1. Primitive fields are copied into stage 2 only when they are overtaken.
+   The step coefficients (a_k, b_k, the plane steps) and zmin and zmax are
+   the same for every window of a primitive. Stage 3 reads them from the
+   input register, except when a new window entered the input register at
+   the edge where the older window moved to stage 2. Only then are the
+   fields copied into stage-2 registers, which have their own clock gate,
+   enabled by the stage-1 valid flag AND ``win_active`` AND NOT ``hold``. A
+   select flag, loaded with stage 2, tells stage 3 which copy holds its
+   window. This covers 384 of the 787 stage-2 flops.
+2. Sums are as wide as their use. A plane base holds at most 2^48 in
+   magnitude, and stage 3 adds less than 2^32 to it. A base of 2^(L-1) or
+   more in magnitude gives a negative or clamped result at all four pixels,
+   with L = 38 for depth and 34 for a barycentric. Stage 2 therefore keeps
+   the base's low L bits, its sign and an out-of-range flag (40 and 36
+   flops in place of 49). In the edge units, stage 3 uses only the sign of
+   E plus at most 2^24 in magnitude. The sign comes from a 27-bit sum of
+   the low 26 bits of E when bits 41 to 25 of E are all equal, and is the
+   sign of E otherwise. The edge's stage-2 registers stay at 42 bits,
+   because the range test would lengthen stage 2, whose setup slack is the
+   tile's second smallest.
+
+Both changes leave every record bit and ``quad_early`` as they were: the
+narrow sums are exact wherever their result is used, and a clamped pixel
+takes zmin, zmax, 0 or 0x8000 whatever its low bits hold. No stage is added
+or removed and every valid flag and gate enable of the release stays, so the
+latency of 6 cycles, the absence of bubbles and every cycle count are
+unchanged.
+
+Size on paper, from the table above: a stage-2 flop costs about 1.9 fJ for
+a fresh window with its clock pin and data. Not loading the 384 copies saves
+about 0.7 pJ per partial-load window, and 35 fewer base flops and narrower
+third-stage sums about 0.3 pJ more, less about 0.1 pJ for the 384 two-input
+selects. That is about 0.9 pJ, or 1.1 mW at partial load. At full load
+every window is overtaken, so the copies still load and only the narrower
+sums count (about 0.3 mW less). Partial load would then be about 95% of full
+load. Cell count changes little, and the tile stays within its outline.
+
+The timing risk is in stage 3, whose plane path has the smallest setup slack
+of the tile (21 ps routed). The select adds one gate there, and the narrower
+sums remove about two: the clamp test of a barycentric reads 6 result bits
+in place of 20. The base's range test adds gates at the end of stage 2,
+whose plane path has 45 ps.
+
+The tile target (about 4.3 pJ) is not within reach of an exact tile. After
+the measure a fresh window still loads about 1,580 flops, 673 of them with
+new operands, and its stage-2 sums switch over their full width. The rest of
+the excess over full load is in the input port buffers and isolation gates,
+which the broadcast toggles, and goes with the column isolation of the top.
+
+The measure is accepted when the tile and top testbenches pass with the
+release's cycle counts, the tile passes sign-off within its outline goal of
+3,700 um2, and the routed top with the new tile lowers partial-load power
+with every other target still met. New logic is covered by a bound
+assertion module that compares the narrow sums and the selected fields with
+their full-width and stage-by-stage counterparts.
+
 Credit link
 -----------
 
