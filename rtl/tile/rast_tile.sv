@@ -104,11 +104,13 @@ module rast_tile (
   logic en_s2;
   logic en_s3;
   logic en_s4;
+  logic en_copy;
   logic clk_root;
   logic clk_s1;
   logic clk_s2;
   logic clk_s3;
   logic clk_s4;
+  logic clk_copy;
   logic covered;
 
   // straps registered once, so the quad offset logic starts at a flop and not at a port
@@ -132,6 +134,7 @@ module rast_tile (
   assign en_s2 = s1_valid & ~hold;
   assign en_s3 = s2_valid & ~hold;
   assign en_s4 = quad_early & ~hold;
+  assign en_copy = s1_valid & win_active & ~hold;
 
   clock_gate u_cg_root (
     .clk         (clk),
@@ -168,6 +171,13 @@ module rast_tile (
     .gated_clk   (clk_s4)
   );
 
+  clock_gate u_cg_copy (
+    .clk         (clk_root),
+    .enable      (en_copy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_copy)
+  );
+
   // the root clock runs in every cycle without hold in which a flag can change
   always_ff @(posedge clk_root) begin
     if (!rst_q) begin
@@ -181,45 +191,58 @@ module rast_tile (
     end
   end
 
+  // stage 3 reads the primitive's fields from stage 1, or from the copies when the next window has overwritten them
+  logic overtaken;
+
+  always_ff @(posedge clk_s2) begin
+    overtaken <= win_active;
+  end
+
   // edges
 
   logic [2:0][3:0] max_ok;
   logic [2:0][3:0] min_ok;
 
   rast_tile_edge u_edge0 (
-    .clk_s1   (clk_s1),
-    .clk_s2   (clk_s2),
-    .tile_col (strap_col),
-    .tile_row (strap_row),
-    .win_e    (op_e0),
-    .win_ea   (op_ea0),
-    .win_eb   (op_eb0),
-    .max_ok   (max_ok[0]),
-    .min_ok   (min_ok[0])
+    .clk_s1    (clk_s1),
+    .clk_s2    (clk_s2),
+    .clk_copy  (clk_copy),
+    .overtaken (overtaken),
+    .tile_col  (strap_col),
+    .tile_row  (strap_row),
+    .win_e     (op_e0),
+    .win_ea    (op_ea0),
+    .win_eb    (op_eb0),
+    .max_ok    (max_ok[0]),
+    .min_ok    (min_ok[0])
   );
 
   rast_tile_edge u_edge1 (
-    .clk_s1   (clk_s1),
-    .clk_s2   (clk_s2),
-    .tile_col (strap_col),
-    .tile_row (strap_row),
-    .win_e    (op_e1),
-    .win_ea   (op_ea1),
-    .win_eb   (op_eb1),
-    .max_ok   (max_ok[1]),
-    .min_ok   (min_ok[1])
+    .clk_s1    (clk_s1),
+    .clk_s2    (clk_s2),
+    .clk_copy  (clk_copy),
+    .overtaken (overtaken),
+    .tile_col  (strap_col),
+    .tile_row  (strap_row),
+    .win_e     (op_e1),
+    .win_ea    (op_ea1),
+    .win_eb    (op_eb1),
+    .max_ok    (max_ok[1]),
+    .min_ok    (min_ok[1])
   );
 
   rast_tile_edge u_edge2 (
-    .clk_s1   (clk_s1),
-    .clk_s2   (clk_s2),
-    .tile_col (strap_col),
-    .tile_row (strap_row),
-    .win_e    (op_e2),
-    .win_ea   (op_ea2),
-    .win_eb   (op_eb2),
-    .max_ok   (max_ok[2]),
-    .min_ok   (min_ok[2])
+    .clk_s1    (clk_s1),
+    .clk_s2    (clk_s2),
+    .clk_copy  (clk_copy),
+    .overtaken (overtaken),
+    .tile_col  (strap_col),
+    .tile_row  (strap_row),
+    .win_e     (op_e2),
+    .win_ea    (op_ea2),
+    .win_eb    (op_eb2),
+    .max_ok    (max_ok[2]),
+    .min_ok    (min_ok[2])
   );
 
   // bounding box: columns 2 tile_col + i and rows 2 tile_row + j
@@ -279,18 +302,20 @@ module rast_tile (
     .DROP (12),
     .KEEP (24)
   ) u_depth (
-    .clk_s1   (clk_s1),
-    .clk_s2   (clk_s2),
-    .clk_s3   (clk_s3),
-    .tile_col (strap_col),
-    .tile_row (strap_row),
-    .win_base (op_depth),
-    .win_dx   (op_depth_dx),
-    .win_dy   (op_depth_dy),
-    .pix_t    (depth_t),
-    .pix_inc  (depth_inc),
-    .pix_neg  (depth_neg),
-    .pix_big  (depth_big)
+    .clk_s1    (clk_s1),
+    .clk_s2    (clk_s2),
+    .clk_s3    (clk_s3),
+    .clk_copy  (clk_copy),
+    .overtaken (overtaken),
+    .tile_col  (strap_col),
+    .tile_row  (strap_row),
+    .win_base  (op_depth),
+    .win_dx    (op_depth_dx),
+    .win_dy    (op_depth_dy),
+    .pix_t     (depth_t),
+    .pix_inc   (depth_inc),
+    .pix_neg   (depth_neg),
+    .pix_big   (depth_big)
   );
 
   // barycentrics in units 2^-28, rounded to units 2^-15, clamped to 0x8000
@@ -298,43 +323,47 @@ module rast_tile (
     .DROP (13),
     .KEEP (15)
   ) u_bary0 (
-    .clk_s1   (clk_s1),
-    .clk_s2   (clk_s2),
-    .clk_s3   (clk_s3),
-    .tile_col (strap_col),
-    .tile_row (strap_row),
-    .win_base (op_bary0),
-    .win_dx   (op_bary0_dx),
-    .win_dy   (op_bary0_dy),
-    .pix_t    (bary0_t),
-    .pix_inc  (bary0_inc),
-    .pix_neg  (bary0_neg),
-    .pix_big  (bary0_big)
+    .clk_s1    (clk_s1),
+    .clk_s2    (clk_s2),
+    .clk_s3    (clk_s3),
+    .clk_copy  (clk_copy),
+    .overtaken (overtaken),
+    .tile_col  (strap_col),
+    .tile_row  (strap_row),
+    .win_base  (op_bary0),
+    .win_dx    (op_bary0_dx),
+    .win_dy    (op_bary0_dy),
+    .pix_t     (bary0_t),
+    .pix_inc   (bary0_inc),
+    .pix_neg   (bary0_neg),
+    .pix_big   (bary0_big)
   );
 
   rast_tile_plane #(
     .DROP (13),
     .KEEP (15)
   ) u_bary1 (
-    .clk_s1   (clk_s1),
-    .clk_s2   (clk_s2),
-    .clk_s3   (clk_s3),
-    .tile_col (strap_col),
-    .tile_row (strap_row),
-    .win_base (op_bary1),
-    .win_dx   (op_bary1_dx),
-    .win_dy   (op_bary1_dy),
-    .pix_t    (bary1_t),
-    .pix_inc  (bary1_inc),
-    .pix_neg  (bary1_neg),
-    .pix_big  (bary1_big)
+    .clk_s1    (clk_s1),
+    .clk_s2    (clk_s2),
+    .clk_s3    (clk_s3),
+    .clk_copy  (clk_copy),
+    .overtaken (overtaken),
+    .tile_col  (strap_col),
+    .tile_row  (strap_row),
+    .win_base  (op_bary1),
+    .win_dx    (op_bary1_dx),
+    .win_dy    (op_bary1_dy),
+    .pix_t     (bary1_t),
+    .pix_inc   (bary1_inc),
+    .pix_neg   (bary1_neg),
+    .pix_big   (bary1_big)
   );
 
   // depth clamp range, carried with the window
   logic [23:0] zmin_s1;
   logic [23:0] zmax_s1;
-  logic [23:0] zmin_s2;
-  logic [23:0] zmax_s2;
+  logic [23:0] zmin_copy;
+  logic [23:0] zmax_copy;
   logic [23:0] zmin_s3;
   logic [23:0] zmax_s3;
 
@@ -343,14 +372,14 @@ module rast_tile (
     zmax_s1 <= op_zmax;
   end
 
-  always_ff @(posedge clk_s2) begin
-    zmin_s2 <= zmin_s1;
-    zmax_s2 <= zmax_s1;
+  always_ff @(posedge clk_copy) begin
+    zmin_copy <= zmin_s1;
+    zmax_copy <= zmax_s1;
   end
 
   always_ff @(posedge clk_s3) begin
-    zmin_s3 <= zmin_s2;
-    zmax_s3 <= zmax_s2;
+    zmin_s3 <= overtaken ? zmin_copy : zmin_s1;
+    zmax_s3 <= overtaken ? zmax_copy : zmax_s1;
   end
 
   // stage 4: rounding, clamping and the quad record

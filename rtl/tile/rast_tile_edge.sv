@@ -3,6 +3,8 @@
 module rast_tile_edge (
   input  logic        clk_s1,
   input  logic        clk_s2,
+  input  logic        clk_copy,
+  input  logic        overtaken,
   input  logic [1:0]  tile_col,
   input  logic [1:0]  tile_row,
   input  logic [41:0] win_e,
@@ -53,32 +55,64 @@ module rast_tile_edge (
   // minus one, so that "more than 0" becomes a sign test in stage 3
   assign emin_d = e_s1 + a_col4 + a_col2 + b_row4 + b_row2 + a_neg + b_neg + {42{1'b1}};
 
-  logic signed [41:0] emax_s2;
-  logic signed [41:0] emin_s2;
-  logic [23:0]        a_s2;
-  logic [23:0]        b_s2;
+  logic [41:0] emax_s2;
+  logic [41:0] emin_s2;
 
   always_ff @(posedge clk_s2) begin
     emax_s2 <= emax_d;
     emin_s2 <= emin_d;
-    a_s2 <= a_s1;
-    b_s2 <= b_s1;
   end
 
+  // steps kept for stage 3 only when the next window overwrites stage 1
+  logic [23:0] a_copy;
+  logic [23:0] b_copy;
+  logic [23:0] a_s3;
+  logic [23:0] b_s3;
+
+  always_ff @(posedge clk_copy) begin
+    a_copy <= a_s1;
+    b_copy <= b_s1;
+  end
+
+  assign a_s3 = overtaken ? a_copy : a_s1;
+  assign b_s3 = overtaken ? b_copy : b_s1;
+
   // stage 3: pixel k at (+k[0], +k[1]) from the quad's first pixel
-  logic signed [41:0] a_p;
-  logic signed [41:0] b_p;
+  // Only the sign of E + a + b is used and |a + b| < 2^24, so the sums take the low 26 bits of E. When bits 41 to 25
+  // of E differ, E lies beyond 2^25 in magnitude and its own sign decides.
+  logic [26:0] a_p;
+  logic [26:0] b_p;
+  logic [26:0] emax_n;
+  logic [26:0] emin_n;
+  logic        emax_far;
+  logic        emin_far;
+  logic [3:0]  max_sign;
+  logic [3:0]  min_sign;
+  logic [26:0] max_sum1;
+  logic [26:0] max_sum2;
+  logic [26:0] max_sum3;
+  logic [26:0] min_sum1;
+  logic [26:0] min_sum2;
+  logic [26:0] min_sum3;
 
-  assign a_p = {{18{a_s2[23]}}, a_s2};
-  assign b_p = {{18{b_s2[23]}}, b_s2};
+  assign a_p = {{3{a_s3[23]}}, a_s3};
+  assign b_p = {{3{b_s3[23]}}, b_s3};
+  assign emax_n = {emax_s2[25], emax_s2[25:0]};
+  assign emin_n = {emin_s2[25], emin_s2[25:0]};
+  assign emax_far = |(emax_s2[41:26] ^ {16{emax_s2[25]}});
+  assign emin_far = |(emin_s2[41:26] ^ {16{emin_s2[25]}});
 
-  assign max_ok[0] = ~emax_s2[41];
-  assign max_ok[1] = (emax_s2 + a_p) >= 42'sd0;
-  assign max_ok[2] = (emax_s2 + b_p) >= 42'sd0;
-  assign max_ok[3] = (emax_s2 + a_p + b_p) >= 42'sd0;
-  assign min_ok[0] = ~emin_s2[41];
-  assign min_ok[1] = (emin_s2 + a_p) >= 42'sd0;
-  assign min_ok[2] = (emin_s2 + b_p) >= 42'sd0;
-  assign min_ok[3] = (emin_s2 + a_p + b_p) >= 42'sd0;
+  assign max_sum1 = emax_n + a_p;
+  assign max_sum2 = emax_n + b_p;
+  assign max_sum3 = emax_n + a_p + b_p;
+  assign min_sum1 = emin_n + a_p;
+  assign min_sum2 = emin_n + b_p;
+  assign min_sum3 = emin_n + a_p + b_p;
+
+  assign max_sign = {max_sum3[26], max_sum2[26], max_sum1[26], emax_n[26]};
+  assign min_sign = {min_sum3[26], min_sum2[26], min_sum1[26], emin_n[26]};
+
+  assign max_ok = emax_far ? {4{~emax_s2[41]}} : ~max_sign;
+  assign min_ok = emin_far ? {4{~emin_s2[41]}} : ~min_sign;
 
 endmodule
