@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 # capacitance or fanout fail, the repair resizes and buffers, the changed nets lose their wires and are routed
 # again between the halves of an incremental route, and the fill is put back. Where nothing fails, the routed
 # database stands as it is and the stage writes it under its final name.
+# Hold counts as failing below the flow's margin, not below zero, because the sign-off's 5% derate takes about
+# 6 ps more from a short port path than this session does.
 set ::clock_tree_built 1
 load_design 5_2_detail.odb {ss ff}
 set_propagated_clock [all_clocks]
@@ -19,7 +21,7 @@ proc violations {} {
         + [sta::max_fanout_violation_count]}]
     puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" \
         $setup $hold $electrical]
-    expr {$setup < 0 || $hold < 0 || $electrical > 0}
+    expr {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN) || $electrical > 0}
 }
 
 set block [ord::get_db_block]
