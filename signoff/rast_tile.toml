@@ -66,15 +66,11 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# the stage-3 selects and narrow sums against the release's full-width stage 2
+# the tile alone against a full-width model of the release's stages, with operands at the narrow sums' limits
 [[extra_bench]]
-top = "rast_tb"
-files = ["rtl/top/rast_apb.sv", "rtl/top/rast_cull.sv", "rtl/top/rast_issue.sv", "rtl/top/rast_packer.sv",
-         "rtl/top/rast_pair_packer.sv", "rtl/top/rast_pair_window.sv", "rtl/top/rast_regs.sv",
-         "rtl/top/rast_sideband.sv", "rtl/top/rast_skid.sv", "rtl/top/rast_top.sv", "rtl/top/rast_walker.sv",
-         "tb/rast_model_pkg.sv", "tb/rast_stimulus_pkg.sv", "tb/rast_shader.sv", "tb/rast_tb.sv",
-         "tb/rast_tile_stage_check.sv", "tb/rast_tile_stage_bind.sv"]
-plusargs = ["+test=edges", "+test=mixed", "+test=random +seed=3"]
+top = "rast_tile_stage_tb"
+files = ["tb/rast_tile_stage_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 timescale = "1ns/1ps"
 
 [[inserted]]
