@@ -29,7 +29,8 @@ define run_stage
 endef
 
 # floorplan
-$(BUILD)/2_1_floorplan.stamp: private SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN TAP_DISTANCE DONT_USE_CELLS
+$(BUILD)/2_1_floorplan.stamp: private SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SITES CORE_ROWS \
+    TAP_DISTANCE DONT_USE_CELLS
 $(BUILD)/2_1_floorplan.stamp: flow/tile/floorplan.tcl $(LOADER) $(BUILD)/1_synth.v
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
 	$(call run_stage,2_1_floorplan,flow/tile/floorplan.tcl)

@@ -3,6 +3,10 @@
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 1.0
 export CORE_MARGIN = 1.35
+# The core keeps the signed-off outline of release 1.0, so that the top's array, channels and closure stay as they
+# are. A tile of less cell area then sits below 58%, which the outline check allows to 56%.
+export CORE_SITES = 1044
+export CORE_ROWS = 209
 export TAP_DISTANCE = 25
 
 # pins

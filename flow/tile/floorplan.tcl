@@ -31,6 +31,10 @@ set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set core_height [expr {$core_area / $core_width}]
 set sites [expr {int(ceil($core_width * $micron / [$site getWidth]))}]
 set rows [expr {int(ceil($core_height * $micron / [$site getHeight]))}]
+if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
+    set sites $::env(CORE_SITES)
+    set rows $::env(CORE_ROWS)
+}
 set core_width [expr {double($sites * [$site getWidth]) / $micron}]
 set core_height [expr {double($rows * [$site getHeight]) / $micron}]
 set margin $::env(CORE_MARGIN)
