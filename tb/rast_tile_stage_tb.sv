@@ -115,8 +115,8 @@ module rast_tile_stage_tb;
 
   task automatic new_primitive();
     for (int k = 0; k < 3; k++) begin
-      win_ea[k] = 24'(step(24));
-      win_eb[k] = 24'(step(24));
+      win_ea[k] = chance(10) ? 24'h800000 : 24'(step(24));
+      win_eb[k] = chance(10) ? 24'h800000 : 24'(step(24));
       win_dx[k] = 32'(step(32));
       win_dy[k] = 32'(step(32));
     end
@@ -127,9 +127,25 @@ module rast_tile_stage_tb;
       win_zmax = 24'(longint'(win_zmin) + longint'(next_random() % longint'(25'h1000000 - longint'(win_zmin))));
   endtask
 
+  // E of the quad's first pixel at a corner exactly on a limit of the narrow sums, such as the primitive (32768, 0),
+  // (0, 32768), (1, 1) at pixel (16383, 16383), where E is 2^25 at the quad's origin and a_0 = b_0 = -2^23
+  function automatic longint edge_on_limit(longint a, longint b);
+    longint limits [10] = '{longint'(1) << 25, (longint'(1) << 25) - 1, -(longint'(1) << 25), -(longint'(1) << 25) - 1,
+                            longint'(1) << 28, (longint'(1) << 28) - 1, -(longint'(1) << 28), -(longint'(1) << 28) - 1,
+                            0, -1};
+    longint corner;
+    case (next_random() % 3)
+      0: corner = 0;
+      1: corner = (a > 0 ? a : 0) + (b > 0 ? b : 0);
+      default: corner = (a < 0 ? a : 0) + (b < 0 ? b : 0) - 1;
+    endcase
+    return limits[next_random() % 10] - a * (2 * tile_col) - b * (2 * tile_row) - corner;
+  endfunction
+
   task automatic new_window();
     for (int k = 0; k < 3; k++)
-      win_e[k] = 42'(edge_value());
+      win_e[k] = chance(20) ? 42'(edge_on_limit(longint'(signed'(win_ea[k])), longint'(signed'(win_eb[k]))))
+                            : 42'(edge_value());
     win_base[0] = 49'(plane_base(38, 36));
     win_base[1] = 49'(plane_base(34, 28));
     win_base[2] = 49'(plane_base(34, 28));
