@@ -47,7 +47,7 @@ $(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.stamp
 
 # pins
 $(BUILD)/2_4_pins.stamp: private SETTINGS = IO_PLACER_V IO_PLACER_H
-$(BUILD)/2_4_pins.stamp: flow/tile/pins.tcl $(LOADER) $(BUILD)/2_3_pdn.odb
+$(BUILD)/2_4_pins.stamp: flow/tile/pins.tcl flow/tile/pin_places.tcl $(LOADER) $(BUILD)/2_3_pdn.odb
 $(BUILD)/2_4_pins.odb: $(BUILD)/2_4_pins.stamp
 	$(call run_stage,2_4_pins,flow/tile/pins.tcl)
 
