@@ -11,7 +11,7 @@ source [file dirname [info script]]/pin_places.tcl
 
 set placed {}
 foreach {name layer x y width height} [concat {*}$pin_places] {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
     lappend placed $name
 }
 set missing {}
