@@ -11,7 +11,8 @@ register, the window inputs' minimum delay) were reviewed the same way, which
 added A1 to A4. After the first full pass, the plan's changes for closure
 were reviewed once more, which added B1 to B5, and the specification's
 partial-load measures were reviewed by a reviewer who had only the
-requirements and the specification, which added P1 to P7. Every fix below is
+requirements and the specification, which added P1 to P7. The tile measure of
+the partial-load work was reviewed the same way, which added D1 to D3. Every fix below is
 part of the Specification, and the last column names the testbench run, or
 the record in runs/, that covers it.
 
@@ -350,3 +351,36 @@ the record in runs/, that covers it.
        their heights from the derated tracks of all three, and the top's
        global route with tile abstracts confirms them.
      - run r37, global route
+   * - D1
+     - The edge test of the tile measure was read as E at the quad's origin
+       plus up to 2a + 2b at stage 3, which reaches 2^25. For the primitive
+       (32768, 0), (0, 32768), (1, 1) at pixel (16383, 16383), E is 2^25 at
+       the origin with a_0 = b_0 = -2^23, and a range test at 2^25 would
+       make the pixel inner.
+     - serious
+     - No fault in the design: stage 2 holds E at the first pixel's
+       maximizing corner and, less one, at its minimizing corner, so stage
+       3 adds only 0, a, b or a + b, at most 2^24 in magnitude. In the case
+       above the minimizing sum of pixel 3 is -1 and the pixel is not inner.
+       The specification now names the corners that stage 2 holds.
+     - the tile bench (rast_tile_stage_tb), with E on every limit of the
+       narrow sums and steps of -2^23; it fails on a range test one bit
+       short
+   * - D2
+     - The paper gain left out that stage 3 now reads the input register:
+       its sums switch when the input register loads a new window and again
+       when stage 2 loads the base, where the release switched them once.
+     - serious
+     - Confirmed and measured. On the routed top the third stage rose by
+       0.47 pJ a partial-load window, against 1.05 pJ less in the copies and
+       the quad base. The tile alone with the narrow sums but without the
+       copies drew 0.608 mW at partial load against 0.563 mW with both, so
+       the copies are kept. The size on paper now counts the second switching.
+     - runs r48 and r49, with the tile alone with and without the copies
+   * - D3
+     - The tile target of about 4.3 pJ did not follow from the budget. The
+       tiles' 11.0 pJ a primitive is 4.86 pJ a window gross, or about 3.9 pJ
+       net of idle, the measure's own units.
+     - minor
+     - The target is derived from the budget in the table's units.
+     - the split by stage in runs/

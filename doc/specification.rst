@@ -547,9 +547,12 @@ Tile
 The plan sized the tile for 22,000 cells at 0.155 um2 a cell and 58%
 utilization, which gave a core of 76.95 um square and an outline of 79.65 um.
 The first synthesis gave about half that (10,563 cells), and the tile's own
-flow sizes its core from its cell area at 58% utilization, so the tile is
+flow sized its core from its cell area at 58% utilization, so the tile is
 59.076 x 59.13 um (the layout of run r18, signed off again in run r26 and
-used by run r40).
+used by run r40). Since the tile stage measure the core is held at that
+outline (1,044 sites by 209 rows) and every pin at its place of release 1.0,
+because a new outline or new pin places moved the top's placement far from
+its closure (runs r47 and r48).
 
 The tile's pins are placed by the direction of their wires:
 
@@ -1061,11 +1064,11 @@ Tile stage registers
 
 On the routed top of the release a tile spends 4.24 pJ on a window at full
 load and 8.57 pJ at partial load. The figures are the sixteen tiles' power
-less their idle power, over the windows that they take (an edge with
-``win_active`` and without ``hold``): 4,240 windows in the full run and 1,160
-in the partial run, of which 1,026 are covered. Cells are grouped by the
-stage whose registers they feed, and clock-tree cells and gates form their
-own group.
+less their idle power (1.10 mW), over the windows that they take (an edge
+with ``win_active`` and without ``hold``): 4,240 windows in the full run and
+1,160 in the partial run, of which 1,026 are covered. Cells are grouped by
+the stage whose registers they feed, and clock-tree cells and gates form
+their own group.
 
 .. list-table::
    :header-rows: 1
@@ -1081,11 +1084,16 @@ own group.
      - 3.25
      - 0.75
      - 2.52
+   * - stage-2 copies of the steps and clamp range
+     - 1.58
+     - 0.99
+     - 0.37
+     - 0.80
    * - quad base (stage 2)
-     - 5.56
-     - 3.73
-     - 1.24
-     - 2.84
+     - 3.98
+     - 2.75
+     - 0.87
+     - 2.04
    * - third stage
      - 3.11
      - 1.82
@@ -1124,6 +1132,10 @@ fresh primitive, and about half of the 673 input bits, the 787 quad base bits
 and their sums change. The input stage also pays for broadcast toggles that
 reach its port buffers and isolation gates while the tile is idle.
 
+The tiles' share of the partial-load budget, 11.0 pJ a primitive at 2.24
+windows a primitive, is 4.86 pJ a window, or about 3.9 pJ net of idle in the
+units of the table.
+
 The measure changes two things in the tile.
 
 1. Primitive fields are copied into stage 2 only when they are overtaken.
@@ -1134,53 +1146,63 @@ The measure changes two things in the tile.
    fields copied into stage-2 registers, which have their own clock gate,
    enabled by the stage-1 valid flag AND ``win_active`` AND NOT ``hold``. A
    select flag, loaded with stage 2, tells stage 3 which copy holds its
-   window. This covers 384 of the 787 stage-2 flops.
-2. Sums are as wide as their use. A plane base holds at most 2^48 in
-   magnitude, and stage 3 adds less than 2^32 to it. A base of 2^(L-1) or
-   more in magnitude gives a negative or clamped result at all four pixels,
-   with L = 38 for depth and 34 for a barycentric. Stage 2 therefore keeps
-   the base's low L bits, its sign and an out-of-range flag (40 and 36
-   flops in place of 49). In the edge units, stage 3 uses only the sign of
-   E plus at most 2^24 in magnitude. The sign comes from a 27-bit sum of
-   the low 26 bits of E when bits 41 to 25 of E are all equal, and is the
-   sign of E otherwise. The edge's stage-2 registers stay at 42 bits,
-   because the range test would lengthen stage 2, whose setup slack is the
-   tile's second smallest.
+   window. This covers 384 of the 787 stage-2 flops. Because stage 3 reads
+   the input register, its sums switch when a new window enters stage 1
+   and again when its base enters stage 2, where the release switched them
+   once.
+2. Sums are as wide as their use. Stage 2 holds E at the first pixel's
+   maximizing corner and, less one, at its minimizing corner, so stage 3
+   adds 0, a_k, b_k or a_k + b_k, at most 2^24 in magnitude. The quad offset
+   and the corner add less than 2^27, so a window E of 2^28 or more in
+   magnitude keeps its sign at every corner of the quad. Stage 2 therefore
+   adds only the low 30 bits of E and keeps E's sign and a flag for that
+   case (62 flops an edge in place of 84). Stage 3 takes the sign from a
+   27-bit sum of the low 26 bits when bits 29 to 25 of the stage-2 sum
+   agree, and from the stage-2 sum otherwise. A plane base holds at most
+   2^48 in magnitude, and stage 3 adds at most 2^32 to it. A base of
+   2^(L-1) or more in magnitude gives a negative or clamped result at all
+   four pixels, with L = 38 for depth and 34 for a barycentric. Stage 2
+   keeps the base's low L bits, its sign and an out-of-range flag (40 and
+   36 flops in place of 49).
 
 Both changes leave every record bit and ``quad_early`` as they were: the
 narrow sums are exact wherever their result is used, and a clamped pixel
-takes zmin, zmax, 0 or 0x8000 whatever its low bits hold. No stage is added
-or removed and every valid flag and gate enable of the release stays, so the
-latency of 6 cycles, the absence of bubbles and every cycle count are
-unchanged.
+takes zmin or zmax (zmax where zmin > zmax), 0 or 0x8000 whatever its low
+bits hold. No stage is added or removed and every valid flag and gate enable
+of the release stays, so the latency of 6 cycles, the absence of bubbles and
+every cycle count are unchanged. A window now loads about 1,500 flops in
+place of 2,000 when it is not overtaken.
 
-Size on paper, from the table above: a stage-2 flop costs about 1.9 fJ for
-a fresh window with its clock pin and data. Not loading the 384 copies saves
-about 0.7 pJ per partial-load window, and 35 fewer base flops and narrower
-third-stage sums about 0.3 pJ more, less about 0.1 pJ for the 384 two-input
-selects. That is about 0.9 pJ, or 1.1 mW at partial load. At full load
-every window is overtaken, so the copies still load and only the narrower
-sums count (about 0.3 mW less). Partial load would then be about 95% of full
-load. Cell count changes little, and the tile stays within its outline.
+The tile keeps the core of release 1.0 (1,044 sites by 209 rows) and the
+place of every pin, so that the top's array, channels and record routes stay
+as they were signed off. Its cell area falls by about 2%, and placed
+utilization is 57.4%.
 
-The timing risk is in stage 3, whose plane path has the smallest setup slack
-of the tile (21 ps routed). The select adds one gate there, and the narrower
-sums remove about two: the clamp test of a barycentric reads 6 result bits
-in place of 20. The base's range test adds gates at the end of stage 2,
-whose plane path has 45 ps.
-
-The tile target (about 4.3 pJ) is not within reach of an exact tile. After
-the measure a fresh window still loads about 1,580 flops, 673 of them with
-new operands, and its stage-2 sums switch over their full width. The rest of
-the excess over full load is in the input port buffers and isolation gates,
-which the broadcast toggles, and goes with the column isolation of the top.
+Size on paper, from the table above: not loading the copies saves about 0.7
+pJ a partial-load window, and the narrower stage-2 sums and registers about
+0.3 pJ. The second switching of the third-stage sums costs up to the third
+stage's own 1.4 pJ, less what the narrower sums save there, and the 384
+selects about 0.1 pJ. The gain therefore lies between a few tenths of a pJ
+and about 0.9 pJ, and was decided by measurement. At full load every window
+is overtaken, so only the narrower sums count. On the routed top of run r49
+the tiles' partial-load window fell from 8.57 to 7.75 pJ and the full-load
+window from 4.24 to 4.09 pJ.
 
 The measure is accepted when the tile and top testbenches pass with the
 release's cycle counts, the tile passes sign-off within its outline goal of
 3,700 um2, and the routed top with the new tile lowers partial-load power
-with every other target still met. New logic is covered by a bound
-assertion module that compares the narrow sums and the selected fields with
-their full-width and stage-by-stage counterparts.
+with every other target still met. A bench of its own,
+``rast_tile_stage_tb``, drives the tile alone with operands on every limit
+of the narrow sums, overtaken and isolated windows and ``hold``, and checks
+every record and ``quad_early`` against a full-width model of the release's
+stages. It is listed as an extra bench of the tile's sign-off, for coverage
+and mutants.
+
+The tile target is not within reach of an exact tile. A fresh window still
+loads its 673 input bits and switches its stage-2 sums over their width, and
+the rest of the excess over full load is in the input port buffers and
+isolation gates, which the broadcast toggles, and goes with the column
+isolation of the top.
 
 Credit link
 -----------

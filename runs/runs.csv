@@ -46,3 +46,12 @@ r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repa
 d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
 d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
 r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters; rebuilt byte for byte by make signoff at commit 7e082f5 (release 1.0): SIGNOFF PASS for both levels; project checks all pass but partial load (97.5% of full at SS); flow's own figures +8.0 ps and +8.1 ps
+r45t,2026-12-22,rast_tile,routed,23.1,0,5.2,0,0,11868,1918.9,tile stage registers (commit 4ab4311): copies of the steps only when overtaken and narrow stage-3 sums; outline grew to 59.35 x 59.40 um; whole sign-off FAIL: hold -0.9 ps at scan_in[0] with the sign-off's derate; the bound check did not build for the mutants; recorded figures
+r45,2026-12-22,rast_top,floorplan,,,,,,,,top with the tile of r45t: stopped in its tile stage with a channel of 12.024 um against 12 um
+r46t,2026-12-22,rast_tile,routed,23.1,0,13.9,0,0,11868,,the ECO repairs hold below the flow's margin (commit 2bd75c0); superseded by r47t
+r47t,2026-12-22,rast_tile,signed off,25.7,0,11.3,0,0,11361,1851.4,edge sums of stage 2 at 30 bits with a sign and range flag (commit d81a569); whole sign-off: SIGNOFF PASS; die 3423.3 um2 (58.43 x 58.59 um); 30 of 30 mutants caught with the tile's own bench
+r47,2026-12-22,rast_top,routed,-163.2,,-17.0,,,,,top with the tile of r47t and the smaller outline: routed figures before the ECO against -36.4 ps and +0.9 ps for the release; stopped in the ECO
+r48t,2026-12-22,rast_tile,routed,11.4,0,11.0,0,0,11361,,core held at the release's 1044 sites by 209 rows (commit 0199c0f); pins placed by the pin placer
+r48,2026-12-22,rast_top,routed,-50.5,-1201.7,-1.1,,0,,,top with the tile of r48t: -160.6 ps before the ECO; failing paths in the cull and skid gate enables and the packer's credit counters; full 35.65 mW; partial 34.17 mW (95.8%); idle 2.52 mW (7.1%); tiles 7.82 pJ a partial-load window against 8.57
+r49t,2026-12-22,rast_tile,routed,20.6,0,11.5,0,0,11361,1858.4,every pin at its place in the release's tile (commits 608c430 and 5a9640b); sign-off with the layout groups and the function groups (--only): every item passed; die 3493.2 um2; tile (0,0) alone partial 0.554 mW against 0.612
+r49,2026-12-22,rast_top,routed,-44.4,-953.7,2.2,1,0,72997,,top with the tile of r49t: -127.4 ps before the ECO; failing paths in the packer's credit counters and the walker's lower rows; insertion 429.5 ps; full 35.35 mW; partial 33.96 mW (96.1%); idle 2.48 mW (7.0%)

@@ -2,18 +2,18 @@ name,figure,value
 rast_tile,bench_load_end_ns,1123.1
 rast_tile,bench_load_start_ns,115
 rast_tile,bench_throughput_pct,99.25
-rast_tile,cell_area_um2,1851.37
-rast_tile,core_area_um2,3114.64
-rast_tile,die_area_um2,3423.3
+rast_tile,cell_area_um2,1858.41
+rast_tile,core_area_um2,3181.3
+rast_tile,die_area_um2,3493.16
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,4
-rast_tile,hold_slack_ns,0.011255
+rast_tile,hold_slack_ns,0.011539
 rast_tile,period_ns,0.943
-rast_tile,power_mw,1.19191
-rast_tile,setup_slack_ns,0.025698
+rast_tile,power_mw,1.18359
+rast_tile,setup_slack_ns,0.020563
 rast_tile,synth_cells,11361
 rast_tile,timed_endpoints,8066
-rast_tile,wire_length_um,51950.6
+rast_tile,wire_length_um,52378.5
 rast_top,bench_load_end_ns,1123.1
 rast_top,bench_load_start_ns,115
 rast_top,bench_throughput_pct,99.25
