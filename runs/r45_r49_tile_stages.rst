@@ -7,7 +7,10 @@ stage-2 sums and the stage-3 sign tests only as wide as their use (commits
 4ab4311 and d81a569). It keeps every record bit and the schedule: the held
 testbench passed every run with the release's figures at both levels, and
 the tile's own bench (``rast_tile_stage_tb``) passes on the released RTL and
-on the measure.
+on the measure. Its three runs were also seen to fail on four altered copies
+of the measure's RTL, made outside the repository: the select stuck at the
+input register, a range flag of the edge or of a plane that misses one bit,
+and the edge's stage-3 range test one bit short.
 
 How it was measured
 -------------------
