@@ -546,9 +546,12 @@ Tile
 The plan sized the tile for 22,000 cells at 0.155 um2 a cell and 58%
 utilization, which gave a core of 76.95 um square and an outline of 79.65 um.
 The first synthesis gave about half that (10,563 cells), and the tile's own
-flow sizes its core from its cell area at 58% utilization, so the tile is
+flow sized its core from its cell area at 58% utilization, so the tile is
 59.076 x 59.13 um (the layout of run r18, signed off again in run r26 and
-used by run r40).
+used by run r40). Since the tile stage measure the core is held at that
+outline (1,044 sites by 209 rows) and every pin at its place of release 1.0,
+because a new outline or new pin places moved the top's placement far from
+its closure (runs r47 and r48).
 
 The tile's pins are placed by the direction of their wires:
 
@@ -1152,6 +1155,284 @@ same way after each measure.
 Partial-load measures
 ---------------------
 
+Tile stage registers
+~~~~~~~~~~~~~~~~~~~~
+
+On the routed top of the release a tile spends 4.24 pJ on a window at full
+load and 8.57 pJ at partial load. The figures are the sixteen tiles' power
+less their idle power (1.10 mW), over the windows that they take (an edge
+with ``win_active`` and without ``hold``): 4,240 windows in the full run and
+1,160 in the partial run, of which 1,026 are covered. Cells are grouped by
+the stage whose registers they feed, and clock-tree cells and gates form
+their own group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Tile stage, SS
+     - Full, mW
+     - Partial, mW
+     - Full, pJ
+     - Partial, pJ
+   * - input register and isolation
+     - 3.41
+     - 3.25
+     - 0.75
+     - 2.52
+   * - stage-2 copies of the steps and clamp range
+     - 1.58
+     - 0.99
+     - 0.37
+     - 0.80
+   * - quad base (stage 2)
+     - 3.98
+     - 2.75
+     - 0.87
+     - 2.04
+   * - third stage
+     - 3.11
+     - 1.82
+     - 0.71
+     - 1.43
+   * - rounding and clamping
+     - 0.75
+     - 0.43
+     - 0.17
+     - 0.31
+   * - record
+     - 1.98
+     - 0.55
+     - 0.47
+     - 0.45
+   * - clock tree and gates
+     - 4.05
+     - 1.42
+     - 0.90
+     - 0.98
+   * - valid flags and scan
+     - 0.07
+     - 0.09
+     - 0.01
+     - 0.05
+   * - sixteen tiles
+     - 18.93
+     - 11.30
+     - 4.24
+     - 8.57
+
+The flops take most of a window's energy. At full load a tile's windows
+belong to one primitive and differ only in E and the plane bases, so the
+registers mostly pay for their clock pins. At partial load every window is a
+fresh primitive, and about half of the 673 input bits, the 787 quad base bits
+and their sums change. The input stage also pays for broadcast toggles that
+reach its port buffers and isolation gates while the tile is idle.
+
+The tiles' share of the partial-load budget, 11.0 pJ a primitive at 2.24
+windows a primitive, is 4.86 pJ a window, or about 3.9 pJ net of idle in the
+units of the table.
+
+The measure changes two things in the tile.
+
+1. Primitive fields are copied into stage 2 only when they are overtaken.
+   The step coefficients (a_k, b_k, the plane steps) and zmin and zmax are
+   the same for every window of a primitive. Stage 3 reads them from the
+   input register, except when a new window entered the input register at
+   the edge where the older window moved to stage 2. Only then are the
+   fields copied into stage-2 registers, which have their own clock gate,
+   enabled by the stage-1 valid flag AND ``win_active`` AND NOT ``hold``. A
+   select flag, loaded with stage 2, tells stage 3 which copy holds its
+   window. This covers 384 of the 787 stage-2 flops. Because stage 3 reads
+   the input register, its sums switch when a new window enters stage 1
+   and again when its base enters stage 2, where the release switched them
+   once.
+2. Sums are as wide as their use. Stage 2 holds E at the first pixel's
+   maximizing corner and, less one, at its minimizing corner, so stage 3
+   adds 0, a_k, b_k or a_k + b_k, at most 2^24 in magnitude. The quad offset
+   and the corner add less than 2^27, so a window E of 2^28 or more in
+   magnitude keeps its sign at every corner of the quad. Stage 2 therefore
+   adds only the low 30 bits of E and keeps E's sign and a flag for that
+   case (62 flops an edge in place of 84). Stage 3 takes the sign from a
+   27-bit sum of the low 26 bits when bits 29 to 25 of the stage-2 sum
+   agree, and from the stage-2 sum otherwise. A plane base holds at most
+   2^48 in magnitude, and stage 3 adds at most 2^32 to it. A base of
+   2^(L-1) or more in magnitude gives a negative or clamped result at all
+   four pixels, with L = 38 for depth and 34 for a barycentric. Stage 2
+   keeps the base's low L bits, its sign and an out-of-range flag (40 and
+   36 flops in place of 49).
+
+Both changes leave every record bit and ``quad_early`` as they were: the
+narrow sums are exact wherever their result is used, and a clamped pixel
+takes zmin or zmax (zmax where zmin > zmax), 0 or 0x8000 whatever its low
+bits hold. No stage is added or removed and every valid flag and gate enable
+of the release stays, so the latency of 6 cycles, the absence of bubbles and
+every cycle count are unchanged. A window now loads about 1,500 flops in
+place of 2,000 when it is not overtaken.
+
+The tile keeps the core of release 1.0 (1,044 sites by 209 rows) and the
+place of every pin, so that the top's array, channels and record routes stay
+as they were signed off. Its cell area falls by about 2%, and placed
+utilization is 57.4%.
+
+Size on paper, from the table above: not loading the copies saves about 0.7
+pJ a partial-load window, and the narrower stage-2 sums and registers about
+0.3 pJ. The second switching of the third-stage sums costs up to the third
+stage's own 1.4 pJ, less what the narrower sums save there, and the 384
+selects about 0.1 pJ. The gain therefore lies between a few tenths of a pJ
+and about 0.9 pJ, and was decided by measurement. At full load every window
+is overtaken, so only the narrower sums count. On the routed top of run r49
+the tiles' partial-load window fell from 8.57 to 7.75 pJ and the full-load
+window from 4.24 to 4.09 pJ.
+
+The measure is accepted when the tile and top testbenches pass with the
+release's cycle counts, the tile passes sign-off within its outline goal of
+3,700 um2, and the routed top with the new tile lowers partial-load power
+with every other target still met. A bench of its own,
+``rast_tile_stage_tb``, drives the tile alone with operands on every limit
+of the narrow sums, overtaken and isolated windows and ``hold``, and checks
+every record and ``quad_early`` against a full-width model of the release's
+stages. It is listed as an extra bench of the tile's sign-off, for coverage
+and mutants.
+
+The tile target is not within reach of an exact tile. A fresh window still
+loads its 673 input bits and switches its stage-2 sums over their width, and
+the rest of the excess over full load is in the input port buffers and
+isolation gates, which the broadcast toggles, and goes with the column
+isolation of the top.
+
+Isolation by tile column
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile column gets its own window register, the column head, in place of
+the two pair registers. The head of column c holds the 673 operand bits of
+the broadcast for the four tiles (r, c) and loads at an edge without ``hold``
+when a tile of column c is active (``active`` bits 4r + c). Its outputs drive
+that column's trunk alone, so a window that touches one column leaves the
+trunks of the other three still. Each head has its own clock gate, and its
+flops are not reset, as the pair registers were not.
+
+The heads take the place of the pair registers at window issue (after edge
+n+3), so the pipeline keeps its latency of 6 cycles, its bubbles and its
+cycle counts. A tile reads its operands only while its ``win_active`` is 1,
+and an active tile's column head has loaded at the same edge, so every tile
+sees exactly the operands that it saw from its pair register. Under ``hold``
+the heads keep their contents, as the pair registers did.
+
+The heads stand in the north band above their columns, where their trunks
+start. Each head flop is placed by the placement script beside the trunk
+buffer of its bit, in rows of its own over the column, with the head's clock
+gate at the middle of those rows. The walker's operands reach the four heads
+along the band: each bit gets a feed buffer at each head, beside the head's
+flop, and a root buffer halfway between the feed buffers of columns 1 and 2,
+which the walker drives. The root drives those two feed buffers, and each of
+them drives its head's flop and the feed buffer of the outer column beside
+it.
+These nets are kept from repair like the trunks. The trunk code builds a
+trunk for every operand net at the tile pins, whatever the number of columns
+that it reaches. Run r27 built the heads without it, and repair buffered
+their nets instead.
+
+Size
+^^^^
+
+The size is taken from the routed split of run r40 at SS and from the
+partial run's windows (513, one for each primitive), which activate 2.26
+tiles, 1.50 columns and 1.16 pairs each on average. Isolation by pair
+switches 2.32 column trunks for each primitive and isolation by column 1.50,
+so the trunks' power falls to 65%. The heads load 1.50 times for each
+primitive, against 1.16 pair loads. The feed to the heads, about 230 um for
+each bit from the walker across the four heads, switches on every window,
+while the two pair feeds (130 um each) switched only for an active pair.
+Run r27 measured 0.41 mW less in the tiles, whose input pins no longer see
+the other column's operands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit, routed, SS, mW
+     - Partial, r40
+     - Partial, heads
+     - Full, r40
+     - Full, heads
+   * - window registers
+     - 0.74
+     - 0.96
+     - 0.37
+     - 0.75
+   * - column trunk buffers and channel repeaters
+     - 8.30
+     - 5.35
+     - 1.14
+     - 1.14
+   * - feeds from the walker or the pair registers
+     - 1.64
+     - 2.50
+     - 0.22
+     - 0.19
+   * - tiles
+     - 11.30
+     - 10.89
+     - 18.93
+     - 18.93
+   * - rest of the top
+     - 12.93
+     - 12.93
+     - 15.16
+     - 15.16
+   * - total
+     - 34.91 (97.5%)
+     - 32.63 (90.2%)
+     - 35.82
+     - 36.17
+
+The measure saves about 2.3 mW at partial load, or 4.3 pJ of the 66 pJ that
+a partial-load primitive costs, and adds about 0.35 mW at full load. It adds
+1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f), and removes
+the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
+about 2,950 cells and 420 um2 in all. The north band keeps its height, which
+its wires set: a bit's feed crosses any cut of the band at most twice (the
+walker's leg to the root and the root's leg to an inner head), as many times
+as at a pair's axis before. The scan chains of the north band (chains 2 to
+6) take the new flops, about 270 more each.
+
+The broadcast's path loses the pair feed and its branch buffer, about 130 um,
+so it gains setup. The walker's path to a head runs about 230 um through
+the root and two feed buffers, about 215 ps against 895 ps. The enables of
+the four head gates reach up to 110 um further than those of the pair gates.
+The head gates are balanced to the tile flops' arrival like the pair gates,
+and the H-tree to the tile pins does not change.
+
+Acceptance
+^^^^^^^^^^
+
+The heads are first judged on a trial: the release's flow through the clock
+tree stage (``6_cts``) and the global route after it. The trial is accepted
+when the latest tile flop is clocked within 595 ps, the clock tree stage
+adds no more hold buffers than the release's 11,032, and the global route
+overflows by no more than the release's 16 tracks, each on a gcell edge with
+free tracks left. The top is then taken through the release's flow to the
+ECO and its power measured at full, partial and idle load. The measure is kept if the partial-load share falls
+while the routed top meets setup and hold after the ECO with no slew,
+capacitance or fanout violation, at least 90% of flops are gated and every
+flop is on a chain. A bound assertion module checks at every edge that a
+head loads the walker's operands when a tile of its column is active and
+holds its contents otherwise.
+
+Result
+^^^^^^
+
+Runs r55 and r56 measured the heads on the routed top at SS: partial load
+33.37 and 34.80 mW, full load 36.38 and 37.29 mW, a share of 91.7% and 93.3%
+against the release's 97.5%. The two layouts differ only in the band vote of
+the floorplan and its effect on routing and hold repair. The trunks fell to
+5.38 mW at partial load, as sized, the walker's feed took 2.91 mW, 0.41 mW
+more than sized, and the heads 1.07 mW. Run r55 met the trial: latest tile
+flop 526.3 ps on estimated wires (525.7 ps for the release measured the same
+way), 10,100 hold buffers and 2 tracks of overflow. No run closed setup
+after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), so
+the measure is not yet accepted, and its closure stays open.
+
 Repeater sizes
 ~~~~~~~~~~~~~~
 
@@ -1436,140 +1717,6 @@ The measure is kept only if all of the following hold:
   stays within 595 ps;
 * partial-load power at SS falls as a share of full load, with full load
   measured as in run r40.
-
-
-Isolation by tile column
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each tile column gets its own window register, the column head, in place of
-the two pair registers. The head of column c holds the 673 operand bits of
-the broadcast for the four tiles (r, c) and loads at an edge without ``hold``
-when a tile of column c is active (``active`` bits 4r + c). Its outputs drive
-that column's trunk alone, so a window that touches one column leaves the
-trunks of the other three still. Each head has its own clock gate, and its
-flops are not reset, as the pair registers were not.
-
-The heads take the place of the pair registers at window issue (after edge
-n+3), so the pipeline keeps its latency of 6 cycles, its bubbles and its
-cycle counts. A tile reads its operands only while its ``win_active`` is 1,
-and an active tile's column head has loaded at the same edge, so every tile
-sees exactly the operands that it saw from its pair register. Under ``hold``
-the heads keep their contents, as the pair registers did.
-
-The heads stand in the north band above their columns, where their trunks
-start. Each head flop is placed by the placement script beside the trunk
-buffer of its bit, in rows of its own over the column, with the head's clock
-gate at the middle of those rows. The walker's operands reach the four heads
-along the band: each bit gets a feed buffer at each head, beside the head's
-flop, and a root buffer halfway between the feed buffers of columns 1 and 2,
-which the walker drives. The root drives those two feed buffers, and each of
-them drives its head's flop and the feed buffer of the outer column beside
-it.
-These nets are kept from repair like the trunks. The trunk code builds a
-trunk for every operand net at the tile pins, whatever the number of columns
-that it reaches. Run r27 built the heads without it, and repair buffered
-their nets instead.
-
-Size
-^^^^
-
-The size is taken from the routed split of run r40 at SS and from the
-partial run's windows (513, one for each primitive), which activate 2.26
-tiles, 1.50 columns and 1.16 pairs each on average. Isolation by pair
-switches 2.32 column trunks for each primitive and isolation by column 1.50,
-so the trunks' power falls to 65%. The heads load 1.50 times for each
-primitive, against 1.16 pair loads. The feed to the heads, about 230 um for
-each bit from the walker across the four heads, switches on every window,
-while the two pair feeds (130 um each) switched only for an active pair.
-Run r27 measured 0.41 mW less in the tiles, whose input pins no longer see
-the other column's operands.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - Unit, routed, SS, mW
-     - Partial, r40
-     - Partial, heads
-     - Full, r40
-     - Full, heads
-   * - window registers
-     - 0.74
-     - 0.96
-     - 0.37
-     - 0.75
-   * - column trunk buffers and channel repeaters
-     - 8.30
-     - 5.35
-     - 1.14
-     - 1.14
-   * - feeds from the walker or the pair registers
-     - 1.64
-     - 2.50
-     - 0.22
-     - 0.19
-   * - tiles
-     - 11.30
-     - 10.89
-     - 18.93
-     - 18.93
-   * - rest of the top
-     - 12.93
-     - 12.93
-     - 15.16
-     - 15.16
-   * - total
-     - 34.91 (97.5%)
-     - 32.63 (90.2%)
-     - 35.82
-     - 36.17
-
-The measure saves about 2.3 mW at partial load, or 4.3 pJ of the 66 pJ that
-a partial-load primitive costs, and adds about 0.35 mW at full load. It adds
-1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f), and removes
-the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
-about 2,950 cells and 420 um2 in all. The north band keeps its height, which
-its wires set: a bit's feed crosses any cut of the band at most twice (the
-walker's leg to the root and the root's leg to an inner head), as many times
-as at a pair's axis before. The scan chains of the north band (chains 2 to
-6) take the new flops, about 270 more each.
-
-The broadcast's path loses the pair feed and its branch buffer, about 130 um,
-so it gains setup. The walker's path to a head runs about 230 um through
-the root and two feed buffers, about 215 ps against 895 ps. The enables of
-the four head gates reach up to 110 um further than those of the pair gates.
-The head gates are balanced to the tile flops' arrival like the pair gates,
-and the H-tree to the tile pins does not change.
-
-Acceptance
-^^^^^^^^^^
-
-The heads are first judged on a trial: the release's flow through the clock
-tree stage (``6_cts``) and the global route after it. The trial is accepted
-when the latest tile flop is clocked within 595 ps, the clock tree stage
-adds no more hold buffers than the release's 11,032, and the global route
-overflows by no more than the release's 16 tracks, each on a gcell edge with
-free tracks left. The top is then taken through the release's flow to the
-ECO and its power measured at full, partial and idle load. The measure is kept if the partial-load share falls
-while the routed top meets setup and hold after the ECO with no slew,
-capacitance or fanout violation, at least 90% of flops are gated and every
-flop is on a chain. A bound assertion module checks at every edge that a
-head loads the walker's operands when a tile of its column is active and
-holds its contents otherwise.
-
-Result
-^^^^^^
-
-Runs r55 and r56 measured the heads on the routed top at SS: partial load
-33.37 and 34.80 mW, full load 36.38 and 37.29 mW, a share of 91.7% and 93.3%
-against the release's 97.5%. The two layouts differ only in the band vote of
-the floorplan and its effect on routing and hold repair. The trunks fell to
-5.38 mW at partial load, as sized, the walker's feed took 2.91 mW, 0.41 mW
-more than sized, and the heads 1.07 mW. Run r55 met the trial: latest tile
-flop 526.3 ps on estimated wires (525.7 ps for the release measured the same
-way), 10,100 hold buffers and 2 tracks of overflow. No run closed setup
-after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), so
-the measure is not yet accepted, and its closure stays open.
 
 Credit link
 -----------

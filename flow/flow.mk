@@ -29,7 +29,8 @@ define run_stage
 endef
 
 # floorplan
-$(BUILD)/2_1_floorplan.stamp: private SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN TAP_DISTANCE DONT_USE_CELLS
+$(BUILD)/2_1_floorplan.stamp: private SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SITES CORE_ROWS \
+    TAP_DISTANCE DONT_USE_CELLS
 $(BUILD)/2_1_floorplan.stamp: flow/tile/floorplan.tcl $(LOADER) $(BUILD)/1_synth.v
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
 	$(call run_stage,2_1_floorplan,flow/tile/floorplan.tcl)
@@ -46,7 +47,7 @@ $(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.stamp
 
 # pins
 $(BUILD)/2_4_pins.stamp: private SETTINGS = IO_PLACER_V IO_PLACER_H
-$(BUILD)/2_4_pins.stamp: flow/tile/pins.tcl $(LOADER) $(BUILD)/2_3_pdn.odb
+$(BUILD)/2_4_pins.stamp: flow/tile/pins.tcl flow/tile/pin_places.tcl $(LOADER) $(BUILD)/2_3_pdn.odb
 $(BUILD)/2_4_pins.odb: $(BUILD)/2_4_pins.stamp
 	$(call run_stage,2_4_pins,flow/tile/pins.tcl)
 

@@ -66,3 +66,12 @@ r53,2026-12-22,rast_top,routed,6.9,0,2.5,93,0,74609,10699.7,broadcast and band-c
 r53s2,2026-12-22,rast_top,routed,-5.7,-15.9,-4.4,14,0,74702,10863.2,placement draw with seed 2 of the configuration of r53 taken through the ECO: misses in the walker (setup) and at the link register (hold) on paths without sized cells; the release's ECO not run on this draw
 r53s3,2026-12-22,rast_top,routed,-20.1,-20.1,1.7,15,0,74167,10713.2,placement draw with seed 3 of the configuration of r53: a window path behind a BUFx5 trunk buffer misses setup and one trunk input misses slew (323.2 ps); the release's ECO on the same routed database gives +2.5 ps setup and +6.8 ps hold
 r54,2026-12-22,rast_top,routed,6.2,0,3.8,62,0,74609,10939.3,as r53 with the trunk buffers kept at BUFx12f (commit ced55b7): three trunk inputs over the slew limit (361.1 ps) at the far end of branch nets; not kept
+r45t,2026-12-22,rast_tile,routed,23.1,0,5.2,0,0,11868,1918.9,tile stage registers (commit 4ab4311): copies of the steps only when overtaken and narrow stage-3 sums; outline grew to 59.35 x 59.40 um; whole sign-off FAIL: hold -0.9 ps at scan_in[0] with the sign-off's derate; the bound check did not build for the mutants; recorded figures
+r45,2026-12-22,rast_top,floorplan,,,,,,,,top with the tile of r45t: stopped in its tile stage with a channel of 12.024 um against 12 um
+r46t,2026-12-22,rast_tile,routed,23.1,0,13.9,0,0,11868,,the ECO repairs hold below the flow's margin (commit 2bd75c0); superseded by r47t
+r47t,2026-12-22,rast_tile,signed off,25.7,0,11.3,0,0,11361,1851.4,edge sums of stage 2 at 30 bits with a sign and range flag (commit d81a569); whole sign-off: SIGNOFF PASS; die 3423.3 um2 (58.43 x 58.59 um); 30 of 30 mutants caught with the tile's own bench
+r47,2026-12-22,rast_top,routed,-163.2,,-17.0,,,,,top with the tile of r47t and the smaller outline: routed figures before the ECO against -36.4 ps and +0.9 ps for the release; stopped in the ECO
+r48t,2026-12-22,rast_tile,routed,11.4,0,11.0,0,0,11361,,core held at the release's 1044 sites by 209 rows (commit 0199c0f); pins placed by the pin placer
+r48,2026-12-22,rast_top,routed,-50.5,-1201.7,-1.1,,0,,,top with the tile of r48t: -160.6 ps before the ECO; failing paths in the cull and skid gate enables and the packer's credit counters; full 35.65 mW; partial 34.17 mW (95.8%); idle 2.52 mW (7.1%); tiles 7.82 pJ a partial-load window against 8.57
+r49t,2026-12-22,rast_tile,routed,20.6,0,11.5,0,0,11361,1858.4,every pin at its place in the release's tile (commits 608c430 and 5a9640b); sign-off with the layout groups and the function groups (--only): every item passed; die 3493.2 um2; tile (0,0) alone partial 0.554 mW against 0.612
+r49,2026-12-22,rast_top,routed,-44.4,-953.7,2.2,1,0,72997,,top with the tile of r49t: -127.4 ps before the ECO; failing paths in the packer's credit counters and the walker's lower rows; insertion 429.5 ps; full 35.35 mW; partial 33.96 mW (96.1%); idle 2.48 mW (7.0%)

@@ -66,6 +66,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# the tile alone against a full-width model of the release's stages, with operands at the narrow sums' limits
+[[extra_bench]]
+top = "rast_tile_stage_tb"
+files = ["tb/rast_tile_stage_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
