@@ -192,8 +192,9 @@ puts "column heads: [llength $heads] cells in $head_rows rows, [dict size $head_
 # The walker's operands reach the heads along the band. Each bit gets a feed buffer beside its head flop in every
 # column and a root between the two inner columns, which the walker's net drives. The root drives the inner feed
 # buffers, and each of these drives its own head and the outer column's feed buffer beside it, so that no span is
-# longer than a column pitch.
-set feed_master [$db findMaster BUFx4f_ASAP7_75t_R]
+# longer than a column pitch. With BUFx4f the inner buffers left up to 358 ps of slew at the outer ones after the
+# ECO's reroute in a placement draw (run r74), so every feed buffer is a BUFx6f.
+set feed_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set tap_base [expr {$head_base + $head_rows + 1}]
 set tap_rows [expr {int(ceil(1.3 * $operands * [$feed_master getWidth] / ($tile_width * $dbu)))}]
 set root_base [expr {$tap_base + $tap_rows + 1}]
