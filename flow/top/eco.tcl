@@ -100,9 +100,9 @@ foreach inst $repeaters {
 puts "repeater sizes: $resized of [llength $repeaters] changed; $sizes"
 
 # The resized cells have pins of other shapes, so the repair's reroute also runs where nothing else is to be done.
-# A second round repairs on the extracted wires of the first reroute, which can move a path past the margins
+# Further rounds repair on the extracted wires of the last reroute, which can move a path past the margins
 # below: a packer slot's data ended at -36.8 ps after one round in a placement draw (run r70).
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     puts "eco: round $round"
     if {[violations] || $resized > 0} {
         remove_fillers
