@@ -11,7 +11,15 @@ register, the window inputs' minimum delay) were reviewed the same way, which
 added A1 to A4. After the first full pass, the plan's changes for closure
 were reviewed once more, which added B1 to B5, and the specification's
 partial-load measures were reviewed by a reviewer who had only the
-requirements and the specification, which added P1 to P7. Every fix below is
+requirements and the specification, which added P1 to P7. After release
+1.0, the plan for partial-load power was reviewed, which added C1 to C6,
+and each partial-load measure was reviewed the same way by a reviewer who
+had no part in it, which added D rows for the tile's stage registers, E1 for
+the repeater sizes, F1 for the column heads and G1 to G3 for the front-end
+slots. Every fix below is part of the Specification, and the last column
+names the testbench run, or the record in runs/, that covers it.
+requirements and the specification, which added P1 to P7. The tile measure of
+the partial-load work was reviewed the same way, which added D1 to D3. Every fix below is
 part of the Specification, and the last column names the testbench run, or
 the record in runs/, that covers it.
 
@@ -353,3 +361,148 @@ the record in runs/, that covers it.
        their heights from the derated tracks of all three, and the top's
        global route with tile abstracts confirms them.
      - run r37, global route
+   * - C1
+     - The edge test per quad at window issue was sized on a box that
+       reaches about twice the tiles a primitive touches. The partial run
+       counts 1,160 active tile windows, 134 of them uncovered (2.26
+       activations per primitive against 2.00 covered), so the test saves at
+       most about 1.2 mW and its own 6,000 cells cost about 0.8 mW.
+     - serious
+     - Ranked last and not built: its net gain of about 0.4 mW is smaller
+       than the 1.4 mW that one RTL moved between two layouts (runs r55 and
+       r56).
+     - run r41, activation count
+   * - C2
+     - The plan's figure for the measures together did not recompute; on the
+       routed basis the front end, the edge test and column isolation left
+       partial load at about 66% to 70% of full load.
+     - serious
+     - The specification's Power section gives each unit's share of the
+       30.6 pJ that a primitive may cost, from the routed split of run r40,
+       and every measure is sized against it.
+     - runs r41 and r65, split by unit
+   * - C3
+     - The tile measure of the plan saves nothing once the input register is
+       gated, and the tile's own pixel test was measured at -0.02 mW (run
+       r29); the tiles take about 20 of the 30 pJ.
+     - serious
+     - The tile's split by stage came first, and the measure follows from it
+       (stage-2 copies only when overtaken, sums as wide as their use).
+     - runs r45 to r49 and r68, tile split and sign-off items
+   * - C4
+     - The edge test in the issue stage is a 42-bit add, a sign, an AND over
+       three edges and an OR over four tiles, then about 100 um to the
+       column heads, beyond the setup slack that the walker leaves, and a
+       new stage would make the latency 7.
+     - serious
+     - Not built, with the edge test (row C1).
+     - none; the measure was not built
+   * - C5
+     - The held testbench cannot show that the front-end copy keeps the
+       schedule, since only runs without degenerate primitives check it.
+     - serious
+     - Directed streams for the cases of rows P1 and P2 in a new bench,
+       checked every cycle against the ideal schedule with credits never
+       short, passed on the released RTL and then on the front-end slots.
+     - the schedule bench's p1 and p2 streams (``make bench-schedule``)
+   * - C6
+     - The claim that the tiles and the packer alone exceed 45% came from the
+       first split.
+     - minor
+     - Restated from the routed split of run r40: the tiles, the packer with
+       its sideband, the lane registers and the record repeaters take 39.3%
+       of full load at partial load.
+     - run r41, split by unit
+   * - E1
+     - The sizing rule holds only flat setup slack, so the top's part of a
+       tile path can pass the tile's input budget of 0.40 ns (``win_*``,
+       ``win_active``) or its output budget of 0.55 ns (``quad_data``):
+       a ``win_e0`` bit to tile (3,3) through the branch, the trunk buffer
+       and three channel repeaters, all small, can take well over 400 ps
+       while its flat slack stays large.
+     - serious
+     - No budget bound was added, because no size meets it. With BUFx12f
+       throughout, the top's part already reached 678 ps and passed 400 ps
+       at 4,592 of 10,784 window pins in run r40. The paths hold because
+       the tile's timing view asks a window input only about 30 ps before
+       the clock at its clock pin. The Port budgets section now states
+       this, and that a tile change lengthening its input path is timed
+       with the top through its new views before the top uses them. Record
+       repeaters keep their size, so ``quad_data`` is unchanged. The rule's
+       slack bound was raised to 150 ps for the reroute (run r51).
+     - run r53: setup at the tile pins in the ECO's figures, the flat
+       timing check, the top's part measured at every window pin
+   * - G1
+     - The front-end slots were sized on the placed top of runs r27 and r28
+       and applied to the routed top of run r40, whose front end draws
+       1.55 mW at partial load, not 2.86 mW. One 672-bit write of about
+       1.3 pJ stays with each primitive, so the front end can save at most
+       about 0.9 mW and, with the walker's 0.4 mW, the measure about
+       1.3 mW, which leaves partial load at 94% of full load or more, not
+       92.8%.
+     - serious
+     - The size on paper is restated from the routed split of run r40, and
+       the measure is judged on the routed top against a baseline built by
+       the same flow.
+     - runs r62 and r63, split by unit
+   * - G2
+     - The acceptance asked that ``tri_valid`` reach only the slots' gate
+       enables through one gate. No correct design passes that, because a
+       take must also set the link position's valid flag, the occupancy,
+       the write select and the next ``tri_ready``, as ``tri_ready`` did in
+       the release.
+     - minor
+     - The one-gate rule holds for the slot gate enables, and ``tri_valid``
+       may also reach the flow control registers, with positive slack
+       against the 380 ps budget.
+     - runs r62 and r63, endpoints and slack of the ``tri_*`` paths
+   * - G3
+     - The measure named the streams of rows P1 and P2, which the
+       specification did not define, so its first acceptance item could not
+       be checked from the specification.
+     - minor
+     - The subsection states both streams and the rule that each must meet.
+     - the schedule bench's p1 and p2 streams, on the release and on the
+       measure
+   * - F1
+     - The acceptance of the column heads named a placed trial as row B1,
+       which the specification does not hold, so the stage and run on which
+       the insertion, hold-buffer and overflow limits are measured were not
+       defined.
+     - minor
+     - The trial is named as the release's flow through the clock tree
+       stage and the global route after it.
+     - runs r55 and r56 (trial figures in their record)
+   * - D1
+     - The edge test of the tile measure was read as E at the quad's origin
+       plus up to 2a + 2b at stage 3, which reaches 2^25. For the primitive
+       (32768, 0), (0, 32768), (1, 1) at pixel (16383, 16383), E is 2^25 at
+       the origin with a_0 = b_0 = -2^23, and a range test at 2^25 would
+       make the pixel inner.
+     - serious
+     - No fault in the design: stage 2 holds E at the first pixel's
+       maximizing corner and, less one, at its minimizing corner, so stage
+       3 adds only 0, a, b or a + b, at most 2^24 in magnitude. In the case
+       above the minimizing sum of pixel 3 is -1 and the pixel is not inner.
+       The specification now names the corners that stage 2 holds.
+     - the tile bench (rast_tile_stage_tb), with E on every limit of the
+       narrow sums and steps of -2^23; it fails on a range test one bit
+       short
+   * - D2
+     - The paper gain left out that stage 3 now reads the input register:
+       its sums switch when the input register loads a new window and again
+       when stage 2 loads the base, where the release switched them once.
+     - serious
+     - Confirmed and measured. On the routed top the third stage rose by
+       0.47 pJ a partial-load window, against 1.05 pJ less in the copies and
+       the quad base. The tile alone with the narrow sums but without the
+       copies drew 0.608 mW at partial load against 0.563 mW with both, so
+       the copies are kept. The size on paper now counts the second switching.
+     - runs r48 and r49, with the tile alone with and without the copies
+   * - D3
+     - The tile target of about 4.3 pJ did not follow from the budget. The
+       tiles' 11.0 pJ a primitive is 4.86 pJ a window gross, or about 3.9 pJ
+       net of idle, the measure's own units.
+     - minor
+     - The target is derived from the budget in the table's units.
+     - the split by stage in runs/

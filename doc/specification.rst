@@ -27,17 +27,17 @@ Units
    * - Unit
      - Place
      - Contents
-   * - link register, skid
+   * - slots, link position, skid
      - north band
-     - The link register takes ``tri_data`` at every edge where ``tri_valid``
-       and ``tri_ready`` are both 1. The two-entry skid is written only when
-       the cull register cannot take the primitive, so at partial load
-       primitives pass through one register. ``tri_ready`` is registered.
+     - Three 672-bit slots. A primitive is written once, into a free slot,
+       at the edge where ``tri_valid`` and ``tri_ready`` are both 1. The link
+       position and the two-entry skid hold slot numbers in arrival order.
+       ``tri_ready`` is registered.
    * - cull, cull register C
      - north band
-     - The edge sum and the box check are made on each primitive on its way
-       into C. A degenerate primitive is counted in ``CULLED`` and never
-       enters C.
+     - The edge sum and the box check are made on each slot's contents. C
+       holds the number of the slot that the walker reads. A degenerate
+       primitive is counted in ``CULLED`` and never enters C.
    * - walker
      - north band
      - Holds the current primitive and steps from window to window by adding
@@ -45,9 +45,9 @@ Units
        the start of the window row.
    * - window registers
      - north band
-     - One copy of the broadcast operands for each tile pair, loaded only when
-       a tile of that pair is active, and one ``win_active`` flop for each
-       tile.
+     - One copy of the broadcast operands for each tile column (its head),
+       loaded only when a tile of that column is active, and one
+       ``win_active`` flop for each tile.
    * - sideband
      - bands
      - The window position and the tag, four stages held by ``hold`` like the
@@ -95,10 +95,10 @@ and credits available. A primitive is taken at edge n.
      - Where the primitive or its first window is
      - Cycle
    * - n
-     - link register
+     - its slot, at the link position
      -
    * - n+1
-     - cull register C
+     - its slot, at C
      -
    * - n+2
      - walker, as its current window
@@ -490,16 +490,16 @@ no band flop's scan input reaches a register or an output either.
      - 5,636
    * - 2 to 5
      - ``clk``
-     - 856, chain 4 857 (north band)
+     - 1,125, chains 3 and 5 1,126 (north band)
      - 5 each (tile rows 0 to 2)
      - 6
-     - 5,846, chain 4 5,847
+     - 6,115, chains 3 and 5 6,116
    * - 6
      - ``clk``
-     - 1,855 (north band, east end)
+     - 2,124 (north band, east end)
      - 4 (tiles (0,2), (0,3))
      - 5
-     - 5,847
+     - 6,116
    * - 7
      - ``apb_pclk``
      - 57 (APB block)
@@ -507,10 +507,9 @@ no band flop's scan input reaches a register or an output either.
      - 0
      - 57
 
-A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
-lengths are those of the stitching of run r40. ``make check-scan-rast_top``
-last traced and shifted the chains on run r25, whose chains held the same
-40,561 flops with one band flop in chain 1 instead of chain 4.
+A full load or unload takes 6,116 shift cycles, 61.2 us at 10 ns. The
+lengths are those of the stitching of run r56, whose 41,907 flops ``make
+check-scan-rast_top`` traced and shifted through every chain.
 
 Floorplan
 ---------
@@ -547,9 +546,12 @@ Tile
 The plan sized the tile for 22,000 cells at 0.155 um2 a cell and 58%
 utilization, which gave a core of 76.95 um square and an outline of 79.65 um.
 The first synthesis gave about half that (10,563 cells), and the tile's own
-flow sizes its core from its cell area at 58% utilization, so the tile is
+flow sized its core from its cell area at 58% utilization, so the tile is
 59.076 x 59.13 um (the layout of run r18, signed off again in run r26 and
-used by run r40).
+used by run r40). Since the tile stage measure the core is held at that
+outline (1,044 sites by 209 rows) and every pin at its place of release 1.0,
+because a new outline or new pin places moved the top's placement far from
+its closure (runs r47 and r48).
 
 The tile's pins are placed by the direction of their wires:
 
@@ -615,9 +617,10 @@ the 673 bits of a column's trunks.
        21.3 um, rounded up to whole steps of 0.432 um.
    * - north band
      - 46.98 um
-     - 2 x 673 = 1,346 wires across a pair's axis (the two trunks' feeds
-       and the walker's feed to the pair register) at 60% use of the
-       horizontal tracks, rounded up to whole rows. The band's cells
+     - 2 x 673 = 1,346 wires across any cut (a bit's feed crosses it at
+       most twice, the walker's leg to its root and the root's leg to an
+       inner column head) at 60% use of the horizontal tracks, rounded up
+       to whole rows. The band's cells
        (15,020, 2,378 um2) need only 15 um at 50% utilization.
    * - south band
      - 51.30 um
@@ -645,12 +648,17 @@ and stand there, because from the north band their increments crossed the die
 in one cycle (run r23). Each band's reset register is assigned to its own
 band. Left to follow its loads, the north band's register was placed in the
 south band, and its resets ran up and down the die (run r32). Unnamed logic
-joins the band of the cells it is wired to.
+whose outputs reach registers and ports of one band only joins that band, so
+that a path crosses the die at most once, at its start. The rest joins the
+band of the cells and ports it is wired to, a port counting for the band at
+its edge. With that vote alone, the gates of an OR over both bands' flags
+alternated between the bands, and their paths crossed the die three times
+(run r60).
 
-Each pair's window register feeds one trunk over each of the pair's two tile
-columns. A single copy would need every bit to cross the pair channel in
-every row channel, because the mirrored columns place a bit's two pins on
-opposite sides of the channel. Because the trunks fill M7 over the tiles, the
+Each column head feeds one trunk over its column. A single copy for a pair
+of columns would need every bit to cross the pair channel in every row
+channel, because the mirrored columns place a bit's two pins on opposite
+sides of the channel. Because the trunks fill M7 over the tiles, the
 records (``quad_data``) of rows 0 and 1 leave sideways in the row channel
 below the tile. The outer columns send them to their strip. An inner column
 sends the bits of the two thirds of its edge nearer its pair channel into the
@@ -720,7 +728,10 @@ the smallest buffers at up to 2.7 ps/um (run r25) or were buffered across the
 die and back (runs r34 and r35). The nets between hand-placed cells are kept
 from repair, and only hold repair opens them, in the clock tree stage and
 in the ECO. Run r40 placed 21,574 such cells, and legalizing moved none
-further than 2.59 um.
+further than 2.59 um. The cells are placed at the sizes in the table, which
+fix their footprints. The ECO stage then gives each repeater of the
+broadcast and the band crossings the smallest size that its wire and load
+allow (see Repeater sizes), from BUFx2 to BUFx12f.
 
 .. list-table::
    :header-rows: 1
@@ -731,21 +742,30 @@ further than 2.59 um.
      - Cell
      - Run r40
    * - column trunks
-     - For every operand bit of a pair register, a trunk buffer at the foot
-       of the north band over each column's pins, in rows of its own, and a
+     - For every operand bit of a column head, a trunk buffer at the foot
+       of the north band over the column's pins, in rows of its own, and a
        repeater in every row channel that the trunk crosses, right above the
        next row's pins. No span is longer than a tile and a channel
        (71.0 um), which the dense trunks load with about 28 fF (run r30).
      - BUFx12f
      - 2,692 trunks in 15 rows, 8,076 channel repeaters
-   * - band feeds
-     - After global placement, each feed from a pair register gets a branch
-       buffer in the register's row, at the register's x if that lies
-       between the bit's two trunk buffers and otherwise at the nearer one,
-       and a repeater every 60 um on the way there.
+   * - column heads
+     - Each head flop over its trunk buffer, in rows of its own above the
+       band crossings, with the head's clock gate in the middle of them.
+     - SDFHx1
+     - 2,692 flops in 20 rows, 4 gates (run r55)
+   * - walker feeds
+     - For every operand bit, a root between the two inner heads, which the
+       walker drives, and a feed buffer beside the head flop in each column.
+       The root drives the inner feed buffers, and each of these its head
+       and the outer column's feed buffer.
+     - BUFx4f
+     - 673 roots, 2,692 feed buffers in 7 rows (run r55)
+   * - enable feeds
+     - After global placement, each ``win_active`` flop's way to its trunk
+       buffer gets a repeater every 60 um.
      - BUFx12f
-     - 1,362 feeds (1,346 operand and 16 enable bits), 1,362 branch buffers,
-       417 repeaters
+     - 16 feeds, no repeater (run r55)
    * - ``win_active``
      - The same chain as a trunk, with a buffer at the band's foot over the
        tile's column and a repeater in each row channel on the way down.
@@ -876,7 +896,8 @@ Routing and ECO
 Signals route on M2 to M7 and clocks on M4 to M7, with the derates given
 above. The ECO stage reads the routed database with its extraction and then
 the constraints, so that the port budgets count from registers found on
-loaded nets, as in sign-off. It repairs slew, capacitance and fanout only
+loaded nets, as in sign-off. It first sizes the repeaters of the broadcast
+and the band crossings (see Repeater sizes). It then repairs slew, capacitance and fanout only
 where a limit is broken, because on routed nets that repair also buffers long
 wires and wires over the tiles, and its reroute then did not converge (runs
 r36 and r37). Setup is repaired with a margin of 12 ps by sizing and buffering
@@ -946,9 +967,9 @@ data with tiles are balanced to that arrival, a budget is the time that the
 top's own part of the path may take. The estimates below assume, at SS, about
 45 ps per 100 um of repeated wire on M4 to M7 (M7 has 12.5 ohm and 0.15 fF
 per um in the kit), 50 ps clock to output, 20 ps flop setup, 30 ps clock-gate
-setup and 5% OCV. As built, the window operands and ``win_active`` reach the
-tiles through the band feed's repeaters and branch buffer, the column's trunk
-buffer and up to three channel repeaters (see Repeaters), and the routed
+setup and 5% OCV. As built, the window operands reach the tiles from the
+column head through its trunk buffer and up to three channel repeaters, and
+``win_active`` through the enable feed as well (see Repeaters). The routed
 figures of run r40 are given under Routing and ECO.
 
 .. list-table::
@@ -996,6 +1017,17 @@ the buffers to the gates and the AND with each stage's valid. An output
 leaves the record register through a pin driver, about 80 ps, against 943 -
 550 - 28 = 365 ps.
 
+As routed, the top's part to the window pins is longer than the estimate
+above. Counted from the mark of 478.1 ps, it reached 678 ps in run r40 and
+passed 400 ps at 4,592 of the 10,784 window pins, and with the repeaters
+sized it reached 704 ps at 6,905 pins (run r53). These paths still meet
+timing, because the tile's timing view asks a window input to arrive only
+about 30 ps before the clock reaches the tile's clock pin: the input path
+inside the tile is shorter than the tile's clock insertion. The 0.40 ns
+budget therefore does not bind the top. A tile change that lengthens its
+input path must be timed with the top through its new views, at the top and
+flat, before the top uses them.
+
 The minimum delay of the window inputs is 25 ps in both modes, the fast
 clock-to-output of the north band's window registers, which clock with the
 tile flops in functional and shift mode alike. Without it the tile's hold
@@ -1016,13 +1048,14 @@ window, covered or not. At least 90% of the flops are behind
 gates. With no primitives the walker, the bands' data registers and the
 tiles are gated off, so idle power is the clock trunk and leakage.
 
-Operand isolation sits on the broadcast. Each pair's window register loads
-only when a tile of that pair is active, so the other pair's bus, which runs
-the height of the array, stays still. Each tile's input register loads only
+Operand isolation sits on the broadcast. Each column head loads only when a
+tile of its column is active, so the trunks of the other columns, which run
+the height of the array, stay still. Each tile's input register loads only
 when its quad is in the box (``win_active``), and every operand input of the
 tile is forced to zero while ``win_active`` is low, so that the tiles of an
-active pair that take no window see no toggles behind their input pins. The
-skid is written only on a stall.
+active column that take no window see no toggles behind their input pins. A
+primitive is written once, into a slot, and the walker's row-start
+registers load only for a box of more than one window row.
 
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
 leakage counts in idle. Only the top's routed ECO may choose SLVT cells, in
@@ -1118,6 +1151,572 @@ alone costs 4.9 pJ in the same 1.90 ns, so about 20 pJ is left for the units
 that switch with each fresh primitive, against 57 pJ today. A measure that
 also lowers full-load power raises every ratio, so full load is measured the
 same way after each measure.
+
+Partial-load measures
+---------------------
+
+Tile stage registers
+~~~~~~~~~~~~~~~~~~~~
+
+On the routed top of the release a tile spends 4.24 pJ on a window at full
+load and 8.57 pJ at partial load. The figures are the sixteen tiles' power
+less their idle power (1.10 mW), over the windows that they take (an edge
+with ``win_active`` and without ``hold``): 4,240 windows in the full run and
+1,160 in the partial run, of which 1,026 are covered. Cells are grouped by
+the stage whose registers they feed, and clock-tree cells and gates form
+their own group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Tile stage, SS
+     - Full, mW
+     - Partial, mW
+     - Full, pJ
+     - Partial, pJ
+   * - input register and isolation
+     - 3.41
+     - 3.25
+     - 0.75
+     - 2.52
+   * - stage-2 copies of the steps and clamp range
+     - 1.58
+     - 0.99
+     - 0.37
+     - 0.80
+   * - quad base (stage 2)
+     - 3.98
+     - 2.75
+     - 0.87
+     - 2.04
+   * - third stage
+     - 3.11
+     - 1.82
+     - 0.71
+     - 1.43
+   * - rounding and clamping
+     - 0.75
+     - 0.43
+     - 0.17
+     - 0.31
+   * - record
+     - 1.98
+     - 0.55
+     - 0.47
+     - 0.45
+   * - clock tree and gates
+     - 4.05
+     - 1.42
+     - 0.90
+     - 0.98
+   * - valid flags and scan
+     - 0.07
+     - 0.09
+     - 0.01
+     - 0.05
+   * - sixteen tiles
+     - 18.93
+     - 11.30
+     - 4.24
+     - 8.57
+
+The flops take most of a window's energy. At full load a tile's windows
+belong to one primitive and differ only in E and the plane bases, so the
+registers mostly pay for their clock pins. At partial load every window is a
+fresh primitive, and about half of the 673 input bits, the 787 quad base bits
+and their sums change. The input stage also pays for broadcast toggles that
+reach its port buffers and isolation gates while the tile is idle.
+
+The tiles' share of the partial-load budget, 11.0 pJ a primitive at 2.24
+windows a primitive, is 4.86 pJ a window, or about 3.9 pJ net of idle in the
+units of the table.
+
+The measure changes two things in the tile.
+
+1. Primitive fields are copied into stage 2 only when they are overtaken.
+   The step coefficients (a_k, b_k, the plane steps) and zmin and zmax are
+   the same for every window of a primitive. Stage 3 reads them from the
+   input register, except when a new window entered the input register at
+   the edge where the older window moved to stage 2. Only then are the
+   fields copied into stage-2 registers, which have their own clock gate,
+   enabled by the stage-1 valid flag AND ``win_active`` AND NOT ``hold``. A
+   select flag, loaded with stage 2, tells stage 3 which copy holds its
+   window. This covers 384 of the 787 stage-2 flops. Because stage 3 reads
+   the input register, its sums switch when a new window enters stage 1
+   and again when its base enters stage 2, where the release switched them
+   once.
+2. Sums are as wide as their use. Stage 2 holds E at the first pixel's
+   maximizing corner and, less one, at its minimizing corner, so stage 3
+   adds 0, a_k, b_k or a_k + b_k, at most 2^24 in magnitude. The quad offset
+   and the corner add less than 2^27, so a window E of 2^28 or more in
+   magnitude keeps its sign at every corner of the quad. Stage 2 therefore
+   adds only the low 30 bits of E and keeps E's sign and a flag for that
+   case (62 flops an edge in place of 84). Stage 3 takes the sign from a
+   27-bit sum of the low 26 bits when bits 29 to 25 of the stage-2 sum
+   agree, and from the stage-2 sum otherwise. A plane base holds at most
+   2^48 in magnitude, and stage 3 adds at most 2^32 to it. A base of
+   2^(L-1) or more in magnitude gives a negative or clamped result at all
+   four pixels, with L = 38 for depth and 34 for a barycentric. Stage 2
+   keeps the base's low L bits, its sign and an out-of-range flag (40 and
+   36 flops in place of 49).
+
+Both changes leave every record bit and ``quad_early`` as they were: the
+narrow sums are exact wherever their result is used, and a clamped pixel
+takes zmin or zmax (zmax where zmin > zmax), 0 or 0x8000 whatever its low
+bits hold. No stage is added or removed and every valid flag and gate enable
+of the release stays, so the latency of 6 cycles, the absence of bubbles and
+every cycle count are unchanged. A window now loads about 1,500 flops in
+place of 2,000 when it is not overtaken.
+
+The tile keeps the core of release 1.0 (1,044 sites by 209 rows) and the
+place of every pin, so that the top's array, channels and record routes stay
+as they were signed off. Its cell area falls by about 2%, and placed
+utilization is 57.4%.
+
+Size on paper, from the table above: not loading the copies saves about 0.7
+pJ a partial-load window, and the narrower stage-2 sums and registers about
+0.3 pJ. The second switching of the third-stage sums costs up to the third
+stage's own 1.4 pJ, less what the narrower sums save there, and the 384
+selects about 0.1 pJ. The gain therefore lies between a few tenths of a pJ
+and about 0.9 pJ, and was decided by measurement. At full load every window
+is overtaken, so only the narrower sums count. On the routed top of run r49
+the tiles' partial-load window fell from 8.57 to 7.75 pJ and the full-load
+window from 4.24 to 4.09 pJ.
+
+The measure is accepted when the tile and top testbenches pass with the
+release's cycle counts, the tile passes sign-off within its outline goal of
+3,700 um2, and the routed top with the new tile lowers partial-load power
+with every other target still met. A bench of its own,
+``rast_tile_stage_tb``, drives the tile alone with operands on every limit
+of the narrow sums, overtaken and isolated windows and ``hold``, and checks
+every record and ``quad_early`` against a full-width model of the release's
+stages. It is listed as an extra bench of the tile's sign-off, for coverage
+and mutants.
+
+The tile target is not within reach of an exact tile. A fresh window still
+loads its 673 input bits and switches its stage-2 sums over their width, and
+the rest of the excess over full load is in the input port buffers and
+isolation gates, which the broadcast toggles, and goes with the column
+isolation of the top.
+
+Isolation by tile column
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile column gets its own window register, the column head, in place of
+the two pair registers. The head of column c holds the 673 operand bits of
+the broadcast for the four tiles (r, c) and loads at an edge without ``hold``
+when a tile of column c is active (``active`` bits 4r + c). Its outputs drive
+that column's trunk alone, so a window that touches one column leaves the
+trunks of the other three still. Each head has its own clock gate, and its
+flops are not reset, as the pair registers were not.
+
+The heads take the place of the pair registers at window issue (after edge
+n+3), so the pipeline keeps its latency of 6 cycles, its bubbles and its
+cycle counts. A tile reads its operands only while its ``win_active`` is 1,
+and an active tile's column head has loaded at the same edge, so every tile
+sees exactly the operands that it saw from its pair register. Under ``hold``
+the heads keep their contents, as the pair registers did.
+
+The heads stand in the north band above their columns, where their trunks
+start. Each head flop is placed by the placement script beside the trunk
+buffer of its bit, in rows of its own over the column, with the head's clock
+gate at the middle of those rows. The walker's operands reach the four heads
+along the band: each bit gets a feed buffer at each head, beside the head's
+flop, and a root buffer halfway between the feed buffers of columns 1 and 2,
+which the walker drives. The root drives those two feed buffers, and each of
+them drives its head's flop and the feed buffer of the outer column beside
+it.
+These nets are kept from repair like the trunks. The trunk code builds a
+trunk for every operand net at the tile pins, whatever the number of columns
+that it reaches. Run r27 built the heads without it, and repair buffered
+their nets instead.
+
+Size
+^^^^
+
+The size is taken from the routed split of run r40 at SS and from the
+partial run's windows (513, one for each primitive), which activate 2.26
+tiles, 1.50 columns and 1.16 pairs each on average. Isolation by pair
+switches 2.32 column trunks for each primitive and isolation by column 1.50,
+so the trunks' power falls to 65%. The heads load 1.50 times for each
+primitive, against 1.16 pair loads. The feed to the heads, about 230 um for
+each bit from the walker across the four heads, switches on every window,
+while the two pair feeds (130 um each) switched only for an active pair.
+Run r27 measured 0.41 mW less in the tiles, whose input pins no longer see
+the other column's operands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit, routed, SS, mW
+     - Partial, r40
+     - Partial, heads
+     - Full, r40
+     - Full, heads
+   * - window registers
+     - 0.74
+     - 0.96
+     - 0.37
+     - 0.75
+   * - column trunk buffers and channel repeaters
+     - 8.30
+     - 5.35
+     - 1.14
+     - 1.14
+   * - feeds from the walker or the pair registers
+     - 1.64
+     - 2.50
+     - 0.22
+     - 0.19
+   * - tiles
+     - 11.30
+     - 10.89
+     - 18.93
+     - 18.93
+   * - rest of the top
+     - 12.93
+     - 12.93
+     - 15.16
+     - 15.16
+   * - total
+     - 34.91 (97.5%)
+     - 32.63 (90.2%)
+     - 35.82
+     - 36.17
+
+The measure saves about 2.3 mW at partial load, or 4.3 pJ of the 66 pJ that
+a partial-load primitive costs, and adds about 0.35 mW at full load. It adds
+1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f), and removes
+the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
+about 2,950 cells and 420 um2 in all. The north band keeps its height, which
+its wires set: a bit's feed crosses any cut of the band at most twice (the
+walker's leg to the root and the root's leg to an inner head), as many times
+as at a pair's axis before. The scan chains of the north band (chains 2 to
+6) take the new flops, about 270 more each.
+
+The broadcast's path loses the pair feed and its branch buffer, about 130 um,
+so it gains setup. The walker's path to a head runs about 230 um through
+the root and two feed buffers, about 215 ps against 895 ps. The enables of
+the four head gates reach up to 110 um further than those of the pair gates.
+The head gates are balanced to the tile flops' arrival like the pair gates,
+and the H-tree to the tile pins does not change.
+
+Acceptance
+^^^^^^^^^^
+
+The heads are first judged on a trial: the release's flow through the clock
+tree stage (``6_cts``) and the global route after it. The trial is accepted
+when the latest tile flop is clocked within 595 ps, the clock tree stage
+adds no more hold buffers than the release's 11,032, and the global route
+overflows by no more than the release's 16 tracks, each on a gcell edge with
+free tracks left. The top is then taken through the release's flow to the
+ECO and its power measured at full, partial and idle load. The measure is kept if the partial-load share falls
+while the routed top meets setup and hold after the ECO with no slew,
+capacitance or fanout violation, at least 90% of flops are gated and every
+flop is on a chain. A bound assertion module checks at every edge that a
+head loads the walker's operands when a tile of its column is active and
+holds its contents otherwise.
+
+Result
+^^^^^^
+
+Runs r55 and r56 measured the heads on the routed top at SS: partial load
+33.37 and 34.80 mW, full load 36.38 and 37.29 mW, a share of 91.7% and 93.3%
+against the release's 97.5%. The two layouts differ only in the band vote of
+the floorplan and its effect on routing and hold repair. The trunks fell to
+5.38 mW at partial load, as sized, the walker's feed took 2.91 mW, 0.41 mW
+more than sized, and the heads 1.07 mW. Run r55 met the trial: latest tile
+flop 526.3 ps on estimated wires (525.7 ps for the release measured the same
+way), 10,100 hold buffers and 2 tracks of overflow. No run closed setup
+after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), so
+the measure is not yet accepted, and its closure stays open.
+
+Repeater sizes
+~~~~~~~~~~~~~~
+
+In the release every hand-placed repeater of the broadcast and the band
+crossings is a BUFx12f and every record repeater a BUFx6f (see Repeaters).
+The size was chosen for the worst span, and on a partial load each fresh
+primitive switches the whole broadcast. In run r40 the 13,222 repeaters of
+the broadcast and the band crossings draw 10.3 mW of the 34.9 mW at partial
+load, about 19.6 pJ of each primitive, against 1.5 mW at full load. Their
+setup slack is far larger than the block's. At SS after the ECO, the median
+slack at a trunk repeater's output is 270 ps, while output slews stay under
+85 ps against the kit's limit of 320 ps.
+
+Each of these cells is therefore given the smallest size that the wire and
+load behind it allow. The ECO stage sizes them on the routed wires with
+their extracted parasitics, before its own repair, by the following rule.
+
+1. Every repeater of the broadcast (trunk buffers, channel repeaters,
+   branch and feed buffers, ``win_active`` chains) and of the band
+   crossings is set to the smallest buffer of the ladder BUFx2, BUFx3,
+   BUFx4, BUFx5, BUFx6f, BUFx8, BUFx10, BUFx12f.
+2. Timing is updated at SS and FF. Every repeater whose net has a slew above
+   100 ps at SS at any of its pins, or whose setup slack at its output is
+   below 150 ps, takes the next size of the ladder, up to the size that
+   the placement gave it.
+3. Step 2 repeats until no repeater changes.
+4. Every resized cell is moved to the centre of its placed footprint, so
+   that its pins stay under its trunk.
+
+Record repeaters keep BUFx6f. Records switch with the quads sent, which are
+the same at every load, so on the wires of run r40 their sizing lowered
+full load by 0.45 mW and partial load by only 0.14 mW, which raises the
+partial share.
+
+The ladder leaves out BUFx4f, BUFx12, BUFx16f and BUFx24, because at the
+loads of these spans each is slower, larger in input capacitance or in
+internal energy than its neighbour in the ladder. A cell never grows past
+its placed size, because it stays fixed where that size was legalized. The
+slew bound of 100 ps is under a third of the limit and is taken at the far
+end of the net, where the wire's own delay adds to the driver's slew. The
+slack bound covers the ECO's reroute, which routes every signal net again.
+On the wires of run r40 it moved the slack at a window pin of a tile by
+-72 ps at the first percentile and by up to -143 ps, and with small drivers
+the spread is wider (run r51). The ECO's repair cannot spend its own margin
+on these cells, because they stay kept from repair. The repair and reroute
+run even when the routed design has no violation, because the sized cells
+have new pin shapes.
+
+The measure changes cell sizes only. The RTL, the netlist's logic, the
+registers and the pipeline stay as released, so the latency of 6 cycles,
+the absence of bubbles and every cycle count of the testbench are
+unchanged. Smaller repeaters make the broadcast slower, which only adds to
+hold slack.
+
+Before it was built, the measure was sized on the routed top of run r40.
+The repeaters were resized on its extracted wires, without routing them
+again, and the power was computed again at SS from the three testbench
+activities. With a slack bound of 40 ps and the records included, that
+gave 31.62 mW at partial load and 34.82 mW at full load (90.8%), and with
+a bound of 150 ps 32.61 and 35.13 mW (92.8%).
+
+As built (run r53), the rule gives 509 BUFx2, 1,704 BUFx3, 1,603 BUFx4,
+3,067 BUFx5, 1,753 BUFx6f, 123 BUFx8, 960 BUFx10 and 3,503 BUFx12f. The
+table gives the routed top by unit at SS, against run r40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Unit, SS (mW)
+     - Full r40
+     - Full r53
+     - Partial r40
+     - Partial r53
+     - pJ r40
+     - pJ r53
+   * - column trunk buffers and channel repeaters
+     - 1.140
+     - 0.846
+     - 8.323
+     - 6.445
+     - 15.82
+     - 12.25
+   * - branch and feed repeaters
+     - 0.216
+     - 0.188
+     - 1.643
+     - 1.448
+     - 3.12
+     - 2.75
+   * - band-crossing trunks
+     - 0.154
+     - 0.108
+     - 0.322
+     - 0.232
+     - 0.61
+     - 0.44
+   * - window registers and ``win_active``
+     - 0.428
+     - 0.426
+     - 1.088
+     - 1.069
+     - 2.07
+     - 2.03
+   * - record repeaters
+     - 2.552
+     - 2.564
+     - 0.727
+     - 0.729
+     - 1.38
+     - 1.39
+   * - all other units
+     - 31.326
+     - 31.310
+     - 22.803
+     - 22.785
+     - 43.35
+     - 43.31
+   * - total
+     - 35.816
+     - 35.442
+     - 34.906
+     - 32.708
+     - 66.35
+     - 62.17
+
+The measure saves 2.2 mW at partial load (4.2 pJ of each primitive) and
+0.37 mW at full load, so the partial share falls from 97.5% to 92.3%. Idle
+falls from 2.57 to 2.49 mW. Against the budget above, the trunk buffers and
+channel repeaters reach 12.3 pJ for a share of 3.5 pJ, and the branch,
+feed and band-crossing cells 3.2 pJ for a share of 1.0 pJ. Most of what is
+left is the switching of the wires themselves, which does not change with
+the driver's size. The rest has to come from stopping the trunks of columns
+without an active tile. The two savings overlap and do not add, because
+sizing saves nothing on a trunk that isolation keeps still.
+
+The measure is accepted on the routed top, built by the release's flow with
+the rule in its ECO stage and measured as the release was: the flow's setup
+and hold at SS and FF after the ECO at least 0 ps, no slew, capacitance or
+fanout violation, no detailed-route violation, tile-flop insertion within
+595 ps, flat timing in both modes, only repeaters, clock buffers and ties in
+the channels, and a partial share below the release's with full load
+measured the same way. Run r53 meets these (setup +6.9 ps, hold +2.5 ps,
+insertion 437.6 ps). Its global route after the ECO overflows 93 tracks on
+90 gcell edges, against 12 in run r40, all of them edges with free tracks
+in the west strip beside tile column 0, and the detailed route closes with
+no violation.
+
+The rule does not hold over placement draws. With seed 3 the same flow
+misses setup by 20.1 ps on a window path and the slew limit by 3.2 ps at a
+trunk buffer's input, where the release's ECO passes on the same routed
+database. The ECO's reroute is built on wires routed for the old sizes and
+moves the slack and the far-end slew of the long band nets by more than the
+bounds leave. Keeping the trunk buffers at BUFx12f moved the fault to the
+branch nets' far ends (run r54). Sizing the repeaters before the first
+route, so that the clock tree stage and both routes see the final cells,
+is the untried next step. The records are in runs r50 to r54.
+
+Front-end slots
+~~~~~~~~~~~~~~~
+
+In the release a live primitive is written twice in the north band, into the
+link register and then into the cull register C, and a primitive that meets a
+stall is written a third time into a skid entry. The measure keeps one
+672-bit copy. The link register, the two skid entries and C are replaced by
+three slots, each loaded straight from ``tri_data`` at the edge that takes the
+primitive. The primitive stays in its slot until the walker takes it or it
+is dropped as degenerate. What moves from the link position through the
+skid to C is the slot's number, and the walker reads C's slot through a
+three-way select.
+
+The slot to be written is the lowest free slot after the edge before the
+take. It is held as a one-hot write select register, which is 0 in every cycle
+where ``tri_ready`` is 0. Each slot's clock gate is enabled by ``tri_valid``
+AND its write select bit, so ``tri_data`` reaches only the slots' data
+inputs and ``tri_valid`` only one AND gate ahead of three gate enables, as
+it reached the release's link register gate. Beyond these, ``tri_valid``
+reaches only the flow control registers (``tri_ready``, the link position's
+valid flag, the write select and the occupancy) through a few gates, as
+``tri_ready`` was reached in the release. A slot is freed at the edge where
+the walker takes it from C, or where it leaves the queue head as degenerate.
+The degenerate test is made on each slot's contents, so the test's adder and
+comparators switch only when their slot is written.
+
+Three slots are enough. ``tri_ready`` is 1 in a cycle only when the link
+position and the skid hold at most one primitive together, so at most two
+primitives are in the front end before a take and at most three after it,
+and a free slot exists at every take. The write select and the occupancy are
+computed from registered state and from the frees of the same edge, which
+come from ``hold``, the walker's take and the degenerate test.
+
+The walker's row-start registers hold the first window of the current row,
+not of the next one. A new row adds 8 b_k to each E_k of the row start and
+eight y steps to each plane, and loads the sums into both the current window
+and the row start. The walker's take
+then copies the primitive's values without an adder, and it loads the
+row-start registers only for a box of more than one window row, because a
+one-row box never starts a new row.
+
+The control is that of the release with slot numbers in place of data. The
+link position's valid flag, the skid's count and pointers, C's valid flag,
+``tri_ready``, the pop of a degenerate head whether or not C is free, and
+C's load all change at the same edges as before, and the walker's windows
+are the same sums, so the latency of 6 cycles, the absence of bubbles and
+every cycle count are unchanged. This includes the two streams in which
+a degenerate primitive meets a full front end, rows P1 and P2 of the design
+review. In the first, live primitives PA, PB and PC, a degenerate PD and a
+live PE are offered back to back with credits never short, so PD reaches the
+head while C is full. In the second, a degenerate primitive is at the head at
+an edge where ``hold`` is 1. In both the degenerate primitive is popped at
+the first edge at which it is the head, whether or not C is free, and the
+next live primitive issues at the edge that the rule of the section
+Throughput and latency gives for the edge at which it was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Registers
+     - Release
+     - Measure
+   * - link register, skid entries and C, data
+     - 2,688
+     - 2,016
+   * - their flags, pointers and slot numbers
+     - 7
+     - 23
+   * - walker row-start registers
+     - 273
+     - 273
+   * - 672-bit writes per live primitive without a stall
+     - 2
+     - 1
+
+Size on paper
+^^^^^^^^^^^^^
+
+On the placed top of run r27 the link register, skid and C drew 2.86 mW and
+the walker 1.75 mW at partial load, which is 5.4 pJ and 3.3 pJ for each
+primitive (one every two cycles, 1.886 ns). Run r28 removed one 672-bit
+write per primitive and saved 1.35 mW in the front end, and loading the
+walker's row-start registers only for boxes of more than one row saved
+0.39 mW. The measure removes the second write, C's clock branch, the head
+select into C and the walker's three edge and three plane adders of the take
+(273 adder bits), and 672 data flops. It adds the three-way read select,
+whose outputs switch when C's slot changes as C's outputs did, two more
+degenerate tests, which switch only when their slot is written, and 16
+control flops. Run r28's figures would give about 1.7 mW at partial load.
+The routed top of run r40 draws less in the front end, 1.55 mW (2.95 pJ a
+primitive) in the link register, skid and C and 1.70 mW in the walker, and
+one 672-bit write of about 1.3 pJ stays with each primitive. The saving is
+therefore at most about 0.9 mW in the front end and 0.4 mW in the walker,
+1.3 mW together (2.5 pJ a primitive), and under 0.1 mW at full load, where
+the front end draws 0.26 mW. On run r40 this gives at least 33.6 mW of
+35.8 mW, or 94%.
+
+The timing risk lies in two paths. The walker's take path, which ended at
+the row-start registers with 12.7 ps to spare on run r40 after a 42-bit
+adder, becomes the read select and the take select with no adder. The new
+row path adds 8 b_k to the row start ahead of the next-window select, which
+has the shape of the column step path (11.4 ps on run r40). The ``tri_*``
+paths keep their shape (235 ps to spare at the link register's data and
+147 ps at its gate on run r40).
+
+Acceptance
+^^^^^^^^^^
+
+The measure is kept only if all of the following hold:
+
+* every run of the testbench passes with the release's cycle counts, and the
+  directed streams of rows P1 and P2 meet the ideal schedule with credits
+  never short, on the release first and then on the measure;
+* a bound assertion module checks that a slot is never written while it is
+  occupied, that the write select is one-hot exactly when ``tri_ready`` is
+  1, and that C's slot is occupied while C is valid, and each of its checks
+  is seen to fail on a mutant;
+* on the placed top at SS, ``tri_data`` reaches only slot data inputs and
+  ``tri_valid`` only the slots' gate enables through one gate and the flow
+  control registers, with positive slack against the 380 ps budget;
+* the routed top after the ECO has no setup or hold violation, no slew
+  violation and no more global-route overflow than run r40, and insertion
+  stays within 595 ps;
+* partial-load power at SS falls as a share of full load, with full load
+  measured as in run r40.
 
 Credit link
 -----------

@@ -50,3 +50,28 @@ r41,2026-12-22,rast_top,power split,,,,,,74609,12069.7,power by unit on the rout
 r42,2026-12-22,rast_top,clock tree,-410.5,-8517.7,1.2,99,,,,top synthesis with kept modules optimised over their borders and cells named by unit; floorplan sorted the named logic into bands by module: 191 band crossings against 127; placed -293.3 ps; the ECO's design repair added 4258 buffers and its reroute was stopped at 35862 violations; overflow of the global route in tracks (16 for r40); not kept
 r43,2026-12-22,rast_top,routed,-192.3,-3650.9,5.8,17,0,80932,12550.7,as r42 with only registers and clock gates sorted into bands by name: placed -257.4 ps; clock tree -320.8 ps; 13760 and 2792 hold buffers; power at SS full 36.78 mW; partial 36.15 mW (98.3%); idle 2.58 mW; not kept
 r44,2026-12-22,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,synthesis and floorplan scripts as released after r43: synthesis and the top to the port ECO byte for byte as r40
+r60,2026-12-22,rast_top,clock tree,-572.0,-10822.1,1.9,,,,,front-end slots (commit 09ec4f5) through the release's flow: synthesis 26339 cells and 4294.5 um2 against 28504 and 4562.6; placed -521 ps; the busy OR and the shared reset and hold term crossed the die three times; stopped after the clock tree
+r61,2026-12-22,rast_top,clock tree,-312.3,-1940.1,20.0,,,,,as r60 with logic sorted into the band of the registers it reaches; ports not counted so the inverter behind lane_valid joined the north band; stopped in the detailed route
+r62,2026-12-22,rast_top,routed,-88.7,,1.5,20,0,,,as r61 with ports counted at their edge (commit 894811d); clock tree -0.6 ps; figures before the ECO; three slew violations started the ECO's design repair (4356 buffers) and its reroute kept about 16000 faults and was stopped; power before the ECO 36.110/34.418/2.638 mW (95.3%)
+r63,2026-12-22,rast_top,routed,-103.7,,,67,0,,,baseline: the release's RTL with the floorplan of r62; clock tree -63.6 ps; figures before the ECO; the ECO not run; power before the ECO 36.261/35.486/2.603 mW (97.9%)
+r64,2026-12-22,rast_top,routed,21.1,0,5.4,29,0,73543,,as r62 with placement draw PLACE_SEED=2; clock tree +8.2 ps; flow's own figures after the ECO and the port buffers; insertion 442.0 ps; power 35.967/33.869/2.565 mW (94.2% against 97.5% in r40); overflow of the ECO's global route against 9 in r40
+r55,2026-12-22,rast_top,routed power,-63.9,-628.1,3.7,27,0,77993,12464.5,column heads with their trunks and walker feeds (commits baf2c77 and 1995f5c): trial met (latest tile flop 526.3 ps on estimated wires; 10100 hold buffers in the clock tree stage; 2 tracks of global-route overflow); full 36.38 mW; partial 33.37 mW (91.7%); idle 2.65 mW (7.3%); setup misses on the busy flag and held-cycle counter crossing the array three times
+r56,2026-12-22,rast_top,routed power,-15.5,-21.4,-0.2,6185,0,81688,12826.3,r55 with the floorplan's band vote by loads (commit 229990a): placed -6.9 ps; trial overflow 55 tracks; the ECO added 3550 hold buffers and left 21 slew violations; full 37.29 mW; partial 34.80 mW (93.3%); idle 2.67 mW; scan chains shifted; insertion 470.8 ps
+r57,2026-12-22,rast_top,routed,-75.9,,2.4,17,,,,r56 with placement seed 2: trial 9197 hold buffers and 17 tracks of overflow; the ECO's design repair added 3624 buffers on routed nets and its reroute stayed at 12698 violations after 15 minutes; stopped
+r58,2026-12-22,rast_top,clock tree,-105.4,-1043.0,5.0,30052,,,,r56 with placement seed 3: trial failed with 12477 hold buffers and 30052 tracks of global-route overflow (930% over tile (0,2)); tile pins' mean arrival 352.2 ps; stopped in the detailed route
+r50,2026-12-22,rast_top,eco,,,,,,,,repeaters sized in the ECO from BUFx2 by slew 100 ps and slack 40 ps up to BUFx12f (commit 8b7c993); stopped at the placement check: three record repeaters grown past BUFx6f overlapped their neighbours
+r51,2026-12-22,rast_top,routed,-76.0,-608.6,-14.5,125,0,74569,9540.9,as r50 with no cell past its placed size; the reroute took up to 123 ps from sized window paths (row 3); small cells at the old origin stood beside their trunks and overflowed 107 gcell edges; not kept
+r52,2026-12-22,rast_top,routed,8.7,0,5.5,77,0,74569,10233.7,cells centred in their old footprint and slack bound 150 ps; three trunk buffer inputs over the slew limit (350.9 ps) at the far end of sized branch nets; not kept
+r53,2026-12-22,rast_top,routed,6.9,0,2.5,93,0,74609,10699.7,broadcast and band-crossing repeaters sized in the ECO (slew 100 ps at every pin and slack 150 ps; records kept at BUFx6f; commit 7b5cfc5): full 35.44 mW; partial 32.71 mW (92.3%); idle 2.49 mW; insertion 437.6 ps; flat timing passes; kept
+r53s2,2026-12-22,rast_top,routed,-5.7,-15.9,-4.4,14,0,74702,10863.2,placement draw with seed 2 of the configuration of r53 taken through the ECO: misses in the walker (setup) and at the link register (hold) on paths without sized cells; the release's ECO not run on this draw
+r53s3,2026-12-22,rast_top,routed,-20.1,-20.1,1.7,15,0,74167,10713.2,placement draw with seed 3 of the configuration of r53: a window path behind a BUFx5 trunk buffer misses setup and one trunk input misses slew (323.2 ps); the release's ECO on the same routed database gives +2.5 ps setup and +6.8 ps hold
+r54,2026-12-22,rast_top,routed,6.2,0,3.8,62,0,74609,10939.3,as r53 with the trunk buffers kept at BUFx12f (commit ced55b7): three trunk inputs over the slew limit (361.1 ps) at the far end of branch nets; not kept
+r45t,2026-12-22,rast_tile,routed,23.1,0,5.2,0,0,11868,1918.9,tile stage registers (commit 4ab4311): copies of the steps only when overtaken and narrow stage-3 sums; outline grew to 59.35 x 59.40 um; whole sign-off FAIL: hold -0.9 ps at scan_in[0] with the sign-off's derate; the bound check did not build for the mutants; recorded figures
+r45,2026-12-22,rast_top,floorplan,,,,,,,,top with the tile of r45t: stopped in its tile stage with a channel of 12.024 um against 12 um
+r46t,2026-12-22,rast_tile,routed,23.1,0,13.9,0,0,11868,,the ECO repairs hold below the flow's margin (commit 2bd75c0); superseded by r47t
+r47t,2026-12-22,rast_tile,signed off,25.7,0,11.3,0,0,11361,1851.4,edge sums of stage 2 at 30 bits with a sign and range flag (commit d81a569); whole sign-off: SIGNOFF PASS; die 3423.3 um2 (58.43 x 58.59 um); 30 of 30 mutants caught with the tile's own bench
+r47,2026-12-22,rast_top,routed,-163.2,,-17.0,,,,,top with the tile of r47t and the smaller outline: routed figures before the ECO against -36.4 ps and +0.9 ps for the release; stopped in the ECO
+r48t,2026-12-22,rast_tile,routed,11.4,0,11.0,0,0,11361,,core held at the release's 1044 sites by 209 rows (commit 0199c0f); pins placed by the pin placer
+r48,2026-12-22,rast_top,routed,-50.5,-1201.7,-1.1,,0,,,top with the tile of r48t: -160.6 ps before the ECO; failing paths in the cull and skid gate enables and the packer's credit counters; full 35.65 mW; partial 34.17 mW (95.8%); idle 2.52 mW (7.1%); tiles 7.82 pJ a partial-load window against 8.57
+r49t,2026-12-22,rast_tile,routed,20.6,0,11.5,0,0,11361,1858.4,every pin at its place in the release's tile (commits 608c430 and 5a9640b); sign-off with the layout groups and the function groups (--only): every item passed; die 3493.2 um2; tile (0,0) alone partial 0.554 mW against 0.612
+r49,2026-12-22,rast_top,routed,-44.4,-953.7,2.2,1,0,72997,,top with the tile of r49t: -127.4 ps before the ECO; failing paths in the packer's credit counters and the walker's lower rows; insertion 429.5 ps; full 35.35 mW; partial 33.96 mW (96.1%); idle 2.48 mW (7.0%)
