@@ -193,7 +193,8 @@ puts "column heads: [llength $heads] cells in $head_rows rows, [dict size $head_
 # column and a root between the two inner columns, which the walker's net drives. The root drives the inner feed
 # buffers, and each of these drives its own head and the outer column's feed buffer beside it, so that no span is
 # longer than a column pitch. With BUFx4f the inner buffers left up to 358 ps of slew at the outer ones after the
-# ECO's reroute in a placement draw (run r74), so every feed buffer is a BUFx6f.
+# ECO's reroute in a placement draw (run r74), so every feed buffer is a BUFx6f. The root's output net is named
+# apart from the root, since a net and an instance of one name stop the sign-off's gate-level netlist reader.
 set feed_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set tap_base [expr {$head_base + $head_rows + 1}]
 set tap_rows [expr {int(ceil(1.3 * $operands * [$feed_master getWidth] / ($tile_width * $dbu)))}]
@@ -221,7 +222,7 @@ dict for {source entries} $by_source {
         dict lappend by_column $column $data
     }
     set name walker_feed_$feed_count
-    set root_net [odb::dbNet_create $block ${name}_root]
+    set root_net [odb::dbNet_create $block ${name}_inner]
     lappend kept $root_net
     set taps {}
     foreach column [lsort -integer [dict keys $by_column]] {
