@@ -301,8 +301,8 @@ puts "tile enables: $enables trunks"
 # Over the tiles only M7 is free, and the column trunks take it. Records of the upper two tile rows leave
 # sideways through a repeater in a gap beside the tile's south edge. The outer columns' records go to their
 # strip. An inner column sends the records of the two thirds of its edge nearer its pair channel there and
-# the rest to the centre channel, which takes them from both inner columns. The quad_early and quad_valid
-# bits feed the hold and go straight, since the detour would cost them a third of the period.
+# the rest to the centre channel, which takes them from both inner columns. The quad_early bits feed the hold
+# and go straight, since the detour would cost them a third of the period.
 set strip_dbu [expr {round($strip * $dbu)}]
 set gaps [list [list [expr {[lindex $column_edges 0] - $strip_dbu}] [lindex $column_edges 0]]]
 foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
