@@ -406,12 +406,14 @@ which stands in the pending list:
      - Figure
      - Cause
    * - partial-load power
-     - 97.5% of full load at SS (34.91 of 35.82 mW), against at most 45%;
-       idle load is 7.2%
+     - 83.2% of full load at SS (30.20 of 36.28 mW, run r76), against at
+       most 45%; idle load is 6.8%
      - a small triangle brings a new primitive into every window, so the
-       link, walker, broadcast, trunk repeaters and active tiles switch
-       every operand bit; three measures reached 79.5% on the placed top and
-       were not kept
+       active tiles load their operands and every operand bit of an active
+       column charges its trunk; four measures are built in (tile stage
+       registers, column heads, repeater sizes, front-end slots), and the
+       rest is the floor of this architecture (the specification's
+       "Partial-load measures")
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.
@@ -421,6 +423,13 @@ Further limitations, found on the views of run r25:
 * The timing models leave out path exceptions with ``-through`` or ``-to``
   (the lockup latch paths and the crossing bounds), so they can be tighter
   than the netlist.
-* Six control mutants survive at the two levels. Three are proved equal to
-  the frozen RTL at the ports under the reset and mode rules; for the other
-  three the proof ended undecided (the surviving mutants record).
+* Five control mutants survive at the two levels, all on reset and mode
+  logic: a tile's reset register stuck at 1, in the tile and at the top,
+  and three in the core reset synchronizer and the APB finish logic. The
+  last three were proved equal at the ports by the equivalence checker on
+  the RTL of release 1.0, and the first two by cycle-level induction
+  proofs under the reset rules that the proofs assume, where the checker
+  stayed undecided. All five proofs ran on the RTL of release 1.0 and
+  were not run again on this release, whose reset synchronizer and APB
+  logic are unchanged but whose tile and top changed around the reset
+  registers (the records of the surviving mutants).

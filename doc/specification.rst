@@ -758,9 +758,10 @@ allow (see Repeater sizes), from BUFx2 to BUFx12f.
      - For every operand bit, a root between the two inner heads, which the
        walker drives, and a feed buffer beside the head flop in each column.
        The root drives the inner feed buffers, and each of these its head
-       and the outer column's feed buffer.
-     - BUFx4f
-     - 673 roots, 2,692 feed buffers in 7 rows (run r55)
+       and the outer column's feed buffer. BUFx4f left up to 358 ps of
+       slew at the outer feed buffers after the ECO's reroute (run r74).
+     - BUFx6f
+     - 673 roots, 2,692 feed buffers in 8 rows (run r76)
    * - enable feeds
      - After global placement, each ``win_active`` flop's way to its trunk
        buffer gets a repeater every 60 um.
@@ -1155,6 +1156,16 @@ same way after each measure.
 Partial-load measures
 ---------------------
 
+Four measures lower partial-load power: the tile's stage registers, a window
+register at the head of each tile column, repeaters sized by what they drive,
+and one register copy of each primitive in the front end. Each was sized on
+the budget above before it was built, reviewed against this specification,
+measured alone on the routed top, and then built together with the others.
+The measures together keep the schedule of the release exactly (latency 6,
+no bubble, the same cycle counts). A fifth measure, the edge test per quad at
+window issue, was not built, because its net gain (about 0.4 mW) is smaller
+than the spread between two layouts of one RTL.
+
 Tile stage registers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1388,7 +1399,8 @@ the other column's operands.
 
 The measure saves about 2.3 mW at partial load, or 4.3 pJ of the 66 pJ that
 a partial-load primitive costs, and adds about 0.35 mW at full load. It adds
-1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f), and removes
+1,346 flops, two clock gates and 3,365 feed buffers (BUFx4f as sized, BUFx6f
+as built), and removes
 the operand bits' branch buffers and feed repeaters (about 1,760 BUFx12f),
 about 2,950 cells and 420 um2 in all. The north band keeps its height, which
 its wires set: a bit's feed crosses any cut of the band at most twice (the
@@ -1430,8 +1442,10 @@ the floorplan and its effect on routing and hold repair. The trunks fell to
 more than sized, and the heads 1.07 mW. Run r55 met the trial: latest tile
 flop 526.3 ps on estimated wires (525.7 ps for the release measured the same
 way), 10,100 hold buffers and 2 tracks of overflow. No run closed setup
-after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast), so
-the measure is not yet accepted, and its closure stays open.
+after the ECO (-63.9 and -15.5 ps, on control paths off the broadcast). The
+heads closed together with the other measures once the floorplan's band rule,
+the ECO's targeted design repair and its further rounds were in place, with
+every walker feed buffer a BUFx6f (runs r65 to r78, below).
 
 Repeater sizes
 ~~~~~~~~~~~~~~
@@ -1589,7 +1603,9 @@ moves the slack and the far-end slew of the long band nets by more than the
 bounds leave. Keeping the trunk buffers at BUFx12f moved the fault to the
 branch nets' far ends (run r54). Sizing the repeaters before the first
 route, so that the clock tree stage and both routes see the final cells,
-is the untried next step. The records are in runs r50 to r54.
+was not tried. The records are in runs r50 to r54. With the floorplan's band
+rule and the ECO's further rounds on extracted wires, the rule closed in
+every draw of the measures together (runs r65 to r78, below).
 
 Front-end slots
 ~~~~~~~~~~~~~~~
@@ -1717,6 +1733,27 @@ The measure is kept only if all of the following hold:
   stays within 595 ps;
 * partial-load power at SS falls as a share of full load, with full load
   measured as in run r40.
+
+Result
+~~~~~~
+
+The four measures together reach 83.2% of full load at partial load on the
+routed top (30.20 of 36.28 mW at SS, run r76), against 97.5% in the release.
+The configuration closed setup and hold after the ECO with no slew violation
+in three placement draws (runs r76 to r78), whose routed setup before the
+ECO spread from -81.4 to -33.7 ps. Two changes of the ECO stage made that
+possible: design repair opens only the nets that break a limit, and the
+repair and whole reroute run again on extracted wires, up to three rounds,
+while a miss remains.
+
+The budget of 30.6 pJ a primitive is not reached. The kept configuration
+spends 57.4 pJ: the tiles 18.8 pJ (share 11.0), the broadcast's wires and
+feeds 13.4 pJ (share 4.5), repair buffers 7.8 pJ (share 1.5), the window
+registers, walker and front end 7.2 pJ (share 3.8), and the units that do not
+change with the primitive rate 10.2 pJ (share 9.7). An exact tile still loads
+about 1,500 flops for each activation, 673 of them with fresh operands, and
+every fresh operand bit of an active column still charges its trunk, so the
+45% target is out of reach of this architecture.
 
 Credit link
 -----------
