@@ -75,3 +75,17 @@ r48t,2026-12-22,rast_tile,routed,11.4,0,11.0,0,0,11361,,core held at the release
 r48,2026-12-22,rast_top,routed,-50.5,-1201.7,-1.1,,0,,,top with the tile of r48t: -160.6 ps before the ECO; failing paths in the cull and skid gate enables and the packer's credit counters; full 35.65 mW; partial 34.17 mW (95.8%); idle 2.52 mW (7.1%); tiles 7.82 pJ a partial-load window against 8.57
 r49t,2026-12-22,rast_tile,routed,20.6,0,11.5,0,0,11361,1858.4,every pin at its place in the release's tile (commits 608c430 and 5a9640b); sign-off with the layout groups and the function groups (--only): every item passed; die 3493.2 um2; tile (0,0) alone partial 0.554 mW against 0.612
 r49,2026-12-22,rast_top,routed,-44.4,-953.7,2.2,1,0,72997,,top with the tile of r49t: -127.4 ps before the ECO; failing paths in the packer's credit counters and the walker's lower rows; insertion 429.5 ps; full 35.35 mW; partial 33.96 mW (96.1%); idle 2.48 mW (7.0%)
+r65,2026-12-22,rast_top,routed power,8.2,0,2.9,,0,,,column heads; repeater sizes and front-end slots together with the release's tile and the floorplan's band rule; the ECO's design repair opened only the 2 violating nets (commit f8c1bc8): full 35.85 mW; partial 30.21 mW (84.3%); idle 2.52 mW; flow's figures after the port ECO
+r66,2026-12-22,rast_top,routed,24.5,0,6.4,,0,,,r65 with placement seed 2; one ECO round
+r67,2026-12-22,rast_top,routed,13.1,0,14.2,,0,,,r65 with placement seed 3: one ECO round left hold at -14.8 ps; a second round on extracted wires closed setup and hold but left one walker feed input at 329.5 ps of slew (limit 320)
+r68,2026-12-22,rast_top,routed power,16.8,0,4.4,,0,,,r65 with the tile of r49t: full 35.15 mW; partial 29.09 mW (82.8%); idle 2.41 mW; one ECO round
+r69,2026-12-22,rast_top,routed power,19.2,0,9.1,,0,,,repeater sizes and front-end slots only (release tile; no column heads): full 35.31 mW; partial 31.67 mW (89.7%); idle 2.54 mW
+r70,2026-12-22,rast_top,routed,-36.8,,3.6,,0,,,r69 with placement seed 2 and one ECO round: the reroute after hold repair left a packer slot's data at -36.8 ps
+r71,2026-12-22,rast_top,routed,7.6,0,11.1,,0,,,r69 with placement seed 3
+r72,2026-12-22,rast_top,routed,15.9,0,11.6,,0,,,r70 with a second ECO round on extracted wires (commit 69791ec)
+r73,2026-12-22,rast_top,routed power,5.6,0,9.4,,0,,,r68 with up to two ECO rounds: full 35.23 mW; partial 29.17 mW (82.8%); idle 2.41 mW; insertion 439.3 ps
+r74,2026-12-22,rast_top,routed,14.4,,12.0,,0,,,r73 with placement seed 2: 10 slew violations after the first reroute and 5 after the second, all at walker feed buffer inputs (up to 358.2 ps against 320); not closed
+r75,2026-12-22,rast_top,routed,5.6,0,4.7,,0,,,r73 with placement seed 3; one ECO round sufficed
+r76,2026-12-22,rast_top,routed,6.7,0,9.4,,0,,,r73 with walker feed buffers of BUFx6f (commit a1765b4): clock tree -53.4 ps; routed -81.4 ps before the ECO; two ECO rounds; the configuration kept
+r77,2026-12-22,rast_top,routed,7.5,0,10.0,,0,,,r76 with placement seed 2: clock tree -21.1 ps; routed -64.5 ps before the ECO; two ECO rounds
+r78,2026-12-22,rast_top,routed,12.2,0,10.7,,0,,,r76 with placement seed 3: routed -33.7 ps before the ECO; after two ECO rounds -4.6 ps; a third round (commit 27e4aa6) closed it
