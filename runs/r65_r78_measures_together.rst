@@ -192,6 +192,13 @@ It would remove at most the 134 uncovered activations of 1,160, about 1.2 mW
 at 9.5 pJ each, against about 0.8 mW of its own logic, less than the layout
 moved the same RTL.
 
+After these runs the walker feed root's output net was renamed (commit
+ebd4a11), because the sign-off's gate-level netlist reader refused a net
+and an instance of one name (``walker_feed_N_root``) and stopped the
+gate-level items of the first sign-off run. The top rebuilt with the new
+name has the routed DEF of r76 byte for byte once the old name is put back,
+so the three draws stand.
+
 Unchecked here: the project's checks other than power and the flow's own
 timing were run on the kept configuration only in the sign-off runs that
 follow (release record). The three draws were judged by the flow's own
