@@ -99,17 +99,6 @@ foreach inst $repeaters {
 }
 puts "repeater sizes: $resized of [llength $repeaters] changed; $sizes"
 
-# via resistance
-# Each round judges the extracted wires with the kit's per-cut resistance, as the sign-off extracts them. Without
-# it every via counts as a short, and a chain of small buffers on a long net read 246 ps of slew here and 371 ps in
-# the sign-off (run r76).
-set file [open $platform/setRC.tcl]
-set settings [read $file]
-close $file
-foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $settings] {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-}
-
 # The resized cells have pins of other shapes, so the repair's reroute also runs where nothing else is to be done.
 # Further rounds repair on the extracted wires of the last reroute, which can move a path past the margins
 # below: a packer slot's data ended at -36.8 ps after one round in a placement draw (run r70).
