@@ -406,14 +406,15 @@ which stands in the pending list:
      - Figure
      - Cause
    * - partial-load power
-     - 83.2% of full load at SS (30.20 of 36.28 mW, run r76), against at
-       most 45%; idle load is 6.8%
+     - 97.5% of full load at SS in release 1.0 (34.91 of 35.82 mW, run
+       r40), against at most 45%; 83.2% (30.20 of 36.28 mW, run r76) with
+       the measures built in since, whose top is not yet signed off
      - a small triangle brings a new primitive into every window, so the
        active tiles load their operands and every operand bit of an active
-       column charges its trunk; four measures are built in (tile stage
-       registers, column heads, repeater sizes, front-end slots), and the
-       rest is the floor of this architecture (the specification's
-       "Partial-load measures")
+       column charges its trunk; four measures are built in after release
+       1.0 (tile stage registers, column heads, repeater sizes, front-end
+       slots), and the rest is the floor of this architecture (the
+       specification's "Partial-load measures")
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.

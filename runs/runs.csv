@@ -89,3 +89,4 @@ r75,2026-12-22,rast_top,routed,5.6,0,4.7,,0,,,r73 with placement seed 3; one ECO
 r76,2026-12-22,rast_top,routed,6.7,0,9.4,,0,,,r73 with walker feed buffers of BUFx6f (commit a1765b4): clock tree -53.4 ps; routed -81.4 ps before the ECO; two ECO rounds; the configuration kept
 r77,2026-12-22,rast_top,routed,7.5,0,10.0,,0,,,r76 with placement seed 2: clock tree -21.1 ps; routed -64.5 ps before the ECO; two ECO rounds
 r78,2026-12-22,rast_top,routed,12.2,0,10.7,,0,,,r76 with placement seed 3: routed -33.7 ps before the ECO; after two ECO rounds -4.6 ps; a third round (commit 27e4aa6) closed it
+r79,2026-12-22,rast_top,sign-off run,16.6,,9.6,,0,,,whole sign-off of the layout of r76 with the tile of r49t (commit ebd4a11): tile SIGNOFF PASS; top items passed up to corners but electrical (one slew pin at 371.1 ps against 320 ps; the flow's timer read 246 ps); stopped before IR and the later items; nothing recorded

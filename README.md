@@ -11,92 +11,93 @@ sixteen hardened `rast_tile` instances in `rast_top`.
 
 ![routed top](doc/images/rast_top_routed.png)
 
-The picture shows the routed top of run r40, with the supply nets and M7 to
+The picture shows the routed top of run r76, with the supply nets and M7 to
 M9 hidden so that the tiles, channels and bands show, made by
 `make doc/images/rast_top_routed.png`.
 
 ## Release
 
-Release 1.0 is the design of commit 7e082f5. `make signoff` ran as one call on
-a clean checkout of it (with `SIGNOFF_FLAGS=--record`), rebuilding both
-levels from synthesis to GDS and views; its verdicts and every project check
-are in the release record in runs/, and the figures below come from it unless
-another run is named. Both levels are signed off:
+Release 1.0 is the design of commit 7e082f5, signed off at both levels
+(SIGNOFF PASS for `rast_tile` and `rast_top`) by one `make signoff` on a clean
+checkout of it. That call ran with `SIGNOFF_FLAGS=--record`, so it compared no
+figures; they were committed in 30ed56f, which changes nothing else, and a
+plain `make signoff` of 30ed56f was not run (release 1.0 record in runs/).
 
-```
-SIGNOFF PASS rast_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS rast_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-```
-
-The project's own checks pass on both levels but partial-load power, which
-stands in signoff/pending, so the call itself ended with make's error status.
-That call wrote its figures into runs/signoff.csv (``--record``) rather than
-comparing them; they were committed in 30ed56f, which changes nothing else,
-so 30ed56f is the 1.0 commit whose plain `make signoff` should pass. That
-plain call was not run on it (the release record says why it matters).
+Since then the partial-load measures of the specification are built in: the
+tile's stage registers, a window register at the head of each tile column,
+repeaters sized by what they drive, and one register copy of each primitive
+in the front end (runs r45 to r78). The tile with them is signed off (SIGNOFF
+PASS, run r79). The top is not: its sign-off on the layout of run r76 passed
+every item that it reached but `electrical`, where one slew pin reads
+371.1 ps against 320 ps (run r79), and release 1.1 has not been made. The
+figures of this README's second column come from runs r49t, r76 and r79 at
+commit ebd4a11 and its successors, which change only documents and the run
+table.
 
 ## Targets and results
 
-The tile's layout is that of run r18 (SIGNOFF PASS, again in runs r26 and at
-the release). The top's layout is that of run r40, which the release run
-rebuilt: repeaters placed by script on every long wire, a trunk for every net
-between the bands, M7 straps of each net every 23.7 um, and an ECO that may
-swap cells to SLVT (runs r30 to r40 and their record).
+The tile's layout is that of run r49t: the release's core and pin places,
+stage-2 copies of the primitive fields only when overtaken, and sums as wide
+as their use. The top's layout is that of run r76: column heads with their
+trunks and walker feeds placed by script, repeaters placed by script on every
+long wire and sized in the ECO, three front-end slots, a trunk for every net
+between the bands, M7 straps of each net every 23.7 um, and an ECO that
+repairs on extracted wires in up to three rounds and may swap cells to SLVT.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (r18 tile, r40 top) | Measures built in (r49t tile, r76 top) |
 | --- | --- | --- | --- |
-| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps setup slack, SIGNOFF PASS | r18, release |
-| Hold at FF, tile | 8 ps uncertainty | +11.2 ps, both modes | r18, release |
-| Core clock, top | 943 ps at SS | +17.2 ps setup slack at SS in the sign-off (worst over both modes and all corners); flat over the hierarchy +17.2 ps at SS | r40, release |
-| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps in the sign-off (FF), +16.4 ps at SS; flat +16.3 ps at SS and +11.2 ps at FF | r40, release |
-| Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation in the sign-off | r40, release |
-| Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | testbench |
-| Throughput | ceil(q/4) cycles a window, figure at least 97% | exact cycle count in the full, partial and mixed runs; 99.25% (full), 99.22% (partial), 99.20% (mixed) | testbench |
-| Clock insertion at a tile flop | 595 ps | 440.5 ps through the top's tree at SS (tile pins 321.1 ps) | r40, `make check-insertion-rast_top` |
-| SLVT share of cells | 25% (10% aimed) | 0.02% over all levels (60 cells, all chosen by the top's ECO) | r40, `make check-slvt-rast_top` |
-| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 58.8% placed, 59.1 x 59.1 um (3,493 um2), aspect 1.00 | r18 |
-| Die outline, top | aspect 1.2, 123,000 um2 | 317.3 x 372.6 um (118,226 um2), aspect 1.17 | r40 |
-| Channels between tiles | 12 um, plain | 11.79 to 11.93 um, holding only repeaters, clock buffers and ties | r40, `make check-outline-rast_top` |
-| Routing | tile M1 to M6, top M1 to M7, M8 and M9 power | both as limited; detailed routes clean; the sign-off's routing, DRC and LVS pass | r18, r40 |
-| Static IR drop | 3% per rail, 1% in the tile, 2% in the top | tile 0.10%; top 1.72% on VDD and 1.63% on VSS (5.92% and 2.83% in r25) | r15, r40 |
-| Flops behind clock gates | 90% | 99.75% tile, 99.44% top | r40, `make check-gated-flops-rast_tile` and `-rast_top` |
-| Scan | every flop on a chain | 40,561 flops on 8 chains, each traced and shifted on the routed netlists | r40, `make check-scan-rast_top` |
-| Idle power | 15% of full | 7.2% of full at SS (2.57 of 35.82 mW); at TT 1.76 of 43.38 mW; from the testbench's full, partial and idle runs | r40, `make check-power-rast_top` |
-| Partial-load power | 45% of full | 97.5% of full at SS (34.91 mW), 98.3% at TT (42.62 mW); open. Three measures reached 79.5% on the placed top and were not kept | r40, r27 to r29 |
+| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps, SIGNOFF PASS | +20.6 ps, SIGNOFF PASS (r79) |
+| Hold at FF, tile | 8 ps uncertainty | +11.2 ps | +11.5 ps |
+| Core clock, top | 943 ps at SS | +17.2 ps in the sign-off; flat +17.2 ps | +16.6 ps in the sign-off (r79); flow's own +6.7 ps, and +7.5 and +12.2 ps in two other placement draws (r77, r78); flat not run |
+| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps at FF, +16.4 ps at SS; flat +16.3 and +11.2 ps | +9.6 ps at FF in the sign-off (r79) |
+| Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation | one slew pin at 371.1 ps against 320 ps (r79); open |
+| Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | the same, and every cycle of the directed schedule streams (`make bench-schedule`) |
+| Throughput | ceil(q/4) cycles a window, figure at least 97% | 99.25% (full), 99.22% (partial), 99.20% (mixed), exact cycle counts | the same |
+| Clock insertion at a tile flop | 595 ps | 440.5 ps | 439.3 ps on run r73; not measured on r76 |
+| SLVT share of cells | 25% (10% aimed) | 0.02% (60 cells) | not measured on r76 |
+| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 58.8% placed, 59.1 x 59.1 um (3,493 um2) | 57.4% placed, the same outline |
+| Die outline, top | aspect 1.2, 123,000 um2 | 317.3 x 372.6 um (118,226 um2), aspect 1.17 | the same |
+| Channels between tiles | 12 um, plain | only repeaters, clock buffers and ties | not checked on r76 |
+| Routing | tile M1 to M6, top M1 to M7 | detailed routes clean; routing, DRC and LVS pass | detailed routes clean; DRC and LVS pass (r79); routing item not reached |
+| Static IR drop | 1% in the tile, 2% in the top | tile 0.10%, top 1.72% and 1.63% | tile 0.09%; top not reached (r79) |
+| Flops behind clock gates | 90% | 99.75% tile, 99.44% top | not checked on r76 (99.46% on the column heads' run r56) |
+| Scan | every flop on a chain | 40,561 flops on 8 chains, traced and shifted | not checked on r76 (41,907 flops on run r56) |
+| Idle power | 15% of full | 7.2% (2.57 of 35.82 mW) | 6.8% (2.47 of 36.28 mW), `make check-power-rast_top` |
+| Partial-load power | 45% of full | 97.5% (34.91 mW) | 83.2% (30.20 mW); open |
 
 ## Status
 
-Signed off: the tile and the top, each with SIGNOFF PASS in the release run
-of commit 7e082f5. Both rest on the same RTL, frozen since the first full pass
-(the RTL freeze record in runs/, checked by `make check-rtl-frozen`).
+Signed off: release 1.0 at both levels; the tile of run r49t. Open, in
+signoff/pending: the top's electrical item on the measures' layout and the
+partial-load power target.
 
-Open, in signoff/pending: the partial-load power target. The design misses
-it by far: a small triangle brings a new primitive into every window, so the
-link, walker, broadcast and active tiles switch every operand bit, and the
-repeaters that closed setup switch with them (97.5% of full load, against
-89.9% in run r25). Three measures were built and measured on the placed top
-(runs r27 to r29, best 79.5%); the front-end measure was taken out again,
-because the review of the specification found cases in which it delays a
-primitive by a cycle (rows P1 and P2) and it cost 190 ps of placed setup, and
-the tile's measure saved nothing measurable.
+Partial load fell from 97.5% to 83.2% of full load with the four measures,
+each sized on paper, reviewed, measured alone and then with the others; the
+kept configuration closed after the ECO in three placement draws (runs r76 to
+r78, flow's figures). A partial-load primitive still costs 57.4 pJ against a
+budget of 30.6 pJ: an exact tile loads about 1,500 flops for each
+activation, every fresh operand bit of an active column charges its trunk,
+and the hold buffers switch with their data. The specification's
+"Partial-load measures" and the record of runs r65 to r78 give each unit's
+floor and cause. The edge test per quad was not built, since its net gain
+(about 0.4 mW) is smaller than the spread between two layouts of one RTL.
 
-Known weaknesses: of six control mutants that survive at the two levels,
-three are proved equal to the frozen RTL at the ports under the reset and
-mode rules (the surviving mutants record in runs/); for the other three
-(a tile reset register stuck at 1 at the top and in the tile, and the tile's
-input clock gate's test enable stuck at 1) the proof ended undecided, so
-they stand on reasoning only. The ECO was run on the flow's own placement
-draw only; two other draws of the same configuration were 32 to 50 ps worse
-before their ECO (runs d2 and d3). The hand-off views were read back on the
-layout of run r25 and on the release's layout (the hand-off record in runs/).
-On the release's layout every setup and hold figure of both modes at SS and
-FF reads back within 0.6 ps of the sign-off's.
+Known weaknesses: the top's sign-off and the flow's timer disagree on the
+slew of one long net driven by small repair buffers (371 against 246 ps), so
+the ECO cannot see that violation. Five control mutants survive at the two
+levels, all on reset and mode logic; three were proved equal at the ports by
+the equivalence checker and two by cycle-level induction proofs under the
+reset rules those proofs assume, all on the RTL of release 1.0 (the records
+of the surviving mutants). Full load moved by about 1 mW between two layouts
+of the same RTL (runs r73 and r76). The hand-off views were rebuilt and read
+back on the release 1.0 layout only.
 
 ## Use
 
 The test command is `make ci`. It runs the reference model's unit tests,
 the RTL freeze check, the sign-off command's front-end checks on both levels
-(lock, design, testbench, coverage, mutants), the tile's layout flow through
+(lock, design, testbench, coverage, mutants), the directed schedule bench,
+the tile's layout flow through
 placement with its floorplan and scan check, the equivalence check of the
 placed tile against its RTL, and the early sign-off of both levels.
 
