@@ -1740,8 +1740,10 @@ Result
 The four measures together reach 83.2% of full load at partial load on the
 routed top (30.20 of 36.28 mW at SS, run r76), against 97.5% in the release.
 The configuration closed setup and hold after the ECO with no slew violation
-in three placement draws (runs r76 to r78), whose routed setup before the
-ECO spread from -81.4 to -33.7 ps. Two changes of the ECO stage made that
+in the flow's own figures in three placement draws (runs r76 to r78), whose
+routed setup before the ECO spread from -81.4 to -33.7 ps. The sign-off of
+run r76's layout found one slew pin over the limit, on a long net behind
+small repair buffers, where the flow's timer reads 246 ps (run r79). Two changes of the ECO stage made that
 possible: design repair opens only the nets that break a limit, and the
 repair and whole reroute run again on extracted wires, up to three rounds,
 while a miss remains.
