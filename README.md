@@ -31,8 +31,8 @@ PASS, run r79). The top is not: its sign-off on the layout of run r76 passed
 every item that it reached but `electrical`, where one slew pin reads
 371.1 ps against 320 ps (run r79), and release 1.1 has not been made. The
 figures of this README's second column come from runs r49t, r76 and r79 at
-commit ebd4a11 and its successors, which change only documents and the run
-table.
+commit ebd4a11; the later commits change documents, the run table and a
+comment, and add and take out again one ECO change.
 
 ## Targets and results
 
