@@ -49,8 +49,12 @@ on the same database, so the ECO saw no violation. Extracting in the ECO with
 the kit's per-cut via resistance, as the sign-off does, changed the flow's
 setup and hold by less than 0.1 ps in the draw with seed 2 and left its
 largest slew at a repair buffer's input at 213 ps, so that change was taken
-out again (commit f53d182). The difference between the two timers' slews on
-this net was not traced further.
+out again (commit f53d182). OpenSTA, run on its own with the routed
+netlist, the SS Liberty and the SDC, reads 397.0 ps at the pin with the
+router's parasitics and 371.1 ps with the sign-off's, so the gap lies in the
+flow's timer and not in the extraction: a BUFx2 driving 29.8 fF of wire at
+SS. A rule that sizes the repair buffers by the wire that each drives, as the
+repeaters are sized, was not built or tried.
 
 Open: the electrical item of the top, the sign-off's remaining items on this
 layout, a recorded run of the top, the project's checks on it, and the
