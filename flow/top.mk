@@ -61,7 +61,8 @@ $(TOP)/4_scan.odb: $(TOP)/4_scan.key | $(TOP)/4_pdn.odb
 	$(call top_stage,scan)
 
 # column trunks, record repeaters, global placement with the tiles fixed, repair against the tile's timing view
-$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/4_scan.key
+$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SDC) \
+    $(TILE_LIB) $(TOP)/4_scan.key
 $(TOP)/5_place.odb: $(TOP)/5_place.key | $(TOP)/4_scan.odb
 	$(call top_stage,place)
 
@@ -86,8 +87,8 @@ $(TOP)/5_timing.rpt: $(TOP)/5_timing.key | $(TOP)/5_place.odb
 	$(call top_stage,timing)
 
 # clock trees, balance, repair with propagated clocks at SS and FF
-$(TOP)/6_cts.key: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) \
-    $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/5_stitch.key
+$(TOP)/6_cts.key: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl \
+    $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SDC) $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/5_stitch.key
 $(TOP)/6_cts.odb: $(TOP)/6_cts.key | $(TOP)/5_stitch.odb
 	$(call top_stage,cts)
 
@@ -114,7 +115,8 @@ $(TOP)/7_route.odb: $(TOP)/7_route.key | $(TOP)/6_route.odb
 $(TOP)/7_route.def $(TOP)/7_route.v $(TOP)/7_route.spef: $(TOP)/7_route.odb ;
 
 # repair of the last violations on the routed database
-$(TOP)/8_eco.key: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) \
+$(TOP)/8_eco.key: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl \
+    $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SCRIPTS)/electrical.tcl $(TOP_SDC) constraints/rast_top_shift.sdc \
     $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/7_route.key
 $(TOP)/8_eco.odb: $(TOP)/8_eco.key | $(TOP)/7_route.odb
 	$(call top_stage,eco)
@@ -128,11 +130,32 @@ $(TOP)/8_ports.odb: $(TOP)/8_ports.key | $(TOP)/8_eco.odb
 
 $(TOP)/8_ports.def $(TOP)/8_ports.v $(TOP)/8_ports.spef: $(TOP)/8_ports.odb ;
 
+# slew, capacitance and fanout of the final top in OpenSTA, in each mode, as the sign-off reads them
+# The router's timer missed a slew violation that the sign-off found (run r79), so the stream waits for this.
+TOP_STA := sta -no_splash -exit
+$(TOP)/8_electrical.key: $(TOP_SCRIPTS)/electrical.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) \
+    constraints/rast_top_shift.sdc $(TILE_LIB) $(TOP)/8_ports.key
+$(TOP)/8_electrical.rpt: $(TOP)/8_electrical.key | $(TOP)/8_ports.odb
+	@mkdir -p $(TOP)/logs
+	@rm -f $@
+	@for mode in func shift; do \
+	    ELECTRICAL_STAGE=8_ports ELECTRICAL_MODE=$$mode ELECTRICAL_SDC=constraints/rast_top_$$mode.sdc $(top_env) \
+	        $(TOP_STA) $(TOP_SCRIPTS)/electrical.tcl > $(TOP)/logs/electrical_8_ports_$$mode.log 2>&1 & \
+	done; wait
+	@status=0; for mode in func shift; do \
+	    line=$$(grep '^electrical: ' $(TOP)/logs/electrical_8_ports_$$mode.log); \
+	    echo "$${line:-electrical: no reading in mode $$mode, see $(TOP)/logs/electrical_8_ports_$$mode.log}"; \
+	    case "$$line" in "electrical: 0 "*) ;; *) status=1; cat $(TOP)/8_ports_electrical_$$mode.rpt 2>/dev/null;; esac; \
+	done; \
+	[ $$status -eq 0 ] && cat $(TOP)/8_ports_electrical_func.rpt $(TOP)/8_ports_electrical_shift.rpt > $@
+
+top-electrical: $(TOP)/8_electrical.rpt
+
 # stream of the routed top with the tile's own stream
 # The ECO's super-low threshold cells come with the kit's view and stream of them, passed like a block's.
 SLVT_VIEWS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 $(TOP)/9_final.key: flow/scripts/gds.py $(TILE_LEF) $(TILE_GDS) $(TOP)/8_ports.key
-$(TOP)/9_final.gds: $(TOP)/9_final.key | $(TOP)/8_ports.def
+$(TOP)/9_final.gds: $(TOP)/9_final.key | $(TOP)/8_ports.def $(TOP)/8_electrical.rpt
 	klayout -b -r flow/scripts/gds.py -rd def_file=$(TOP)/8_ports.def -rd design=rast_top -rd gds_file=$@ \
 	    -rd blocks="$(TILE_LEF)=$(TILE_GDS) $(SLVT_VIEWS)" > $(TOP)/logs/9_final.log 2>&1 \
 	    || { tail -5 $(TOP)/logs/9_final.log; exit 1; }
@@ -160,10 +183,10 @@ top-timing: $(TOP)/5_timing.rpt
 top-cts: $(TOP)/6_cts.odb
 top-route: top-congestion
 top-detail-route: $(TOP)/7_route.odb
-top-eco: $(TOP)/8_ports.odb
+top-eco: $(TOP)/8_ports.odb $(TOP)/8_electrical.rpt
 top-gds: $(TOP)/9_final.gds
 top-views: $(TOP)/views/rast_top.lef
 
 .PRECIOUS: $(TOP)/%.key $(TOP)/%.odb $(TOP)/rast_tile.lef
 .PHONY: top-floorplan top-place top-timing top-cts top-route top-congestion top-detail-route top-eco top-gds top-views \
-    top-image FORCE
+    top-image top-electrical FORCE

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/length_sizes.tcl
 source [file dirname [info script]]/corners.tcl
 
 set build $::env(TOP_BUILD)
@@ -372,6 +373,19 @@ foreach net $kept_nets {
     $net setDoNotTouch 1
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+join_fences
+detailed_placement
+
+# test nets
+# The repairs above time the functional mode, in which scan_en and test_mode are constant, and move the buffers
+# of those nets without reading their wires: a BUFx2 of the test_mode net was left driving 36 fF (run r79). With
+# the case analysis lifted, the whole design gets one more slew and load repair and the length repair buffers
+# their sizes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+size_length_buffers 160 1
 join_fences
 detailed_placement
 check_placement

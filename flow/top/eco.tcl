@@ -1,5 +1,6 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/length_sizes.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -28,14 +29,57 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# Slew, capacitance and fanout are judged with scan_en and test_mode free. Under their case analysis this timer
+# read 222 ps at a length repair buffer on the test_mode net where the sign-off read 371 ps (run r79).
+proc electrical_count {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    return $count
+}
+
+# second reading of the limits
+# OpenSTA reads the netlist and extraction of a stage in each mode, as the sign-off does, and names the pins over
+# a limit. The repair below takes these pins too, so that no layout leaves this stage with a pin that it names.
+set ::opensta_pins {}
+set ::electrical_script [file dirname [info script]]/electrical.tcl
+proc opensta_pins {stage} {
+    global build
+    set ::env(ELECTRICAL_STAGE) $stage
+    set script $::electrical_script
+    set jobs {}
+    foreach mode {func shift} {
+        lappend jobs "ELECTRICAL_MODE=$mode ELECTRICAL_SDC=constraints/rast_top_$mode.sdc sta -no_splash -exit $script > $build/logs/electrical_${stage}_$mode.log 2>&1 &"
+    }
+    exec sh -c "[join $jobs { }] wait"
+    set pins {}
+    foreach mode {func shift} {
+        set log [read [open $build/logs/electrical_${stage}_$mode.log]]
+        if {![regexp {electrical: (\d+) slew, capacitance and fanout violations} $log -> count]} {
+            error "electrical: no reading of $stage in mode $mode, see $build/logs/electrical_${stage}_$mode.log"
+        }
+        foreach pin [split [string trim [read [open $build/${stage}_electrical_$mode.pins]]] \n] {
+            if {$pin ne ""} {
+                dict set pins $pin 1
+            }
+        }
+        puts "opensta: $count violations in mode $mode"
+    }
+    set ::opensta_pins [dict keys $pins]
+    puts "opensta: [llength $::opensta_pins] pins over a limit in $stage: [lrange $::opensta_pins 0 19]"
+    return [llength $::opensta_pins]
+}
+
 proc violations {} {
     set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-        + [sta::max_fanout_violation_count]}]
-    puts [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" $setup $hold $electrical]
-    expr {$setup < 0 || $hold < 0 || $electrical > 0}
+    set electrical [electrical_count]
+    puts [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations, %d pins over in OpenSTA" \
+        $setup $hold $electrical [llength $::opensta_pins]]
+    expr {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $::opensta_pins] > 0}
 }
+opensta_pins 7_route
 
 # repeater sizes
 # The hand-placed repeaters of the broadcast and the band crossings all start at the smallest size, and each one
@@ -98,6 +142,8 @@ foreach inst $repeaters {
     }
 }
 puts "repeater sizes: $resized of [llength $repeaters] changed; $sizes"
+# On routed wires the bound leaves a quarter of the limit for the reroute and the sign-off's own extraction.
+incr resized [size_length_buffers 240]
 
 # The resized cells have pins of other shapes, so the repair's reroute also runs where nothing else is to be done.
 # Further rounds repair on the extracted wires of the last reroute, which can move a path past the margins
@@ -111,11 +157,10 @@ for {set round 1} {$round <= 3} {incr round} {
         # wires and wires over the tiles: it added 4,020 buffers with a length limit of 70 um (run r36) and 3,322 with
         # 180 um where no limit was broken (run r37), and the south band's top rows then overflowed in the reroute,
         # which did not converge.
-        set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-            + [sta::max_fanout_violation_count]}]
         # Only the nets that break a limit are open to it, because on the whole design it also buffers routed wires
         # that break nothing: two slew violations brought 4,019 buffers and a reroute that did not converge (run r65).
-        if {$electrical > 0} {
+        if {[electrical_count] > 0 || [llength $::opensta_pins] > 0} {
+            unset_case_analysis [get_ports {scan_en test_mode}]
             with_output_to_variable text {
                 report_check_types -max_slew -max_capacitance -max_fanout -violators
             }
@@ -125,6 +170,12 @@ for {set round 1} {$round <= 3} {incr round} {
                     foreach net [get_nets -of_objects [get_pins $name]] {
                         dict set violated [get_full_name $net] 1
                     }
+                }
+            }
+            set seen_here [dict keys $violated]
+            foreach name $::opensta_pins {
+                foreach net [get_nets -of_objects [get_pins $name]] {
+                    dict set violated [get_full_name $net] 1
                 }
             }
             puts "design repair on [dict size $violated] nets: [dict keys $violated]"
@@ -142,6 +193,26 @@ for {set round 1} {$round <= 3} {incr round} {
             foreach net $closed {
                 $net setDoNotTouch [expr {![$net isDoNotTouch]}]
             }
+
+            # A net that OpenSTA names and this timer does not gets a driver two sizes up, where it is a buffer.
+            set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+            foreach name [dict keys $violated] {
+                set net [$block findNet $name]
+                if {$name in $seen_here || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+                    continue
+                }
+                set inst [$driver getInst]
+                if {[regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([RLS]+)$} [[$inst getMaster] getName] -> size flavor]
+                    && [set step [lsearch -exact $ladder $size]] >= 0} {
+                    set size [lindex $ladder [expr {min($step + 2, [llength $ladder] - 1)}]]
+                    $inst setDoNotTouch 0
+                    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+                    puts "opensta: $name driven by [$inst getName] as $size"
+                } else {
+                    puts "opensta: $name driven by [$inst getName] ([[$inst getMaster] getName]) left to the next round"
+                }
+            }
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
         }
         # Rebuilt cones and cloned gates would be new logic cells where the repair puts them, which can be a channel
         # (run r25), so setup repair only sizes and buffers. Its finish, which closes near misses, is kept: without
@@ -194,6 +265,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach corner {ss ff} {
         read_spef -corner $corner $build/8_eco.spef
     }
+    opensta_pins 8_eco
     set resized 0
     if {![violations]} {
         break

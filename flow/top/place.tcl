@@ -1,4 +1,5 @@
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/length_sizes.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -760,6 +761,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The estimate reads about 60% of the routed slew on the longest test net spans (243 against 402 ps, run r79), so
+# the length repair buffers hold half the limit here.
+size_length_buffers 160 1
+detailed_placement
 
 # setup repair
 estimate_parasitics -placement
