@@ -12,14 +12,14 @@ r07,2026-12-21,rast_tile,placed,28.77,0,-5.89,,,10563,1559.3,straps registered i
 r08,2026-12-21,rast_tile,signed off,22.7,0,8.4,0,0,10563,1867.2,whole sign-off run: SIGNOFF PASS; first run failed shift-mode hold by 16.6 ps on win_* inputs
 r09,2026-12-21,rast_top,global route,-834.5,-1070800,-19.7,0,,,,tile abstract with M5 pins moved; M7 derate 0.2; column trunks and record repeaters; no timing repair
 r10,2026-12-21,rast_top,global route,,,,1,,,,tile's own LEF with M5 on the M3 offset; netlist from high-effort synthesis
-r11,2026-12-21,rast_top,placed,-603.04,-122045,-6.71,1951,,,,scan flops, repair with the tile's slow view, walker selects free of hold; ideal clocks; worst paths quad_early to the hold registers
+r11,2026-12-21,rast_top,placed,-603.04,-122045,-6.71,1951,,,,"scan flops, repair with the tile's slow view, walker selects free of hold; ideal clocks; worst paths quad_early to the hold registers"
 r12,2026-12-21,rast_tile,signed off,32.3,0,8.5,0,0,10563,1866.0,whole sign-off run after the M5 track offset and the walker change in the bench's RTL: SIGNOFF PASS
 r13,2026-12-21,rast_top,placed,-40.4,-133,-6.63,2613,,60138,6759,arrival mask from quad_early and whole walker step sums; quads_sent back in the south band
 r14,2026-12-21,rast_top,placed,-104.1,-16367,-6.71,478,,,6575,as r13 with second record repeaters spread below the gaps; another placement draw
-r15,2026-12-21,rast_tile,signed off,25.7,0,6.7,0,0,10580,1891.2,whole sign-off run without the quad_valid output, at commit 227a43c: SIGNOFF PASS
+r15,2026-12-21,rast_tile,signed off,25.7,0,6.7,0,0,10580,1891.2,"whole sign-off run without the quad_valid output, at commit 227a43c: SIGNOFF PASS"
 r16,2026-12-21,rast_top,global route,-2.7,-4.3,-6.6,0,,47206,7279,record repeaters in the south band's fence and scan enable split by band; placement draw 1 of the committed flow; draws 2 to 5 gave -5.3 to +17.3 ps and 0 to 8 tracks; 7749 slew violations left
-r17,2026-12-21,rast_top,power estimate,,,,,,,,placed top of r16 with routed tiles at SS: full 31.62 mW; partial 86.2%; idle 5.0% of full (no clock tree); tile (0,0) alone: partial 65.1%; idle 6.5%
-r18,2026-12-21,rast_tile,signed off,28.1,0,11.2,0,0,11263,1923.0,operand isolation at the tile's broadcast inputs; tile (0,0) partial load 52.8% of full at SS (55.7% before); whole sign-off run: SIGNOFF PASS after the recorded figures were updated
+r17,2026-12-21,rast_top,power estimate,,,,,,,,"placed top of r16 with routed tiles at SS: full 31.62 mW; partial 86.2%; idle 5.0% of full (no clock tree); tile (0,0) alone: partial 65.1%; idle 6.5%"
+r18,2026-12-21,rast_tile,signed off,28.1,0,11.2,0,0,11263,1923.0,"operand isolation at the tile's broadcast inputs; tile (0,0) partial load 52.8% of full at SS (55.7% before); whole sign-off run: SIGNOFF PASS after the recorded figures were updated"
 r19,2026-12-21,rast_top,routed,-143.2,-8634,-7.0,1,0,59316,,first routed top at commit 93156c1: scan stitched with 39 lockup latches; H-tree and band balance; M7 derate 0.1; ECO with a whole reroute; worst paths window registers to tile win_* pins over the column trunks; sign-off stopped at its logic checks (instances and nets of one name)
 r20,2026-12-21,rast_top,trials,,,,,,,,four trials holding the pair registers at the pairs' axes (fences overlapping the bands: placed -856 ps; fences cut out of the bands: placed -1583 ps with 73065 repair buffers; flops set down before placement: -119 ps and 22003 tracks of overflow with the slots; -170 ps and 663 ps tile flop insertion with the window flops only); none kept
 r21,2026-12-21,rast_top,routed,-143.2,-8634,-7.0,1,0,59316,,as r19 at commit b1f861c with new nets named apart from their instances; the same layout figures; whole sign-off run (see its record)
@@ -40,9 +40,9 @@ r33,2026-12-21,rast_top,routed,-185.7,-16476,-1.0,3,0,,,each band's reset regist
 r34,2026-12-21,rast_top,routed,-107.5,-2287,3.4,5,0,,,as r33 with timing-driven global placement; the ECO's reroute did not converge and was stopped
 r35,2026-12-21,rast_top,clock tree,-317.3,-2048,10.8,,,,,records kept from the placement's buffering; nets between the bands pulled back into their driver's fence; stopped
 r36,2026-12-21,rast_top,routed,-198.4,-2417,2.6,49,0,,,127 band crossings with trunks of their own; lane_valid at the east end of the edge; the ECO's design repair added 4020 buffers and its reroute did not converge; stopped
-r37,2026-12-21,rast_top,routed,-7.8,-60,8.1,16,0,,,lane pins by lane, feeds kept from the placement, length limit 180 um, enable chains complete; routed -36.4 ps before the ECO; ECO with design repair only on real violations closed its reroute
+r37,2026-12-21,rast_top,routed,-7.8,-60,8.1,16,0,,,"lane pins by lane, feeds kept from the placement, length limit 180 um, enable chains complete; routed -36.4 ps before the ECO; ECO with design repair only on real violations closed its reroute"
 r38,2026-12-21,rast_top,routed,-1.3,-2.6,12.3,12,0,,,the ECO's setup repair with SLVT views: +5.2 ps before the reroute with 60 cells swapped to SLVT
-r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,the ECO's setup repair aims at 12 ps (commit 1f50601); flow's own figures after the ECO; its sign-off stopped at the gate-level simulation, which could not read an instance and a net of one name
+r39,2026-12-21,rast_top,routed,8.0,0,8.1,12,0,74609,12069.7,"the ECO's setup repair aims at 12 ps (commit 1f50601); flow's own figures after the ECO; its sign-off stopped at the gate-level simulation, which could not read an instance and a net of one name"
 d2,2026-12-21,rast_top,routed,-86.6,-2617,,15,0,,,placement draw with seed 2 of the configuration of r39: placed -65.0 ps; clock tree -74.5 ps; routed figures before the ECO; the ECO not run
 d3,2026-12-21,rast_top,routed,-68.1,-2243,,3,0,,,placement draw with seed 3 of the configuration of r39: placed -87.3 ps; clock tree -85.0 ps; routed figures before the ECO; the ECO not run
 r40,2026-12-21,rast_top,signed off,17.2,0,14.5,12,0,74609,12069.7,as r39 with the lower rows' record nets named apart from their repeaters; rebuilt byte for byte by make signoff at commit 7e082f5 (release 1.0): SIGNOFF PASS for both levels; project checks all pass but partial load (97.5% of full at SS); flow's own figures +8.0 ps and +8.1 ps
@@ -58,7 +58,7 @@ r64,2026-12-22,rast_top,routed,21.1,0,5.4,29,0,73543,,as r62 with placement draw
 r55,2026-12-22,rast_top,routed power,-63.9,-628.1,3.7,27,0,77993,12464.5,column heads with their trunks and walker feeds (commits baf2c77 and 1995f5c): trial met (latest tile flop 526.3 ps on estimated wires; 10100 hold buffers in the clock tree stage; 2 tracks of global-route overflow); full 36.38 mW; partial 33.37 mW (91.7%); idle 2.65 mW (7.3%); setup misses on the busy flag and held-cycle counter crossing the array three times
 r56,2026-12-22,rast_top,routed power,-15.5,-21.4,-0.2,6185,0,81688,12826.3,r55 with the floorplan's band vote by loads (commit 229990a): placed -6.9 ps; trial overflow 55 tracks; the ECO added 3550 hold buffers and left 21 slew violations; full 37.29 mW; partial 34.80 mW (93.3%); idle 2.67 mW; scan chains shifted; insertion 470.8 ps
 r57,2026-12-22,rast_top,routed,-75.9,,2.4,17,,,,r56 with placement seed 2: trial 9197 hold buffers and 17 tracks of overflow; the ECO's design repair added 3624 buffers on routed nets and its reroute stayed at 12698 violations after 15 minutes; stopped
-r58,2026-12-22,rast_top,clock tree,-105.4,-1043.0,5.0,30052,,,,r56 with placement seed 3: trial failed with 12477 hold buffers and 30052 tracks of global-route overflow (930% over tile (0,2)); tile pins' mean arrival 352.2 ps; stopped in the detailed route
+r58,2026-12-22,rast_top,clock tree,-105.4,-1043.0,5.0,30052,,,,"r56 with placement seed 3: trial failed with 12477 hold buffers and 30052 tracks of global-route overflow (930% over tile (0,2)); tile pins' mean arrival 352.2 ps; stopped in the detailed route"
 r50,2026-12-22,rast_top,eco,,,,,,,,repeaters sized in the ECO from BUFx2 by slew 100 ps and slack 40 ps up to BUFx12f (commit 8b7c993); stopped at the placement check: three record repeaters grown past BUFx6f overlapped their neighbours
 r51,2026-12-22,rast_top,routed,-76.0,-608.6,-14.5,125,0,74569,9540.9,as r50 with no cell past its placed size; the reroute took up to 123 ps from sized window paths (row 3); small cells at the old origin stood beside their trunks and overflowed 107 gcell edges; not kept
 r52,2026-12-22,rast_top,routed,8.7,0,5.5,77,0,74569,10233.7,cells centred in their old footprint and slack bound 150 ps; three trunk buffer inputs over the slew limit (350.9 ps) at the far end of sized branch nets; not kept
@@ -73,7 +73,7 @@ r47t,2026-12-22,rast_tile,signed off,25.7,0,11.3,0,0,11361,1851.4,edge sums of s
 r47,2026-12-22,rast_top,routed,-163.2,,-17.0,,,,,top with the tile of r47t and the smaller outline: routed figures before the ECO against -36.4 ps and +0.9 ps for the release; stopped in the ECO
 r48t,2026-12-22,rast_tile,routed,11.4,0,11.0,0,0,11361,,core held at the release's 1044 sites by 209 rows (commit 0199c0f); pins placed by the pin placer
 r48,2026-12-22,rast_top,routed,-50.5,-1201.7,-1.1,,0,,,top with the tile of r48t: -160.6 ps before the ECO; failing paths in the cull and skid gate enables and the packer's credit counters; full 35.65 mW; partial 34.17 mW (95.8%); idle 2.52 mW (7.1%); tiles 7.82 pJ a partial-load window against 8.57
-r49t,2026-12-22,rast_tile,routed,20.6,0,11.5,0,0,11361,1858.4,every pin at its place in the release's tile (commits 608c430 and 5a9640b); sign-off with the layout groups and the function groups (--only): every item passed; die 3493.2 um2; tile (0,0) alone partial 0.554 mW against 0.612
+r49t,2026-12-22,rast_tile,routed,20.6,0,11.5,0,0,11361,1858.4,"every pin at its place in the release's tile (commits 608c430 and 5a9640b); sign-off with the layout groups and the function groups (--only): every item passed; die 3493.2 um2; tile (0,0) alone partial 0.554 mW against 0.612"
 r49,2026-12-22,rast_top,routed,-44.4,-953.7,2.2,1,0,72997,,top with the tile of r49t: -127.4 ps before the ECO; failing paths in the packer's credit counters and the walker's lower rows; insertion 429.5 ps; full 35.35 mW; partial 33.96 mW (96.1%); idle 2.48 mW (7.0%)
 r65,2026-12-22,rast_top,routed power,8.2,0,2.9,,0,,,column heads; repeater sizes and front-end slots together with the release's tile and the floorplan's band rule; the ECO's design repair opened only the 2 violating nets (commit f8c1bc8): full 35.85 mW; partial 30.21 mW (84.3%); idle 2.52 mW; flow's figures after the port ECO
 r66,2026-12-22,rast_top,routed,24.5,0,6.4,,0,,,r65 with placement seed 2; one ECO round
@@ -84,7 +84,7 @@ r70,2026-12-22,rast_top,routed,-36.8,,3.6,,0,,,r69 with placement seed 2 and one
 r71,2026-12-22,rast_top,routed,7.6,0,11.1,,0,,,r69 with placement seed 3
 r72,2026-12-22,rast_top,routed,15.9,0,11.6,,0,,,r70 with a second ECO round on extracted wires (commit 69791ec)
 r73,2026-12-22,rast_top,routed power,5.6,0,9.4,,0,,,r68 with up to two ECO rounds: full 35.23 mW; partial 29.17 mW (82.8%); idle 2.41 mW; insertion 439.3 ps
-r74,2026-12-22,rast_top,routed,14.4,,12.0,,0,,,r73 with placement seed 2: 10 slew violations after the first reroute and 5 after the second, all at walker feed buffer inputs (up to 358.2 ps against 320); not closed
+r74,2026-12-22,rast_top,routed,14.4,,12.0,,0,,,"r73 with placement seed 2: 10 slew violations after the first reroute and 5 after the second, all at walker feed buffer inputs (up to 358.2 ps against 320); not closed"
 r75,2026-12-22,rast_top,routed,5.6,0,4.7,,0,,,r73 with placement seed 3; one ECO round sufficed
 r76,2026-12-22,rast_top,routed,6.7,0,9.4,,0,,,r73 with walker feed buffers of BUFx6f (commit a1765b4): clock tree -53.4 ps; routed -81.4 ps before the ECO; two ECO rounds; the configuration kept
 r77,2026-12-22,rast_top,routed,7.5,0,10.0,,0,,,r76 with placement seed 2: clock tree -21.1 ps; routed -64.5 ps before the ECO; two ECO rounds
