@@ -92,7 +92,7 @@ early-rast_top: build/rast_top/1_synth.v
 	$(SIGNOFF) run signoff/rast_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_rast_top
 
 # the landing gate
-ci: model-test check-rtl-frozen $(addprefix front-,$(LEVELS)) bench-schedule place check-floorplan equiv-rast_tile $(addprefix early-,$(LEVELS))
+ci: model-test check-rtl-frozen check-run-table $(addprefix front-,$(LEVELS)) bench-schedule place check-floorplan equiv-rast_tile $(addprefix early-,$(LEVELS))
 
 test: ci
 
@@ -111,6 +111,14 @@ check-rtl-frozen:
 	@python3 signoff/checks/rtl_frozen.py --list rtl/frozen.sha256 --root rtl
 
 .PHONY: rtl-freeze check-rtl-frozen
+
+# run table as CSV
+RUN_TABLE ?= runs/runs.csv
+
+check-run-table:
+	@python3 $(CHECK_SCRIPTS)/run_table.py --table $(RUN_TABLE)
+
+.PHONY: check-run-table
 
 # every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks
 # A failing level does not stop the next, so one run shows every miss; the target fails if any step failed.
