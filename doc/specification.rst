@@ -1162,9 +1162,8 @@ and one register copy of each primitive in the front end. Each was sized on
 the budget above before it was built, reviewed against this specification,
 measured alone on the routed top, and then built together with the others.
 The measures together keep the schedule of the release exactly (latency 6,
-no bubble, the same cycle counts). A fifth measure, the edge test per quad at
-window issue, was not built, because its net gain (about 0.4 mW) is smaller
-than the spread between two layouts of one RTL.
+no bubble, the same cycle counts). The known measures that were not built or
+not tried are listed with the result below.
 
 Tile stage registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -1305,11 +1304,12 @@ every record and ``quad_early`` against a full-width model of the release's
 stages. It is listed as an extra bench of the tile's sign-off, for coverage
 and mutants.
 
-The tile target is not within reach of an exact tile. A fresh window still
+The measure leaves the tiles above their share, at 7.75 pJ a partial-load
+window net of idle against about 3.9 pJ (run r49). A fresh window still
 loads its 673 input bits and switches its stage-2 sums over their width, and
 the rest of the excess over full load is in the input port buffers and
 isolation gates, which the broadcast toggles, and goes with the column
-isolation of the top.
+isolation of the top. No further tile measure was sized.
 
 Isolation by tile column
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1748,14 +1748,119 @@ possible: design repair opens only the nets that break a limit, and the
 repair and whole reroute run again on extracted wires, up to three rounds,
 while a miss remains.
 
+Built alone, each measure gave the following on the routed top at SS, with
+full load measured the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 20 22
+
+   * - Configuration
+     - Run
+     - Full, mW
+     - Partial, mW (share)
+     - Setup after the ECO, flow's figure
+   * - release
+     - r40
+     - 35.82
+     - 34.91 (97.5%)
+     - +8.0 ps
+   * - tile stage registers
+     - r49
+     - 35.35
+     - 33.96 (96.1%)
+     - -44.4 ps
+   * - column heads
+     - r55
+     - 36.38
+     - 33.37 (91.7%)
+     - -63.9 ps
+   * - repeater sizes
+     - r53
+     - 35.44
+     - 32.71 (92.3%)
+     - +6.9 ps
+   * - front-end slots
+     - r64
+     - 35.97
+     - 33.87 (94.2%)
+     - +21.1 ps
+   * - the four together
+     - r76
+     - 36.28
+     - 30.20 (83.2%)
+     - +6.7 ps
+
 The budget of 30.6 pJ a primitive is not reached. The kept configuration
-spends 57.4 pJ: the tiles 18.8 pJ (share 11.0), the broadcast's wires and
-feeds 13.4 pJ (share 4.5), repair buffers 7.8 pJ (share 1.5), the window
-registers, walker and front end 7.2 pJ (share 3.8), and the units that do not
-change with the primitive rate 10.2 pJ (share 9.7). An exact tile still loads
-about 1,500 flops for each activation, 673 of them with fresh operands, and
-every fresh operand bit of an active column still charges its trunk, so the
-45% target is out of reach of this architecture.
+spends 57.4 pJ on a partial-load primitive (run r76):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Units
+     - Run r76, pJ
+     - Share, pJ
+   * - tiles
+     - 18.8
+     - 11.0
+   * - column trunks, channel repeaters, walker feeds and band crossings
+     - 13.4
+     - 4.5
+   * - repair buffers
+     - 7.8
+     - 1.5
+   * - window registers, walker and front end
+     - 7.2
+     - 3.8
+   * - units that do not change with the primitive rate
+     - 10.2
+     - 9.7
+   * - total
+     - 57.4
+     - 30.5
+
+An exact tile still loads about 1,500 flops for each activation, 673 of them
+with fresh operands, and every fresh operand bit of an active column still
+charges its trunk and the walker feeds. These runs show what is left after
+the four measures. They do not show that 45% is out of reach, because the
+following known measures were not built or not tried:
+
+* Hold buffers removed at their cause. The clock tree stage of run r40 added
+  11,032 hold buffers and its ECO 879 more. Grouped by name, the hold
+  buffers of run r40 drew 1.22 mW at partial load and 0.46 mW at full load
+  (record of runs r55 to r58). All repair buffers together cost 7.8 pJ of
+  each partial-load primitive and 5.16 mW of full load in run r76. A clock
+  plan that gives the top's registers a longer path in common with the tile
+  flops that they exchange data with leaves less of the two clock paths to
+  be derated apart at hold, and could remove part of these buffers where
+  they arise. It was not tried, and the share of the hold buffers on such
+  paths was not counted.
+* Column trunks stopped below the last active row. A column head loads when
+  any tile of its column is active, and its trunk then switches through the
+  repeater in every row channel down to row 0, also below the last row that
+  the window's quads reach. The trunk buffers and channel repeaters cost
+  6.6 pJ of each partial-load primitive in run r76, against a share of
+  3.5 pJ. The measure was not sized or built.
+* The edge test per quad at window issue (design review rows C1 and C4). Of
+  the 1,160 activations of the partial run, 134 hand on no covered quad
+  (run r41), so the test can save at most the tiles' energy net of idle for
+  those activations, about 1.2 mW, against about 0.8 mW estimated for its
+  own 6,000 cells. It was not built, because its net gain of about 0.4 mW
+  is below the spread of one RTL between two layouts (1.4 mW at partial
+  load between runs r55 and r56).
+* Repeater sizing before the first route. The repeaters are sized in the
+  ECO on wires routed for their placed sizes (runs r50 to r54). Sizing them
+  before the clock tree stage, so that its repair and both routes see the
+  final cells, was not tried.
+* Length repair buffers sized by their wires. The placement's length repair
+  put five BUFx2 on one net of run r76's layout, and the last of them missed
+  the slew limit in the sign-off (run r79). A rule that sizes these buffers
+  by the wire that each drives, as the repeaters are sized, was not built or
+  tried.
+
+How far these would lower partial load was not estimated, except for the
+edge test.
 
 Credit link
 -----------
