@@ -165,32 +165,47 @@ Full load rose from 35.23 mW in r73 to 36.28 mW in r76, in the clock tree
 mW), which the new feed buffers' placement moved. The same RTL moved by about
 1 mW of full load between these two layouts, as it did between r55 and r56.
 
-Where the floor lies
---------------------
+What the measures leave
+-----------------------
 
 The kept configuration spends 57.4 pJ on a partial-load primitive against a
 budget of 30.6 pJ. The units that switch with each fresh primitive take
-about 47 pJ against about 21 pJ. Each misses its share for a reason that no
-measure of this architecture removes:
+about 47 pJ against about 21 pJ, and each is still above its share:
 
 * The tiles (18.8 pJ for 2.26 activations) still load about 1,500 flops for
   each activation, 673 of them with fresh operands, and their stage-2 sums
   switch over their width, where the share allows about 4.9 pJ an
-  activation. A tile that spends less would have to evaluate less than the
-  exact corners and centres that the interface requires.
+  activation.
 * The broadcast's wires (trunks, channel repeaters and walker feeds, 13.4 pJ)
-  switch with every fresh operand bit of each active column. Sizing left only
-  the wires' own charge, and the walker feeds that the column heads need
-  switch on every window.
-* The repair buffers (7.8 pJ), mostly hold buffers on the broadcast and the
-  lanes, switch with the data that they delay.
+  switch with every fresh operand bit of each active column. Sizing left
+  mostly the wires' own charge, and the walker feeds that the column heads
+  need switch on every window.
+* The repair buffers (7.8 pJ) switch with the data that they delay. At
+  partial load in run r40 they drew 3.90 mW (run r41), of which the hold
+  buffers drew 1.22 mW when grouped by name (record of runs r55 to r58).
+  The hold buffers were not split out in r76.
 * The window registers, walker and front end (7.2 pJ) load a new primitive
   every window.
 
-Not built: the edge test per quad at window issue (review rows C1 and C4).
-It would remove at most the 134 uncovered activations of 1,160, about 1.2 mW
-at 9.5 pJ each, against about 0.8 mW of its own logic, less than the layout
-moved the same RTL.
+These runs do not show that the rest is out of reach of this architecture,
+because these known measures were not built or not tried:
+
+* A clock plan that gives the top's registers a longer path in common with
+  the tile flops that they exchange data with, against the hold buffers
+  (11,032 after the clock tree stage and 879 in the ECO in run r40), was not
+  tried. All repair buffers took 7.8 pJ of each partial-load primitive and
+  5.16 mW of full load in r76.
+* Stopping each column trunk below the last row that the window's quads
+  reach was not sized or built. The trunk buffers and channel repeaters
+  took 6.6 pJ against a share of 3.5 pJ in r76.
+* The edge test per quad at window issue (review rows C1 and C4) was not
+  built. It would remove at most the 134 uncovered activations of 1,160
+  (run r41), about 1.2 mW of the tiles' energy net of idle, against about
+  0.8 mW of its own logic, less than the layout moved the same RTL.
+* Sizing the repeaters before the first route (runs r50 to r54) was not
+  tried.
+* Sizing the length repair's buffers by the wire that each drives (run r79)
+  was not built or tried.
 
 After these runs the walker feed root's output net was renamed (commit
 ebd4a11), because the sign-off's gate-level netlist reader refused a net
