@@ -1827,9 +1827,9 @@ the four measures. They do not show that 45% is out of reach, because the
 following known measures were not built or not tried:
 
 * Hold buffers removed at their cause. The clock tree stage of run r40 added
-  11,032 hold buffers and its ECO 879 more. Grouped by name, the hold
-  buffers of run r40 drew 1.22 mW at partial load and 0.46 mW at full load
-  (record of runs r55 to r58). All repair buffers together cost 7.8 pJ of
+  11,032 hold buffers and its ECO 879 more. Grouped by name, these drew
+  1.22 mW at partial load and 0.46 mW at full load (record of runs r55 to
+  r58). All repair buffers together cost 7.8 pJ of
   each partial-load primitive and 5.16 mW of full load in run r76. A clock
   plan that gives the top's registers a longer path in common with the tile
   flops that they exchange data with leaves less of the two clock paths to
