@@ -71,16 +71,21 @@ Signed off: release 1.0 at both levels; the tile of run r49t. Open, in
 signoff/pending: the top's electrical item on the measures' layout and the
 partial-load power target.
 
-Partial load fell from 97.5% to 83.2% of full load with the four measures,
-each sized on paper, reviewed, measured alone and then with the others; the
-kept configuration closed after the ECO in three placement draws (runs r76 to
-r78, flow's figures). A partial-load primitive still costs 57.4 pJ against a
-budget of 30.6 pJ: an exact tile loads about 1,500 flops for each
-activation, every fresh operand bit of an active column charges its trunk,
-and the hold buffers switch with their data. The specification's
-"Partial-load measures" and the record of runs r65 to r78 give each unit's
-floor and cause. The edge test per quad was not built, since its net gain
-(about 0.4 mW) is smaller than the spread between two layouts of one RTL.
+Partial load fell from 97.5% of full load (run r40) to 83.2% (run r76) with
+the four measures, each sized on paper, reviewed, measured alone and then
+with the others. The kept configuration closed after the ECO in three
+placement draws (runs r76 to r78, flow's figures). A partial-load primitive
+still costs 57.4 pJ against a budget of 30.6 pJ (run r76). The tiles take
+18.8 pJ against a share of 11.0 pJ, the broadcast's trunks and feeds 13.4
+against 4.5 pJ, and the repair buffers 7.8 against 1.5 pJ. Four known
+measures were not tried: a clock plan that could remove hold buffers at their
+cause (11,032 after the clock tree stage in run r40), stopping each column
+trunk below its last active row, sizing the repeaters before the first route,
+and sizing the length repair's buffers by their wires. The edge test per quad was not built,
+because its net gain (about 0.4 mW) is smaller than the spread between two
+layouts of one RTL. Whether 45% can be reached was not shown. The
+specification's "Partial-load measures" gives the figures of each measure
+built and of those not tried.
 
 Known weaknesses: the top's sign-off and the flow's timer disagree on the
 slew of one long net driven by small repair buffers (371 against 246 ps), so
