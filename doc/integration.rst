@@ -413,8 +413,8 @@ which stands in the pending list:
        active tiles load their operands and every operand bit of an active
        column charges its trunk; four measures are built in after release
        1.0 (tile stage registers, column heads, repeater sizes, front-end
-       slots), and the rest is the floor of this architecture (the
-       specification's "Partial-load measures")
+       slots), and the known measures that were not built or not tried are
+       listed in the specification's "Partial-load measures"
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.
