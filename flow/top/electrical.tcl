@@ -11,7 +11,8 @@ foreach lib [concat $slow_libs $slvt_slow_libs] {
 read_liberty $::env(TILE_LIB)
 read_verilog $build/$stage.v
 link_design rast_top
-read_spef $build/$stage.spef
+# another extraction of the same layout, such as the sign-off's, may stand in for the router's
+read_spef [expr {[info exists ::env(ELECTRICAL_SPEF)] ? $::env(ELECTRICAL_SPEF) : "$build/$stage.spef"}]
 set ::clock_tree_built 1
 read_sdc $::env(ELECTRICAL_SDC)
 set_propagated_clock [all_clocks]
@@ -38,4 +39,9 @@ set pins [lsort -unique $rows]
 set file [open $build/${stage}_electrical_$mode.pins w]
 puts $file [join $pins \n]
 close $file
+if {[info exists ::env(ELECTRICAL_PINS)]} {
+    foreach pin [split [string trim [read [open $::env(ELECTRICAL_PINS)]]] \n] {
+        puts [format "slew %s %.1f" $pin [get_property [get_pins $pin] slew_max]]
+    }
+}
 puts "electrical: $count slew, capacitance and fanout violations in $stage, mode $mode"
