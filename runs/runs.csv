@@ -90,3 +90,7 @@ r76,2026-12-22,rast_top,routed,6.7,0,9.4,,0,,,r73 with walker feed buffers of BU
 r77,2026-12-22,rast_top,routed,7.5,0,10.0,,0,,,r76 with placement seed 2: clock tree -21.1 ps; routed -64.5 ps before the ECO; two ECO rounds
 r78,2026-12-22,rast_top,routed,12.2,0,10.7,,0,,,r76 with placement seed 3: routed -33.7 ps before the ECO; after two ECO rounds -4.6 ps; a third round (commit 27e4aa6) closed it
 r79,2026-12-22,rast_top,sign-off run,16.6,,9.6,,0,,,whole sign-off of the layout of r76 with the tile of r49t (commit ebd4a11): tile SIGNOFF PASS; top items passed up to corners but electrical (one slew pin at 371.1 ps against 320 ps; the flow's timer read 246 ps); stopped before IR and the later items; nothing recorded
+r80t,2026-12-22,rast_top,clock tree,-36.1,-946.1,20.0,,,,,"r73's placement through a scratch copy of the clock tree stage with the tree builder's waits for hold turned off: 621 tree buffers, 100 delay buffers, 10,434 hold buffers"
+r81t,2026-12-22,rast_top,clock tree,-56.3,-1076.7,20.0,,,,,"r76's placement with the tree builder's waits for hold turned off: 898 tree buffers (967 as built), 80 delay buffers, 8,108 hold buffers"
+r82t,2026-12-22,rast_top,clock tree,-54.4,-1169.5,5.3,,,,,"r73's placement with the tree builder blind to the data paths: 621 tree buffers (626 as built), 100 delay buffers, 10,072 hold buffers"
+r83t,2026-12-22,rast_top,clock tree,-41.6,-1129.3,20.0,,,,,"r76's placement with the tree builder blind to the data paths: 626 tree buffers (967 as built), 105 delay buffers, 9,930 hold buffers; the clock tree growth of r76 comes from the builder's timing"
