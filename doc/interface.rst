@@ -497,3 +497,35 @@ record on ``quad_data`` in cycle 4. ``quad_early`` is 0 for a window whose
 ``win_active`` was 0, and for a bubble. The record register loads only for a
 quad that is sent, so ``quad_data`` holds the last sent record otherwise, and
 the top knows which records are new from ``quad_early`` of the cycle before.
+
+Tile reset
+~~~~~~~~~~
+
+The tile registers ``rst_n`` once before use, so its reset acts one cycle
+after the port and ends one cycle after it. ``rst_n`` must be 0 for at least
+two cycles, with ``hold`` at 0 in each of them, because a held cycle keeps
+the valid flags as well. Cycle 0 below is the first cycle with ``rst_n`` at 0,
+and cycle L is the first with it back at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - a window whose ``quad_early`` falls in cycle 1 or earlier (presented
+       in cycle -2 when no cycle between has ``hold``)
+     - sent as usual, with its record on ``quad_data`` in the next cycle
+   * - any other window inside the tile, and every window presented in
+       cycles 0 to L
+     - lost: it gives no ``quad_early`` and loads no record
+   * - ``quad_early`` from cycle 2 on
+     - 0 until a window presented after cycle L reaches the third stage, so
+       in cycles 2 to L + 3 at least
+   * - a window presented in cycle L + 1, the first cycle after the tile's
+       own reset ends
+     - taken as usual: with no ``hold``, its ``quad_early`` is in cycle
+       L + 4 and its record in cycle L + 5
+   * - ``quad_data``
+     - not reset: it keeps the last record sent, which may be one sent in
+       cycle 1

@@ -397,7 +397,13 @@ Each reset pin feeds a two-flop reset synchronizer in its own domain. The
 kit's scan flops have no asynchronous reset, so the synchronizer samples the
 pin and reset is taken synchronously everywhere, with the clock running. The
 synchronized core reset is distributed through one register stage in each
-band and one in each tile. ``test_mode`` bypasses the synchronizers for scan.
+band and one in each tile. A tile's reset register lags by one cycle the band
+resets that clear the walker, the window registers and the hold registers, so
+``win_active`` and ``hold`` are 0 in every cycle of a tile's reset and
+``win_active`` is 0 in the cycle after it. The quads that a tile still sends in
+the first two cycles of its reset (Interface, "Tile reset") reach the packer
+while it is in reset and are lost there. ``test_mode`` bypasses the
+synchronizers for scan.
 Each reset must be held low for at least three periods of ``apb_pclk`` (15 ns)
 so that the other domain's synchronizer sees it. Either reset clears the
 handshake state of both sides, the other domain's reset arriving through a
@@ -1848,6 +1854,12 @@ which includes the latency of 6 cycles from issue.
        operands at every tile's ports, and every lane, against the ideal
        schedule, with the data from the model; the counters after each
        stream
+   * - tile resets (the tile's own bench, ``+resets``)
+     - the tile alone, reset every 150 to 450 cycles for 2 to 20 cycles,
+       with covered windows in the three cycles before each reset, at random
+       through it and in the two cycles after it
+     - the outcomes of the Interface document's "Tile reset" table, and every
+       ``quad_early`` and record against the full-width model, in every cycle
 
 The schedule bench runs an ideal machine beside the block. It holds the
 link register and the skid as one queue in arrival order, then C, the walker
