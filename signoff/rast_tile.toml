@@ -66,11 +66,12 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# the tile alone against a full-width model of the release's stages, with operands at the narrow sums' limits
+# the tile alone against a full-width model of the release's stages, with operands at the narrow sums' limits,
+# and tile resets in mid-traffic
 [[extra_bench]]
 top = "rast_tile_stage_tb"
 files = ["tb/rast_tile_stage_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+resets +seed=4"]
 timescale = "1ns/1ps"
 
 [[inserted]]

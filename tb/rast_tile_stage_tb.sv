@@ -289,12 +289,45 @@ module rast_tile_stage_tb;
   end
 
   // clock and comparison
+  // Cycles are numbered by the rising edge that ends them, so the checker at a falling edge sees the outputs of
+  // cycle edges. reset_start is the first cycle with rst_n at 0 and reset_end the first with it back at 1.
   real period_ns;
   int  failures = 0;
   int  checked = 0;
+  int  edges = 0;
+  int  reset_start = -100;
+  int  reset_end = -100;
+  logic started = 1'b0;
+
+  always @(posedge clk) begin
+    edges++;
+    started <= started | reset_q;
+  end
+
+  task automatic tick();
+    #(period_ns / 2) clk = 1'b1;
+    #(period_ns / 2) clk = 1'b0;
+  endtask
+
+  task automatic fail(string message);
+    failures++;
+    $error("cycle %0d: %s", edges, message);
+  endtask
+
+  // tile reset in mid-traffic
+  // quad_early may still rise in the two cycles after rst_n falls, from windows that reached stage 3 first, and
+  // is 0 from then on until a window of the second cycle after the reset reaches stage 3.
+  always @(negedge clk) begin
+    if (edges == reset_start + 1 && quad_early !== 1'b1)
+      fail("the window of two cycles before the reset was not sent");
+    if (edges >= reset_start + 2 && edges <= reset_end + 3 && quad_early !== 1'b0)
+      fail($sformatf("quad_early %b, with rst_n falling in cycle %0d", quad_early, reset_start));
+    if (edges == reset_end + 4 && quad_early !== 1'b1)
+      fail("the window of the second cycle after the reset was not taken");
+  end
 
   always @(negedge clk) begin
-    if (reset_q) begin
+    if (started || reset_q) begin
       if (quad_early !== expected_early) begin
         failures++;
         $error("quad_early %b, expected %b", quad_early, expected_early);
@@ -315,12 +348,59 @@ module rast_tile_stage_tb;
     end
   end
 
+  // a window of the current primitive whose four pixels are all outer
+  task automatic covered_window();
+    new_window();
+    for (int k = 0; k < 3; k++)
+      win_e[k] = 42'((longint'(1) << 30) + signed_random(20));
+    win_cols = 8'hFF;
+    win_rows = 8'hFF;
+    win_active = 1'b1;
+  endtask
+
+  // Covered windows run into the reset and arrive through it and in the two cycles after it, with hold at 0 from
+  // three cycles before the reset until the quad of the last one is due.
+  int resets = 0;
+
+  task automatic reset_in_traffic();
+    int length;
+    length = 2 + int'(next_random() % 19);
+    hold = 1'b0;
+    repeat (3) begin
+      covered_window();
+      tick();
+    end
+
+    reset_start = edges;
+    reset_end = 1 << 30;
+    rst_n = 1'b0;
+    for (int k = 0; k < length; k++) begin
+      if (k == 0 || chance(50))
+        covered_window();
+      else
+        win_active = 1'b0;
+      tick();
+    end
+    rst_n = 1'b1;
+    reset_end = edges;
+
+    repeat (2) begin
+      covered_window();
+      tick();
+    end
+    win_active = 1'b0;
+    repeat (3) tick();
+    resets++;
+  endtask
+
   // stream: primitives of one or more windows, back to back or apart, with hold at random
+  // With +resets the tile is also reset in mid-traffic every few hundred cycles.
   initial begin
     int seed;
     int windows_left;
     int overtaken;
     int apart;
+    int next_reset;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     period_ns = 0.943;
@@ -338,16 +418,18 @@ module rast_tile_stage_tb;
     end
     $display("run seed %0d tile row %0d column %0d", seed, tile_row, tile_col);
 
-    repeat (4) begin
-      #(period_ns / 2) clk = 1'b1;
-      #(period_ns / 2) clk = 1'b0;
-    end
+    repeat (4) tick();
     rst_n = 1'b1;
 
     windows_left = 0;
     overtaken = 0;
     apart = 0;
+    next_reset = $test$plusargs("resets") ? 100 : CYCLES;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (cycle == next_reset) begin
+        reset_in_traffic();
+        next_reset = cycle + 150 + int'(next_random() % 300);
+      end
       if (!hold) begin
         if (windows_left == 0 && chance(60)) begin
           new_primitive();
@@ -366,18 +448,15 @@ module rast_tile_stage_tb;
         end
       end
       hold = chance(15);
-      #(period_ns / 2) clk = 1'b1;
-      #(period_ns / 2) clk = 1'b0;
+      tick();
     end
     win_active = 1'b0;
     hold = 1'b0;
-    repeat (8) begin
-      #(period_ns / 2) clk = 1'b1;
-      #(period_ns / 2) clk = 1'b0;
-    end
+    repeat (8) tick();
 
-    $display("windows right behind another %0d, apart %0d, cycles with a record compared %0d", overtaken, apart, checked);
-    if (failures == 0 && checked > 0)
+    $display("windows right behind another %0d, apart %0d, cycles with a record compared %0d, resets %0d", overtaken,
+             apart, checked, resets);
+    if (failures == 0 && checked > 0 && (resets > 0 || !$test$plusargs("resets")))
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d mismatches, %0d records compared", failures, checked);
