@@ -14,26 +14,24 @@ model-test:
 
 # surviving mutants proved at cycle level by induction
 # Each gated clock becomes the enable of its registers, one proof step per cycle, and the proof needs every
-# always_ff of the tile in that form, so a copy that still holds an edge is refused. Mutant 5 is proved against
-# the tile alone. Mutants 107 (every tile) and 93 (tile (0,1) held out of reset) are proved against the tile under
-# the reset rules that the top gives each tile.
+# always_ff of the tile in that form, so a copy that still holds an edge is refused. Tile mutant 108 (every tile)
+# and top mutant 94 (tile (0,1) held out of reset) are proved against the tile under the reset rules that the top
+# gives each tile. The tile's own bench kills 108 at the tile's ports, and the proof shows that the top never does.
 TILE_PROOF_FILES := rtl/tile/rast_tile_edge.sv rtl/tile/rast_tile_plane.sv rtl/tile/rast_tile_round_bary.sv \
     rtl/tile/rast_tile_round_depth.sv rtl/tile/rast_tile.sv
 TILE_PROOF_CYCLES := sed -e 's/always_ff @(posedge \([a-z_0-9]*\)) begin/always_ff @($$global_clock) if (\1) begin/'
 TILE_PROOF_SECONDS ?= 3600
 
-# 107_short lets a reset last one cycle and must find a run in which the packer takes a quad_early that the two
+# 108_short lets a reset last one cycle and must find a run in which the packer takes a quad_early that the two
 # tiles disagree on
-proof_harness_5 := rast_tile_mutant_proof
-proof_harness_107 := rast_tile_reset_proof
-proof_harness_107_short := rast_tile_reset_proof
-proof_harness_93 := rast_tile_reset_proof
-proof_patch_5 := tests/cases/mutants/rast_tile_5.patch
-proof_patch_107 := tests/cases/mutants/rast_tile_107.patch
-proof_patch_107_short := tests/cases/mutants/rast_tile_107.patch
-proof_task_107 := mutant_107
-proof_task_107_short := short_reset_107
-proof_task_93 := mutant_93
+proof_harness_108 := rast_tile_reset_proof
+proof_harness_108_short := rast_tile_reset_proof
+proof_harness_94 := rast_tile_reset_proof
+proof_patch_108 := tests/cases/mutants/rast_tile_108.patch
+proof_patch_108_short := tests/cases/mutants/rast_tile_108.patch
+proof_task_108 := mutant_108
+proof_task_108_short := short_reset_108
+proof_task_94 := mutant_94
 
 proof-mutant-%: tb/rast_clock_gate_cycles.sv
 	rm -rf build/mutant_proofs/cycles_$*

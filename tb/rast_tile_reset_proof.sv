@@ -47,8 +47,10 @@ module rast_tile_reset_proof (
   (* keep *) logic [3:0]   mutant_straps;
   (* keep *) logic [660:0] golden_s1;
   (* keep *) logic [660:0] mutant_s1;
-  (* keep *) logic [786:0] golden_s2;
-  (* keep *) logic [786:0] mutant_s2;
+  (* keep *) logic [302:0] golden_s2;
+  (* keep *) logic [302:0] mutant_s2;
+  (* keep *) logic [383:0] golden_copy;
+  (* keep *) logic [383:0] mutant_copy;
   (* keep *) logic [307:0] golden_s3;
   (* keep *) logic [307:0] mutant_s3;
 
@@ -225,6 +227,9 @@ module rast_tile_reset_proof (
       assert ((golden_flags[0] == mutant_flags[0]) || (low_run == 3'd2));
       assert (!golden_flags[2] || (golden_s1 == mutant_s1));
       assert (!golden_flags[1] || (golden_s2 == mutant_s2));
+      // bit 302 of the stage 2 group is overtaken, which chooses between stage 1 and the copies in stage 3
+      assert (!golden_flags[1] || golden_s2[302] || (golden_s1 == mutant_s1));
+      assert (!golden_flags[1] || !golden_s2[302] || (golden_copy == mutant_copy));
       assert (!golden_flags[0] || (golden_s3 == mutant_s3));
       assert (!readable || !stale);
       assert (stale || (golden_quad_data == mutant_quad_data));
