@@ -514,7 +514,7 @@ and cycle L is the first with it back at 1.
    * - Case
      - Outcome
    * - a window whose ``quad_early`` falls in cycle 1 or earlier (presented
-       in cycle -2 when no cycle between has ``hold``)
+       in cycle -2 at the latest, when no cycle between has ``hold``)
      - sent as usual, with its record on ``quad_data`` in the next cycle
    * - any other window inside the tile, and every window presented in
        cycles 0 to L

@@ -289,8 +289,10 @@ module rast_tile_stage_tb;
   end
 
   // clock and comparison
-  // Cycles are numbered by the rising edge that ends them, so the checker at a falling edge sees the outputs of
-  // cycle edges. reset_start is the first cycle with rst_n at 0 and reset_end the first with it back at 1.
+  // Cycle n ends at rising edge n + 1, counted from one, so at a falling edge the outputs are those of the cycle
+  // numbered by edges.
+  // reset_start is the first cycle with rst_n at 0 and reset_end the first with it back at 1, which lies far ahead
+  // while the reset lasts.
   real period_ns;
   int  failures = 0;
   int  checked = 0;
