@@ -235,3 +235,12 @@ hour of four threads, and the cycle-level proof covers every tile. The
 cycle-level proofs are not part of ``make signoff`` or CI. The release
 documents (the README and the integration notes) still call the proofs of
 these three undecided.
+
+Later RTL
+---------
+
+These proofs ran on the RTL of release 1.0. Surviving control mutants on the
+measures' RTL maps the mutants onto the sign-off's draw of the RTL frozen
+after the partial-load measures, where tile mutant 5 is caught, tile mutant
+107 (now 108) is caught by a tile reset test, and the others are proved
+again.
