@@ -424,13 +424,12 @@ Further limitations, found on the views of run r25:
 * The timing models leave out path exceptions with ``-through`` or ``-to``
   (the lockup latch paths and the crossing bounds), so they can be tighter
   than the netlist.
-* Five control mutants survive at the two levels, all on reset and mode
-  logic: a tile's reset register stuck at 1, in the tile and at the top,
-  and three in the core reset synchronizer and the APB finish logic. The
-  last three were proved equal at the ports by the equivalence checker on
-  the RTL of release 1.0, and the first two by cycle-level induction
-  proofs under the reset rules that the proofs assume, where the checker
-  stayed undecided. All five proofs ran on the RTL of release 1.0 and
-  were not run again on this release, whose reset synchronizer and APB
-  logic are unchanged but whose tile and top changed around the reset
-  registers (the records of the surviving mutants).
+* Five control mutants survive the designs' own benches, all on reset and
+  mode logic: a tile's reset register stuck at 1, in the tile and at the
+  top, and three in the core reset synchronizer and the APB finish logic.
+  The tile's extra bench catches the first with a tile reset in
+  mid-traffic, which does not count at a release. On the RTL of the
+  partial-load measures the last three were proved equal at the ports by
+  the equivalence checker, and the other two by cycle-level induction
+  proofs under the reset rules that the proofs assume (the records of the
+  surviving mutants).

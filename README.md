@@ -84,11 +84,13 @@ floor and cause. The edge test per quad was not built, since its net gain
 
 Known weaknesses: the top's sign-off and the flow's timer disagree on the
 slew of one long net driven by small repair buffers (371 against 246 ps), so
-the ECO cannot see that violation. Five control mutants survive at the two
-levels, all on reset and mode logic; three were proved equal at the ports by
-the equivalence checker and two by cycle-level induction proofs under the
-reset rules those proofs assume, all on the RTL of release 1.0 (the records
-of the surviving mutants). Full load moved by about 1 mW between two layouts
+the ECO cannot see that violation. Five control mutants survive the designs'
+own benches, all on reset and mode logic. The tile's (its reset register
+stuck at 1) is caught by the tile's extra bench, which does not count at a
+release. The four at the top were proved on the current RTL, three equal at
+the ports by the equivalence checker and one by a cycle-level induction proof
+under the reset rules that it assumes (the records of the surviving
+mutants). Full load moved by about 1 mW between two layouts
 of the same RTL (runs r73 and r76). The hand-off views were rebuilt and read
 back on the release 1.0 layout only.
 
