@@ -904,10 +904,13 @@ Signals route on M2 to M7 and clocks on M4 to M7, with the derates given
 above. The ECO stage reads the routed database with its extraction and then
 the constraints, so that the port budgets count from registers found on
 loaded nets, as in sign-off. It first sizes the repeaters of the broadcast
-and the band crossings (see Repeater sizes). It then repairs slew, capacitance and fanout only
-where a limit is broken, because on routed nets that repair also buffers long
-wires and wires over the tiles, and its reroute then did not converge (runs
-r36 and r37). Setup is repaired with a margin of 12 ps by sizing and buffering
+and the band crossings (see Repeater sizes) and the length repair buffers
+(see Test nets and length repair). It then repairs slew, capacitance and
+fanout only where a limit is broken, because on routed nets that repair also
+buffers long wires and wires over the tiles, and its reroute then did not
+converge (runs r36 and r37). A limit counts as broken where the flow's timer
+reads it so with ``scan_en`` and ``test_mode`` free, or where OpenSTA reads
+it so on the stage's netlist and extraction in either mode. Setup is repaired with a margin of 12 ps by sizing and buffering
 only, so that no new logic cell lands in a channel (run r25). This repair
 alone may swap cells to SLVT. Hold is repaired with a margin of 18 ps, which
 covers the reroute, on every net including those kept from repair. Every
@@ -942,6 +945,34 @@ hold repair added 879 buffers. The reroute takes back about 4 to 7 ps of setup
 (runs r38 to r40), which the 12 ps margin covers. Every overflowing gcell
 edge of both global routes still had free tracks. The sign-off's figures are in the README's
 table of targets and results.
+
+Test nets and length repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0, and under
+that case analysis the flow's timer reads a fraction of the slew on their
+nets (245 against 398 ps at one pin of run r76), while the sign-off reads it
+in full. The repairs of the clock tree stage, which time the functional mode
+only, moved the length repair buffers of one ``test_mode`` branch so that a
+BUFx2 drove 32 fF of wire, 371 ps of slew in the sign-off (run r79). So the
+test nets are judged with the case analysis lifted at every stage that can
+move their cells:
+
+* The placement repairs slew and load once with the case lifted, and so
+  does the clock tree stage after its hold repair.
+* Each length repair buffer takes the next size while a load of the net that
+  it drives reads a slew over a bound: 160 ps on the estimated wires of the
+  placement and the clock tree stage, where the estimate read about 60% of
+  the routed slew on the worst span, and 240 ps on the routed wires of the
+  ECO, which leaves a quarter of the limit for the reroute and the
+  sign-off's extraction (4 to 8% below the router's on these nets).
+* The ECO reads slew, capacitance and fanout again with OpenSTA, in both
+  modes, on the routed netlist and extraction before its first round and
+  after each round, and repairs every pin that OpenSTA names. A buffer that
+  drives such a net takes two sizes more where the flow's timer sees no
+  violation on it.
+* OpenSTA reads the final top once more (``make top-electrical``), and the
+  stream is not written while it finds a violation.
 
 Port budgets
 ------------
