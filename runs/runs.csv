@@ -94,3 +94,7 @@ r80t,2026-12-22,rast_top,clock tree,-36.1,-946.1,20.0,,,,,"r73's placement throu
 r81t,2026-12-22,rast_top,clock tree,-56.3,-1076.7,20.0,,,,,"r76's placement with the tree builder's waits for hold turned off: 898 tree buffers (967 as built), 80 delay buffers, 8,108 hold buffers"
 r82t,2026-12-22,rast_top,clock tree,-54.4,-1169.5,5.3,,,,,"r73's placement with the tree builder blind to the data paths: 621 tree buffers (626 as built), 100 delay buffers, 10,072 hold buffers"
 r83t,2026-12-22,rast_top,clock tree,-41.6,-1129.3,20.0,,,,,"r76's placement with the tree builder blind to the data paths: 626 tree buffers (967 as built), 105 delay buffers, 9,930 hold buffers; the clock tree growth of r76 comes from the builder's timing"
+r84,2026-12-22,rast_top,routed,14.7,0,3.5,,0,,,the ECO of commit 8ce3c0f on the routed database of r76: OpenSTA named max_length13976/A and two other test-net pins before the first round; one round closed with no pin over in OpenSTA
+r85,2026-12-22,rast_top,routed,11.2,0,16.7,,0,,,"kept configuration with the test-net fix (commit 8ce3c0f), flow's draw: -96.4 ps before the ECO, three ECO rounds; sign-off slack and electrical pass (setup +18.6 ps, hold +16.6 ps); worst slew in OpenSTA 253.7 ps"
+r86,2026-12-22,rast_top,routed,10.7,0,16.3,,0,,,"r85 with placement seed 2: -43.3 ps before the ECO, three ECO rounds; sign-off slack and electrical pass (setup +18.1 ps, hold +16.8 ps); full 35.36 mW, partial 29.50 mW (83.4%), idle 2.48 mW; clock tree 798 cells, 2.71 mW"
+r87,2026-12-22,rast_top,routed,13.8,0,13.3,,0,,,"r85 with placement seed 3: -40.8 ps before the ECO, two ECO rounds; sign-off slack and electrical pass (setup +20.6 ps, hold +12.3 ps); full 35.32 mW, partial 29.74 mW (84.2%), idle 2.48 mW; clock tree 759 cells, 2.63 mW"

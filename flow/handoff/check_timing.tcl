@@ -25,3 +25,18 @@ report_checks -path_delay max -digits 2
 report_checks -path_delay min -digits 2
 puts [format "FIGURE setup_slack_%s_%s_ns %.6f" $mode $kit [expr {[worst_slack -max] / 1000.0}]]
 puts [format "FIGURE hold_slack_%s_%s_ns %.6f" $mode $kit [expr {[worst_slack -min] / 1000.0}]]
+
+# paths into the scan inputs
+# The shift view once timed no path into a scan input behind a clock gate, so an empty report fails here.
+if {$mode eq "shift"} {
+    set scan_inputs [get_pins -quiet */SI]
+    if {[llength $scan_inputs] == 0} {
+        error "shift: no scan input pin in $design"
+    }
+    foreach delay {max min} {
+        if {[llength [find_timing_paths -path_delay $delay -to $scan_inputs]] == 0} {
+            error "shift: no $delay path into a scan input of $design"
+        }
+        report_checks -path_delay $delay -to $scan_inputs -digits 2
+    }
+}
