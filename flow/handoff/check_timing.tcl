@@ -27,15 +27,23 @@ puts [format "FIGURE setup_slack_%s_%s_ns %.6f" $mode $kit [expr {[worst_slack -
 puts [format "FIGURE hold_slack_%s_%s_ns %.6f" $mode $kit [expr {[worst_slack -min] / 1000.0}]]
 
 # paths into the scan inputs
-# The shift view once timed no path into a scan input behind a clock gate, so an empty report fails here.
+# The shift view once timed no path into the scan inputs of the flops behind a clock gate, so every scan input
+# must end a path here.
 if {$mode eq "shift"} {
     set scan_inputs [get_pins -quiet */SI]
     if {[llength $scan_inputs] == 0} {
         error "shift: no scan input pin in $design"
     }
     foreach delay {max min} {
-        if {[llength [find_timing_paths -path_delay $delay -to $scan_inputs]] == 0} {
-            error "shift: no $delay path into a scan input of $design"
+        set ends {}
+        foreach path [find_timing_paths -path_delay $delay -to $scan_inputs -group_path_count [llength $scan_inputs] \
+                          -endpoint_path_count 1] {
+            dict set ends [get_full_name [$path pin]] 1
+        }
+        puts "shift: $delay paths into [dict size $ends] of [llength $scan_inputs] scan inputs"
+        if {[dict size $ends] != [llength $scan_inputs]} {
+            puts "FAIL: shift: [expr {[llength $scan_inputs] - [dict size $ends]}] scan inputs end no $delay path"
+            exit 1
         }
         report_checks -path_delay $delay -to $scan_inputs -digits 2
     }
