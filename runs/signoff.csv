@@ -17,16 +17,16 @@ rast_tile,wire_length_um,52378.5
 rast_top,bench_load_end_ns,1123.1
 rast_top,bench_load_start_ns,115
 rast_top,bench_throughput_pct,99.25
-rast_top,cell_area_um2,12069.7
+rast_top,cell_area_um2,10593.3
 rast_top,core_area_um2,116742
 rast_top,die_area_um2,118227
-rast_top,excepted_endpoints,457
+rast_top,excepted_endpoints,463
 rast_top,exceptions,17
-rast_top,hold_slack_ns,0.014507
+rast_top,hold_slack_ns,0.016554
 rast_top,max_delays_ns,0.943
 rast_top,period_ns,0.943
-rast_top,power_mw,37.9206
-rast_top,setup_slack_ns,0.017199
-rast_top,synth_cells,28488
-rast_top,timed_endpoints,58577
-rast_top,wire_length_um,2.12778e+06
+rast_top,power_mw,38.5203
+rast_top,setup_slack_ns,0.018627
+rast_top,synth_cells,28881
+rast_top,timed_endpoints,61339
+rast_top,wire_length_um,2.19935e+06

@@ -23,16 +23,17 @@ checkout of it. That call ran with `SIGNOFF_FLAGS=--record`, so it compared no
 figures; they were committed in 30ed56f, which changes nothing else, and a
 plain `make signoff` of 30ed56f was not run (release 1.0 record in runs/).
 
-Since then the partial-load measures of the specification are built in: the
-tile's stage registers, a window register at the head of each tile column,
-repeaters sized by what they drive, and one register copy of each primitive
-in the front end (runs r45 to r78). The tile with them is signed off (SIGNOFF
-PASS, run r79). The top is not: its sign-off on the layout of run r76 passed
-every item that it reached but `electrical`, where one slew pin reads
-371.1 ps against 320 ps (run r79), and release 1.1 has not been made. The
-figures of this README's second column come from runs r49t, r76 and r79 at
-commit ebd4a11; the later commits change documents, the run table and a
-comment, and add and take out again one ECO change.
+Since then the partial-load measures of the specification are built in
+(runs r45 to r78), and the slew miss of run r79 is fixed at its cause: the
+test nets were judged under their case analysis, which hid their slew from
+the flow's timer (runs r84 to r87). The fixed flow closes three placement
+draws, each passing the sign-off's slack and electrical items. Both levels
+of the fixed layout give SIGNOFF PASS (run r88, commit 4413c1a, figures
+recorded in runs/signoff.csv since). The project's checks pass there but
+partial-load power (83.6% of full load) and channel contents (three logic
+cells). Release 1.1 has not been made: the plain `make signoff` of a clean
+checkout with the recorded figures was not run. The table's second column
+still gives runs r49t, r76 and r79; run r88's record holds the new figures.
 
 ## Targets and results
 
