@@ -9,12 +9,12 @@ valid/ready link at its north edge and sends packed quads on four 272-bit
 credit-based lanes at its south edge. Its configuration registers are reached
 over APB at the west edge, and its scan ports lie at the east edge.
 
-The top's layout is that of run r40, which the release run of commit 7e082f5
-rebuilt byte for byte and signed off, and the tile's that of run r18, signed
-off again in run r26 and at the release. Outline, pins, grid and scan chains
-below are read from the routed database of run r40, whose placement and clock
-tree are those of runs r37 and r38. Figures that were not measured again on
-run r40 name the run that measured them.
+Release 1.1 is the layout of run r85 for the top, signed off with the tile
+of run r49t in run r88 and in the release call (release 1.1 record).
+Outline, pins, grid, clock structure and scan ports are those of release
+1.0 (runs r40 and r18). Figures below that were not measured again on run
+r85's layout name the run that measured them, and several are still those
+of release 1.0.
 
 Outline and pins
 ----------------
@@ -110,6 +110,14 @@ drop was 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25, against a share of
 2% (the tile keeps within its 1%). The denser straps of run r40 were added
 for that, and its drop is the sign-off's, in the README. A chip grid that
 feeds fewer stripes adds to the drop.
+
+The power figures handed over and the sign-off's static drop are taken at
+full load as specified (the testbench's large-triangle stream, 36.16 mW at
+SS in run r88). That stream covers every quad of every window but issues a
+window only once in four cycles. The block's peak load, one primitive of four
+quads in every cycle, was not measured in release 1.1, and the drop and power
+at that load are not known. The chip's power plan should not take 36.2 mW
+as the engine's peak.
 
 Clocks
 ------
@@ -378,7 +386,9 @@ gates pass the clock on both edges, as in the block's sign-off.
 Read back in OpenSTA against the sign-off of the same layout, the hand-off
 views of run r40 give every setup and hold slack of both modes at SS and FF
 to within 0.6 ps. The figures are listed in the run record of the hand-off
-in runs/.
+in runs/. The views of run r88's layout were built and read back in the same
+way and passed, including a check that every scan input ends a setup and a
+hold path in the ``shift`` views.
 
 SLVT cells
 ----------
@@ -393,10 +403,10 @@ cells.
 Open items
 ----------
 
-The release run of commit 7e082f5 (release 1.0) rebuilt both levels and ran
-the sign-off command on each: the tile and the top are signed off (SIGNOFF
-PASS). The project's own checks pass on both levels but for one target,
-which stands in the pending list:
+The release call of release 1.1 rebuilt both levels and ran the sign-off
+command on each: the tile and the top are signed off (SIGNOFF PASS). The
+project's own checks pass on both levels but for two targets, which stand in
+the pending list with a third item that was not measured:
 
 .. list-table::
    :header-rows: 1
@@ -406,15 +416,24 @@ which stands in the pending list:
      - Figure
      - Cause
    * - partial-load power
-     - 97.5% of full load at SS in release 1.0 (34.91 of 35.82 mW, run
-       r40), against at most 45%; 83.2% (30.20 of 36.28 mW, run r76) with
-       the measures built in since, whose top is not yet signed off
+     - 83.6% of full load at SS (30.23 of 36.16 mW, run r88), against at
+       most 45%; 97.5% in release 1.0 (run r40)
      - a small triangle brings a new primitive into every window, so the
        active tiles load their operands and every operand bit of an active
-       column charges its trunk; four measures are built in after release
+       column charges its trunk; four measures are built in since release
        1.0 (tile stage registers, column heads, repeater sizes, front-end
        slots), and the known measures that were not built or not tried are
        listed in the specification's "Partial-load measures"
+   * - channel contents
+     - three logic cells in the channels between tiles (one XOR2, two OR2,
+       run r88), beside 11,402 repeaters and 64 ties
+     - the setup repair of the placement or clock tree stage may rebuild
+       logic, and placed these cells there; the ECO's repair does not
+       rebuild logic
+   * - power and drop at peak load
+     - not measured
+     - the power figures and the static drop are taken at full load as
+       specified, which issues a window once in four cycles
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.

@@ -1776,14 +1776,15 @@ Result
 
 The four measures together reach 83.2% of full load at partial load on the
 routed top (30.20 of 36.28 mW at SS, run r76), against 97.5% in the release.
-The configuration closed setup and hold after the ECO with no slew violation
-in the flow's own figures in three placement draws (runs r76 to r78), whose
-routed setup before the ECO spread from -81.4 to -33.7 ps. The sign-off of
-run r76's layout found one slew pin over the limit, on a long net behind
-small repair buffers, where the flow's timer reads 246 ps (run r79). Two changes of the ECO stage made that
-possible: design repair opens only the nets that break a limit, and the
-repair and whole reroute run again on extracted wires, up to three rounds,
-while a miss remains.
+The sign-off of run r76's layout found one slew pin over the limit on a test
+net, which the flow's timer read at 246 ps under the functional case
+analysis (run r79). With the test nets judged with the case lifted and the
+length repair buffers sized by their wires (see "Test nets and length
+repair"), three placement draws closed after the ECO and passed the
+sign-off's slack and electrical items (runs r85 to r87), and the draw of run
+r85 passed the whole sign-off at both levels (run r88). Partial load there
+is 83.6% of full load (30.23 of 36.16 mW at SS), and 83.4% and 84.2% in the
+other two draws.
 
 Built alone, each measure gave the following on the routed top at SS, with
 full load measured the same way:
@@ -1861,7 +1862,7 @@ An exact tile still loads about 1,500 flops for each activation, 673 of them
 with fresh operands, and every fresh operand bit of an active column still
 charges its trunk and the walker feeds. These runs show what is left after
 the four measures. They do not show that 45% is out of reach, because the
-following known measures were not built or not tried:
+following known measures were not built or not tried, or did not lower it:
 
 * Hold buffers removed at their cause. The clock tree stage of run r40 added
   11,032 hold buffers and its ECO 879 more. Grouped by name, these drew
@@ -1890,11 +1891,9 @@ following known measures were not built or not tried:
   ECO on wires routed for their placed sizes (runs r50 to r54). Sizing them
   before the clock tree stage, so that its repair and both routes see the
   final cells, was not tried.
-* Length repair buffers sized by their wires. The placement's length repair
-  put five BUFx2 on one net of run r76's layout, and the last of them missed
-  the slew limit in the sign-off (run r79). A rule that sizes these buffers
-  by the wire that each drives, as the repeaters are sized, was not built or
-  tried.
+* Length repair buffers sized by their wires. Built for the slew of the
+  test nets (runs r84 to r87), not for power. Partial load stayed at 83.4
+  to 84.2% of full load in the three draws, against 83.2% in run r76.
 
 How far these would lower partial load was not estimated, except for the
 edge test.

@@ -300,3 +300,16 @@ own ``shift`` constraints, read in OpenSTA with the kit's Liberty, lose the
 gated flops in the same way; the sign-off and the router's timer do not, so
 they were left as they are. The views were not read back at TT, and the
 sign-off was not run again.
+
+Views of run r88
+----------------
+
+``make -j4 handoff`` and ``make -j4 handoff-check`` ran on the layout of run
+r88 (the top of run r85 and the tile of run r49t) after its sign-off, and
+the check passed at both levels. The check now also requires, in the
+``shift`` views, that every scan input (``*/SI``) ends a setup and a hold
+path. The tile's views pass it with 1,896 of 1,896 scan inputs. With
+``test_mode`` held at the port in a copy of the tile's shift constraints,
+2 of 1,896 end a path and the check exits 1, which is the failure that the
+case of the clock gates' test enables would give. The read-back figures of
+this run were not kept in the repository.
