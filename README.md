@@ -11,94 +11,114 @@ sixteen hardened `rast_tile` instances in `rast_top`.
 
 ![routed top](doc/images/rast_top_routed.png)
 
-The picture shows the routed top of run r76, with the supply nets and M7 to
-M9 hidden so that the tiles, channels and bands show, made by
-`make doc/images/rast_top_routed.png`.
+The picture shows the routed top of run r88 (the layout of run r85), with
+the supply nets and M7 to M9 hidden so that the tiles, channels and bands
+show, made by `make doc/images/rast_top_routed.png`.
 
 ## Release
 
-Release 1.0 is the design of commit 7e082f5, signed off at both levels
-(SIGNOFF PASS for `rast_tile` and `rast_top`) by one `make signoff` on a clean
-checkout of it. That call ran with `SIGNOFF_FLAGS=--record`, so it compared no
-figures; they were committed in 30ed56f, which changes nothing else, and a
-plain `make signoff` of 30ed56f was not run (release 1.0 record in runs/).
+Release 1.1 is the design of the commit that brings this section, once one
+plain `make signoff` on a clean checkout of it gives SIGNOFF PASS for
+`rast_tile` and `rast_top`. That call had not run when this text was
+written. The table's figures
+come from the runs of its layout, each named in the table. The static drop
+was measured again on that layout (run r89), since run r88's reports were
+not kept. Release 1.0 is the design of commit
+7e082f5 (release 1.0 record).
 
-Since then the partial-load measures of the specification are built in
-(runs r45 to r78), and the slew miss of run r79 is fixed at its cause: the
+Since release 1.0 the partial-load measures of the specification are built
+in (runs r45 to r78), and the slew miss of run r79 is fixed at its cause: the
 test nets were judged under their case analysis, which hid their slew from
 the flow's timer (runs r84 to r87). The fixed flow closes three placement
-draws, each passing the sign-off's slack and electrical items. Both levels
-of the fixed layout give SIGNOFF PASS (run r88, commit 4413c1a, figures
-recorded in runs/signoff.csv since). The project's checks pass there but
-partial-load power (83.6% of full load) and channel contents (three logic
-cells). Release 1.1 has not been made: the plain `make signoff` of a clean
-checkout with the recorded figures was not run. The table's second column
-still gives runs r49t, r76 and r79; run r88's record holds the new figures.
+draws, each passing the sign-off's slack and electrical items. The draw of
+run r85 is the release's layout.
+
+The release's power figures and its static drop are taken at full load as
+specified (the large-triangle stream, which covers every quad of every
+window but issues one window in four cycles). The block's peak load, one
+four-quad primitive in every cycle, was not measured in this release, and
+its power may be two to three times full load.
 
 ## Targets and results
 
 The tile's layout is that of run r49t: the release's core and pin places,
 stage-2 copies of the primitive fields only when overtaken, and sums as wide
-as their use. The top's layout is that of run r76: column heads with their
+as their use. The top's layout is that of run r85: column heads with their
 trunks and walker feeds placed by script, repeaters placed by script on every
 long wire and sized in the ECO, three front-end slots, a trunk for every net
-between the bands, M7 straps of each net every 23.7 um, and an ECO that
-repairs on extracted wires in up to three rounds and may swap cells to SLVT.
+between the bands, M7 straps of each net every 23.7 um, test nets repaired
+with their case analysis lifted and length repair buffers sized by their
+wires, and an ECO that repairs on extracted wires in up to three rounds and
+may swap cells to SLVT. Run r88 is the whole sign-off of that layout.
 
-| Target | Limit | Release 1.0 (r18 tile, r40 top) | Measures built in (r49t tile, r76 top) |
+| Target | Limit | Release 1.0 (r18 tile, r40 top) | Release 1.1 (r49t tile, r85 top) |
 | --- | --- | --- | --- |
-| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps, SIGNOFF PASS | +20.6 ps, SIGNOFF PASS (r79) |
-| Hold at FF, tile | 8 ps uncertainty | +11.2 ps | +11.5 ps |
-| Core clock, top | 943 ps at SS | +17.2 ps in the sign-off; flat +17.2 ps | +16.6 ps in the sign-off (r79); flow's own +6.7 ps, and +7.5 and +12.2 ps in two other placement draws (r77, r78); flat not run |
-| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps at FF, +16.4 ps at SS; flat +16.3 and +11.2 ps | +9.6 ps at FF in the sign-off (r79) |
-| Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation | one slew pin at 371.1 ps against 320 ps (r79); open |
+| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps, SIGNOFF PASS | +20.6 ps, SIGNOFF PASS (r88) |
+| Hold at FF, tile | 8 ps uncertainty | +11.2 ps | +11.5 ps (r88) |
+| Flat timing of the tile | the same | setup +21.3 ps at SS, hold +11.6 ps at FF | setup +20.2 ps at SS, hold +11.5 ps at FF (r88) |
+| Core clock, top | 943 ps at SS | +17.2 ps in the sign-off | +18.6 ps in the sign-off (r88); flow's own +11.2 ps (r85), and +10.7 and +13.8 ps in two other placement draws (r86, r87) |
+| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps at FF, +16.4 ps at SS | +16.6 ps in the sign-off (r88) |
+| Flat timing of the top, func | the same | setup +8.0 ps and hold +12.4 ps at SS, hold +11.6 ps at FF | setup +18.5 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) |
+| Flat timing of the top, shift | 10 ns, the same uncertainty | setup +67.8 ps and hold +12.4 ps at SS, hold +11.2 ps at FF | setup +252.4 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) |
+| Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation | no violation in the sign-off (r88); worst slew 245.1 ps against 320 ps in the sign-off's extraction, 253.7 ps in OpenSTA on the router's extraction (r85) |
 | Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | the same, and every cycle of the directed schedule streams (`make bench-schedule`) |
-| Throughput | ceil(q/4) cycles a window, figure at least 97% | 99.25% (full), 99.22% (partial), 99.20% (mixed), exact cycle counts | the same |
-| Clock insertion at a tile flop | 595 ps | 440.5 ps | 439.3 ps on run r73; not measured on r76 |
-| SLVT share of cells | 25% (10% aimed) | 0.02% (60 cells) | not measured on r76 |
-| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 58.8% placed, 59.1 x 59.1 um (3,493 um2) | 57.4% placed, the same outline |
-| Die outline, top | aspect 1.2, 123,000 um2 | 317.3 x 372.6 um (118,226 um2), aspect 1.17 | the same |
-| Channels between tiles | 12 um, plain | only repeaters, clock buffers and ties | not checked on r76 |
-| Routing | tile M1 to M6, top M1 to M7 | detailed routes clean; routing, DRC and LVS pass | detailed routes clean; DRC and LVS pass (r79); routing item not reached |
-| Static IR drop | 1% in the tile, 2% in the top | tile 0.10%, top 1.72% and 1.63% | tile 0.09%; top not reached (r79) |
-| Flops behind clock gates | 90% | 99.75% tile, 99.44% top | not checked on r76 (99.46% on the column heads' run r56) |
-| Scan | every flop on a chain | 40,561 flops on 8 chains, traced and shifted | not checked on r76 (41,907 flops on run r56) |
-| Idle power | 15% of full | 7.2% (2.57 of 35.82 mW) | 6.8% (2.47 of 36.28 mW), `make check-power-rast_top` |
-| Partial-load power | 45% of full | 97.5% (34.91 mW) | 83.2% (30.20 mW); open |
+| Throughput | ceil(q/4) cycles a window, figure at least 97% | 99.25% (full), 99.22% (partial), 99.20% (mixed), exact cycle counts | the same (r88) |
+| Clock insertion at a tile flop | 595 ps | 440.5 ps | 436.5 ps (r88) |
+| SLVT share of cells | 25% (10% aimed) | 0.02% (60 cells) | 0.07% (186 cells, r88) |
+| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 58.8% placed, 59.1 x 59.1 um (3,493 um2) | 57.4% placed, the same outline (r49t) |
+| Die outline, top | aspect 1.2, 123,000 um2 | 317.3 x 372.6 um (118,226 um2), aspect 1.17 | the same, aspect 1.174 (r88) |
+| Channels between tiles | 12 um, plain | only repeaters, clock buffers and ties | 11.93 um wide; three logic cells in them (one XOR2, two OR2), a miss (r88) |
+| Routing | tile M1 to M6, top M1 to M7 | detailed routes clean; routing, DRC and LVS pass | detailed routes clean; routing, DRC and LVS pass at both levels (r88) |
+| Static IR drop at full load | 1% in the tile, 2% in the top | tile 0.10%, top 1.72% and 1.63% | tile 0.088% (VDD) and 0.069% (VSS), top 1.746% and 1.543% (r89, the drop item on r88's layout) |
+| Flops behind clock gates | 90% | 99.75% tile, 99.44% top | 99.74% tile, 99.38% top (r88) |
+| Scan | every flop on a chain | 40,561 flops on 8 chains, traced and shifted | 39,651 flops on 8 chains, traced and shifted (r88) |
+| Idle power | 15% of full | 7.2% (2.57 of 35.82 mW) | 6.8% (2.47 of 36.16 mW, r88) |
+| Partial-load power | 45% of full | 97.5% (34.91 mW) | 83.6% (30.23 mW, r88); open |
+| Power at peak load | none set | not measured | not measured |
+
+Power is at SS with the sign-off's extraction of the routed top, on the
+testbench's full, partial and idle runs.
 
 ## Status
 
-Signed off: release 1.0 at both levels; the tile of run r49t. Open, in
-signoff/pending: the top's electrical item on the measures' layout and the
-partial-load power target.
+Signed off: release 1.0 at both levels, and release 1.1's layout at both
+levels in run r88. Open, in
+signoff/pending: the partial-load power target, the channels' contents, and
+the power and static drop at peak load, which were not measured.
 
 Partial load fell from 97.5% of full load (run r40) to 83.2% (run r76) with
 the four measures, each sized on paper, reviewed, measured alone and then
-with the others. The kept configuration closed after the ECO in three
-placement draws (runs r76 to r78, flow's figures). A partial-load primitive
-still costs 57.4 pJ against a budget of 30.6 pJ (run r76). The tiles take
-18.8 pJ against a share of 11.0 pJ, the broadcast's trunks and feeds 13.4
-against 4.5 pJ, and the repair buffers 7.8 against 1.5 pJ. Four known
-measures were not tried: a clock plan that could remove hold buffers at their
-cause (11,032 after the clock tree stage in run r40), stopping each column
-trunk below its last active row, sizing the repeaters before the first route,
-and sizing the length repair's buffers by their wires. The edge test per quad was not built,
-because its net gain (about 0.4 mW) is smaller than the spread between two
-layouts of one RTL. Whether 45% can be reached was not shown. The
-specification's "Partial-load measures" gives the figures of each measure
-built and of those not tried.
+with the others, and stands at 83.6% in the release (run r88). A
+partial-load primitive still costs 57.5 pJ against a budget of 30.6 pJ. In
+run r76 the tiles took 18.8 pJ against a share of 11.0 pJ, the broadcast's
+trunks and feeds 13.4 against 4.5 pJ, and the repair buffers 7.8 against
+1.5 pJ. Three known measures were not tried: a clock plan that could remove
+hold buffers at their cause (11,032 after the clock tree stage in run r40),
+stopping each column trunk below its last active row, and sizing the
+repeaters before the first route. Sizing the length repair's buffers by
+their wires was built for the slew fix and did not lower partial load. The
+edge test per quad was not built, because its net gain (about 0.4 mW) is
+smaller than the spread between two layouts of one RTL. Whether 45% can be
+reached was not shown. The specification's "Partial-load measures" gives the
+figures of each measure built and of those not tried.
 
-Known weaknesses: the top's sign-off and the flow's timer disagree on the
-slew of one long net driven by small repair buffers (371 against 246 ps), so
-the ECO cannot see that violation. Five control mutants survive the designs'
-own benches, all on reset and mode logic. The tile's (its reset register
-stuck at 1) is caught by the tile's extra bench, which does not count at a
-release. The four at the top were proved on the current RTL, three equal at
-the ports by the equivalence checker and one by a cycle-level induction proof
-under the reset rules that it assumes (the records of the surviving
-mutants). Full load moved by about 1 mW between two layouts
-of the same RTL (runs r73 and r76). The hand-off views were rebuilt and read
-back on the release 1.0 layout only.
+The channels hold three logic cells that the setup repair of the placement
+or clock tree stage rebuilt there (`remap24925`, `remap24929`,
+`remap24930`), beside 11,402 repeaters and 64 ties. Only the ECO's repair
+keeps from rebuilding logic.
+
+Known weaknesses: the slew gap between the flow's timer and the sign-off is
+closed for the test nets, but the flow still judges slew with the bounds of
+160 and 240 ps that were set from one layout's figures, not swept. Five
+control mutants survive the designs' own benches, all on reset and mode
+logic. The tile's (its reset register stuck at 1) is caught by the tile's
+extra bench, which does not count at a release. The four at the top were
+proved on the current RTL, three equal at the ports by the equivalence
+checker and one by a cycle-level induction proof under the reset rules that
+it assumes (the records of the surviving mutants). Full load moved by about
+1 mW between placement draws of the same RTL (35.32 to 36.16 mW, runs r85
+to r87). Power and drop at peak load were not measured, so the static drop
+of the release holds at full load only.
 
 ## Use
 
