@@ -1098,8 +1098,8 @@ registers load only for a box of more than one window row.
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
 leakage counts in idle. Only the top's routed ECO may choose SLVT cells, in
 its repair of the last near misses (60 cells in run r40). The later
-stages of the top read the SLVT views only to time those cells. The three power figures are judged at SS, the
-targets' corner, and also reported at TT. A first estimate of the full and
+stages of the top read the SLVT views only to time those cells. The idle and partial figures are judged at SS,
+the targets' corner, and every load is also reported at TT. A first estimate of the full and
 partial loads is made on the first placed netlist, before the floorplan is
 settled.
 
@@ -1120,9 +1120,62 @@ settled.
    * - idle
      - clocks running, the block enabled, no primitives
      - none
+   * - peak
+     - one primitive offered in every cycle, each inside one window and
+       covering exactly four quads, with new edges and planes
+     - four quads in every cycle
 
 Idle power must be at most 15% of full-load power and partial-load power at
-most 45%, both counted for the standard cells.
+most 45%, both counted for the standard cells. Full load stays the reference
+of both limits.
+
+Full load fills every quad slot of the lanes, but it issues a window only in
+every fourth cycle and takes a new primitive about once in 120 cycles, so the
+front end, the walker, the broadcast and the tiles' input stages are mostly
+still. The peak load runs the block at its full rate, one window and four
+quads in every cycle, with a fresh primitive in every window. Its figure has
+no limit. It is reported beside the other three, and the supply grid and its
+static drop are judged at it at both levels. The testbench's peak run has
+three shapes, and the peak load is the one that draws most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Shape
+     - Primitive in its window
+     - Tiles active
+   * - compact
+     - the 2x2 quads of tiles (0,0), (0,1), (1,0) and (1,1)
+     - four, in two columns
+   * - sliver
+     - a thin primitive from about (0.5, 0.5) to (5.5, 3.5), covering tiles
+       (0,0), (0,1), (1,1) and (1,2)
+     - six (rows 0 and 1 of columns 0 to 2), in three columns
+   * - row
+     - the four quads of tile row 0
+     - four, in four columns
+
+Every shape stands at the top left of its window and covers tile (0,0), so
+the tile whose power the tile's sign-off reads takes a fresh, covered
+primitive in every cycle, which loads every stage and the record register of
+that tile in every cycle, the most that its clock gates allow. Vertices move within a pixel or two of their places from one
+primitive to the next, and are mirrored and given in a random order, so that
+every field of the broadcast changes. Vertex depths lie within 2^17 of each
+other, which keeps the depth steps of so small a primitive inside their
+field. The peak's activity is taken only over the cycles in which every
+stage is busy, from the first group on the lanes to the edge before the last
+primitive is taken, so that the fill and drain do not dilute it.
+
+On the routed top of release 1.1 (run r90) the sliver draws 93.17 mW at SS,
+the row 91.61 mW and the compact shape 78.33 mW, against 36.16 mW at full
+load, so the sliver is the peak load of the top. Its box activates six tiles
+and three column trunks in every cycle, where the compact shape activates
+four tiles and two trunks. Tile (0,0) alone draws 6.99 mW at SS with the
+compact shape, 6.98 mW with the row and 6.76 mW with the sliver, against
+1.11 mW at full load. For the tile the row is the peak load. The compact
+shape draws less than 0.1% more there, but the sign-off's bench takes at
+most twelve runs and lists only the sliver and row shapes.
 
 The partial-load budget is counted per primitive, since the partial stream
 offers one primitive every two cycles (1.90 ns for each primitive in the
@@ -1951,6 +2004,12 @@ which includes the latency of 6 cycles from issue.
    * - idle
      - the idle load
      - no ``lane_valid``, activity for the idle power
+   * - peak (``+shape=compact``, ``sliver`` or ``row``)
+     - the peak load, 1,024 primitives offered back to back
+     - every group's edge by the ideal schedule, every primitive taken at the
+       edge it is offered, the last group 8 + D edges after the first take
+       with D the number of primitives, ``HOLDS`` at 0,
+       ``FIGURE throughput_pct``, activity for the peak power
    * - mixed
      - windows of 5, 9 and 13 sent quads, back to back, D of 1,000 or more
      - every group's edge, ``FIGURE throughput_pct``
