@@ -1,0 +1,231 @@
+Peak load on the routed top of release 1.1 (r89, r90)
+=====================================================
+
+The full load fills every quad slot of the lanes, but it issues a window in
+every fourth cycle and takes a new primitive about once in 120 cycles. The
+block's full rate, one window and four quads in every cycle with a fresh
+primitive in each, had never been measured. The testbench now has a peak
+run (``+test=peak``) with three shapes of four quads, and runs r89 and r90
+measured them on the routed top of the release 1.1 build (commit e295442),
+beside full, partial and idle.
+
+The peak run
+------------
+
+The run offers 1,024 primitives back to back, each inside one window and
+covering exactly four quads, and checks that every one is taken at the edge
+at which it is offered. Every group is checked against the reference model
+and the ideal schedule, and the counters are read at the end. The shapes
+are described in the specification's power section. Each stands at the top
+left of a random window and covers tile (0,0), with its vertices moved,
+mirrored and reordered from one primitive to the next so that every field of
+the broadcast changes. Each shape gave the same counts in Verilator, in the
+simulator on the RTL and in the simulator on the routed netlists:
+
+.. code-block:: text
+
+   stream: 1024 primitives, 1024 windows, 4096 quads, D 1024, first take at edge 123, last group after edge 1155
+   FIGURE throughput_pct 99.22
+   peak shape sliver: load window from edge 133 to edge 1145, 1013 cycles
+   FIGURE load_start_ns 124.5
+   FIGURE load_end_ns 1079.7
+   counters: 1024 primitives, 0 culled, 1024 windows, 4096 quads, 0 holds read (0 needed by the windows)
+
+The last group leaves exactly 8 + D edges after the first take, so the block
+keeps one window a cycle with no hold. The figure of 99.22% is 1,024 over
+1,032 edges, the fill alone. The load window covers the 1,013 cycles in
+which the link, the walker, the tiles and the lanes are all busy. A run
+takes 0.12 to 0.18 s in Verilator once the bench is built (about 80 s on
+four threads), about 1 s in the simulator on the RTL, and 55 to 75 s in the
+simulator on the routed netlists.
+
+The shape check was seen to fail once, with each primitive checked against
+the next shape's box, and the one-window-a-cycle check once, against one
+cycle too many.
+
+Power
+-----
+
+``make check-power-rast_top`` and ``make report-power-units-rast_top``
+ran in this worktree's build folder on copies of the release build's
+``8_ports.v`` and ``8_ports.spef`` and of the tile's ``5_2_route.v`` and
+``5_2_route.spef``, with
+``LOADS="full partial idle peak_compact peak_sliver peak_row"``. Every load
+annotated 100.0% of 1,018,837 pins, and the units sum to the power report's
+totals within 5 uW at both corners.
+
+.. list-table:: Routed top of release 1.1 (r90), standard cells
+   :header-rows: 1
+
+   * - Load
+     - SS, mW
+     - TT, mW
+     - Of full at SS
+   * - full
+     - 36.159
+     - 43.976
+     - 100%
+   * - partial
+     - 30.232
+     - 36.671
+     - 83.6%
+   * - idle
+     - 2.465
+     - 1.781
+     - 6.8%
+   * - peak, compact
+     - 78.325
+     - 97.098
+     - 217%
+   * - peak, sliver
+     - 93.165
+     - 115.790
+     - 258%
+   * - peak, row
+     - 91.607
+     - 113.780
+     - 253%
+
+Full, partial and idle equal those of run r88 to the microwatt, so the build
+is the layout signed off there. The idle and partial checks are unchanged
+and still judge against full load: idle passes (6.8%) and partial still
+misses its 45%. The sliver is the peak load of the top and the power check's
+fourth load. Run r89, the same measurement on the build's ECO database
+before its port stage, gave full 36.004 mW, compact 78.101, sliver 93.076 and
+row 91.544 mW at SS, the same order.
+
+The split by unit at SS, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full
+     - Compact
+     - Sliver
+     - Row
+   * - tiles
+     - 18.157
+     - 30.372
+     - 43.181
+     - 31.854
+   * - column trunk buffers and channel repeaters
+     - 0.727
+     - 9.097
+     - 13.376
+     - 18.187
+   * - repair buffers
+     - 5.005
+     - 8.526
+     - 7.480
+     - 8.438
+   * - branch and feed repeaters
+     - 0.245
+     - 6.081
+     - 6.000
+     - 6.124
+   * - record repeaters
+     - 2.624
+     - 5.991
+     - 4.149
+     - 5.883
+   * - clock tree (buffers and gates)
+     - 3.096
+     - 4.785
+     - 5.239
+     - 5.670
+   * - window registers and ``win_active``
+     - 0.812
+     - 3.402
+     - 4.473
+     - 5.617
+   * - packer, sideband, lane registers and credits
+     - 4.960
+     - 5.670
+     - 4.869
+     - 5.410
+   * - walker, link register, skid and cull
+     - 0.266
+     - 3.878
+     - 3.875
+     - 3.899
+   * - band-crossing trunks, configuration, scan
+     - 0.266
+     - 0.522
+     - 0.523
+     - 0.524
+   * - total
+     - 36.159
+     - 78.325
+     - 93.165
+     - 91.607
+
+The tiles decide the order. An active tile draws 6.6 to 7.5 mW at the peak
+whether or not its quad is covered (tiles (0,2) and (1,0) of the sliver,
+6.66 and 6.60 mW, cover nothing), a tile of an active column that takes no
+window 0.23 mW and a tile of a still column 0.06 mW. The sliver keeps six
+tiles active, the compact and row shapes four. The row's four column trunks
+take 4.8 mW more than the sliver's three, which is less than the sliver's
+two extra tiles. Against full load, the front end, the walker, the broadcast
+and the window registers grow from 2.1 mW to between 22 and 34 mW, and the
+tiles from 18.2 to between 30 and 43 mW.
+
+Tile (0,0)
+----------
+
+Every shape covers tile (0,0), so the tile that the tile's sign-off reads
+(``dut.g_tile_row[0].g_tile_column[0].u_tile``) takes a fresh primitive in
+every cycle and loads every stage and its record register in every cycle.
+No separate tile run was needed. ``make check-power-rast_tile`` with the
+same six loads gave, for that tile on its own netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - SS, mW
+     - TT, mW
+   * - full
+     - 1.112
+     - 1.334
+   * - partial
+     - 0.533
+     - 0.610
+   * - idle
+     - 0.065
+     - 0.028
+   * - peak, compact
+     - 6.985
+     - 8.738
+   * - peak, sliver
+     - 6.761
+     - 8.460
+   * - peak, row
+     - 6.980
+     - 8.731
+
+The tile's partial share stays at 48.0% of its full load, as in run r88. For
+the tile the row is the peak load: the compact shape draws 0.005 mW more, but
+the sign-off's bench takes at most twelve runs and lists only the sliver and
+row shapes.
+
+Not run or not checked
+----------------------
+
+* The sign-off configurations still name the full run as their power
+  workload. The peak workloads are ``test=peak,shape=sliver`` for the top and
+  ``test=peak,shape=row`` for the tile, each with the window of the run's
+  ``load_start_ns`` and ``load_end_ns`` figures. The sign-off's power and
+  static drop items were not run at the peak.
+* The compact shape is not in either bench list, which held ten runs and
+  takes twelve at most. It runs in the power check when named
+  (``LOADS=... peak_compact``), where it passed on the routed netlists, and
+  in the testbench by hand.
+* The lock item fails on the testbench and stimulus files until their locked
+  copies take the peak load (pending row ``lock``).
+* A whole sign-off, the mutant and coverage items with the new runs, and the
+  hand-off's power figures (which still list three loads) were not run.
+* No shape of more than four quads was tried. A window of five to eight
+  quads takes two cycles, so its primitives come at half the rate, but its
+  box can reach all sixteen tiles. Whether such a stream draws more than the
+  sliver was not measured.
