@@ -85,7 +85,7 @@ check-xprop-%:
 	    +label=netlist
 
 # column heads: the testbench's runs on the RTL with the heads' bound assertions
-COLUMN_RUNS := full partial mixed random,seed=1 random,seed=2
+COLUMN_RUNS := full partial mixed random,seed=1 random,seed=2 peak,shape=sliver peak,shape=row
 check-columns-rast_top:
 	@$(foreach run,$(COLUMN_RUNS),tools/checks_bench.sh '$(SIM)' $(call bench_field,rast_top,top) \
 	    $(CHECKS)/rast_top/columns/$(subst $(comma),_,$(subst =,,$(run))).log $(RTL_CELL_MODELS) $(SOURCES_rast_top) \
