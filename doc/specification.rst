@@ -1177,6 +1177,15 @@ compact shape, 6.98 mW with the row and 6.76 mW with the sliver, against
 shape draws less than 0.1% more there, but the sign-off's bench takes at
 most twelve runs and lists only the sliver and row shapes.
 
+A primitive of four quads activates at most six tiles, because a connected
+set of quads that spans w tile columns and h tile rows holds at least
+w + h - 1 quads. A box over all sixteen tiles needs at least seven quads,
+and its window takes two cycles. The run's fourth shape, diagonal, is such a
+primitive (a thin one from about (0.5, 0.5) to (7.5, 7.5), five to eight
+quads), offered back to back. It drew 91.74 mW at SS (run r91), less than
+the sliver, because its tiles load only in every second cycle. It is kept
+for comparison and is not a peak load.
+
 The partial-load budget is counted per primitive, since the partial stream
 offers one primitive every two cycles (1.90 ns for each primitive in the
 testbench's partial run, 513 primitives in 975.1 ns). At 45% of the release's
@@ -2004,12 +2013,13 @@ which includes the latency of 6 cycles from issue.
    * - idle
      - the idle load
      - no ``lane_valid``, activity for the idle power
-   * - peak (``+shape=compact``, ``sliver`` or ``row``)
+   * - peak (``+shape=compact``, ``sliver``, ``row`` or ``diagonal``)
      - the peak load, 1,024 primitives offered back to back
-     - every group's edge by the ideal schedule, every primitive taken at the
-       edge it is offered, the last group 8 + D edges after the first take
-       with D the number of primitives, ``HOLDS`` at 0,
-       ``FIGURE throughput_pct``, activity for the peak power
+     - every group's edge by the ideal schedule, the last group 8 + D edges
+       after the first take, D of one cycle a primitive (two for diagonal),
+       ``HOLDS`` as the windows need, every four-quad primitive taken at the
+       edge it is offered, ``FIGURE throughput_pct``, activity for the peak
+       power
    * - mixed
      - windows of 5, 9 and 13 sent quads, back to back, D of 1,000 or more
      - every group's edge, ``FIGURE throughput_pct``

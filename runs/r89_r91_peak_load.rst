@@ -1,5 +1,5 @@
-Peak load on the routed top of release 1.1 (r89, r90)
-=====================================================
+Peak load on the routed top of release 1.1 (r89 to r91)
+=======================================================
 
 The full load fills every quad slot of the lanes, but it issues a window in
 every fourth cycle and takes a new primitive about once in 120 cycles. The
@@ -7,7 +7,8 @@ block's full rate, one window and four quads in every cycle with a fresh
 primitive in each, had never been measured. The testbench now has a peak
 run (``+test=peak``) with three shapes of four quads, and runs r89 and r90
 measured them on the routed top of the release 1.1 build (commit e295442),
-beside full, partial and idle.
+beside full, partial and idle. Run r91 measured a fourth shape whose box
+takes all sixteen tiles.
 
 The peak run
 ------------
@@ -170,6 +171,31 @@ two extra tiles. Against full load, the front end, the walker, the broadcast
 and the window registers grow from 2.1 mW to between 22 and 34 mW, and the
 tiles from 18.2 to between 30 and 43 mW.
 
+Sixteen active tiles (r91)
+--------------------------
+
+A primitive of four quads keeps at most six tiles active, as the sliver
+does. A box over all sixteen tiles needs at least seven quads, so its
+window takes two cycles. To see whether such a stream draws more, the run
+got a fourth shape, diagonal, a thin primitive from about (0.5, 0.5) to
+(7.5, 7.5) with five to eight quads (7.4 on average). Run r91 measured it on
+the same layout with ``LOADS="full peak_diagonal"``:
+
+.. code-block:: text
+
+   stream: 1024 primitives, 1024 windows, 7571 quads, D 2048, first take at edge 123, last group after edge 2179
+   counters: 1024 primitives, 0 culled, 1024 windows, 7571 quads, 1024 holds read (1024 needed by the windows)
+   FIGURE power_peak_diagonal_ss_mw 91.742
+   FIGURE power_peak_diagonal_tt_mw 114.090
+
+Its sixteen tiles draw 57.53 mW (3.43 to 3.77 mW each, since each loads a
+fresh window in every second cycle), against the sliver's 43.18 mW, but its
+column trunks (9.03 mW), walker feeds (3.04 mW) and front end (2.06 mW)
+switch at half the rate, so the whole stays 1.4 mW under the sliver. The
+diagonal is kept in the testbench for comparison and is not a peak load.
+The split's last step, the tile activations of the partial load, failed in
+this run, which had no partial load.
+
 Tile (0,0)
 ----------
 
@@ -225,7 +251,7 @@ Not run or not checked
   copies take the peak load (pending row ``lock``).
 * A whole sign-off, the mutant and coverage items with the new runs, and the
   hand-off's power figures (which still list three loads) were not run.
-* No shape of more than four quads was tried. A window of five to eight
-  quads takes two cycles, so its primitives come at half the rate, but its
-  box can reach all sixteen tiles. Whether such a stream draws more than the
-  sliver was not measured.
+* The three peak shapes lie within 1.6 mW of each other at the top (sliver,
+  row and, in run r91, diagonal), which is about the spread between two
+  layouts of one RTL (runs r73 and r76). Another layout may put the row or
+  the diagonal first.

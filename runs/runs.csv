@@ -101,3 +101,4 @@ r87,2026-12-22,rast_top,routed,13.8,0,13.3,,0,,,"r85 with placement seed 3: -40.
 r88,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"whole sign-off of the layout of r85 (same routed DEF) with SIGNOFF_FLAGS=--record make signoff at commit 4413c1a: SIGNOFF PASS rast_tile and rast_top; project checks pass but partial load (83.6%) and channel contents (three remap cells); full 36.16 mW, idle 2.47 mW (6.8%); insertion 436.5 ps; clock tree 1,105 cells, 3.10 mW; hand-off views built and read back"
 r89,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build's ECO database before its port stage, with the tile of r49t: full 36.00 mW; peak load (+test=peak) at SS compact 78.10 mW, sliver 93.08 mW, row 91.54 mW"
 r90,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build (commit e295442, the layout of r85): full 36.16 mW, partial 30.23 mW (83.6%), idle 2.47 mW (6.8%) as in r88; peak load at SS compact 78.33 mW, sliver 93.17 mW, row 91.61 mW, and at TT 97.10, 115.79 and 113.78 mW; sliver kept as the top's peak; tile (0,0) 6.99, 6.76 and 6.98 mW at SS"
+r91,2026-12-22,rast_top,routed power,,,,,,,,"the layout of r90 with the peak run's diagonal shape (a box over all sixteen tiles, 5 to 8 quads, two cycles a window): 91.74 mW at SS and 114.09 mW at TT; tiles 57.53 mW against 43.18 mW with the sliver; below the sliver, so not a peak load"
