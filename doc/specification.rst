@@ -1134,9 +1134,11 @@ every fourth cycle and takes a new primitive about once in 120 cycles, so the
 front end, the walker, the broadcast and the tiles' input stages are mostly
 still. The peak load runs the block at its full rate, one window and four
 quads in every cycle, with a fresh primitive in every window. Its figure has
-no limit. It is reported beside the other three, and the supply grid and its
-static drop are judged at it at both levels. The testbench's peak run has
-three shapes, and the peak load is the one that draws most:
+no limit. It is reported beside the other three, and it is the load at which
+the supply grid and its static drop are judged at both levels. Until the
+sign-off configurations name the peak run, their power workload is the full
+run. The testbench's peak run has three shapes, and the peak load is the one
+that draws most:
 
 .. list-table::
    :header-rows: 1
