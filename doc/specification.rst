@@ -1164,17 +1164,18 @@ primitive in every cycle, which loads every stage and the record register of
 that tile in every cycle, the most that its clock gates allow. Vertices move within a pixel or two of their places from one
 primitive to the next, and are mirrored and given in a random order, so that
 every field of the broadcast changes. Vertex depths lie within 2^17 of each
-other, which keeps the depth steps of so small a primitive inside their
-field. The peak's activity is taken only over the cycles in which every
+other, and a primitive whose depth or barycentric fields would leave their
+range is drawn again, because the setup unit cannot send it (see Planes).
+The peak's activity is taken only over the cycles in which every
 stage is busy, from the first group on the lanes to the edge before the last
 primitive is taken, so that the fill and drain do not dilute it.
 
-On the routed top of release 1.1 (run r90) the sliver draws 93.17 mW at SS,
-the row 91.61 mW and the compact shape 78.33 mW, against 36.16 mW at full
+On the routed top of release 1.1 (run r90) the sliver draws 93.82 mW at SS,
+the row 92.11 mW and the compact shape 78.33 mW, against 36.16 mW at full
 load, so the sliver is the peak load of the top. Its box activates six tiles
 and three column trunks in every cycle, where the compact shape activates
 four tiles and two trunks. Tile (0,0) alone draws 6.99 mW at SS with the
-compact shape, 6.98 mW with the row and 6.76 mW with the sliver, against
+compact shape, 6.98 mW with the row and 6.80 mW with the sliver, against
 1.11 mW at full load. For the tile the row is the peak load. The compact
 shape draws less than 0.1% more there, but the sign-off's bench takes at
 most twelve runs and lists only the sliver and row shapes.
@@ -1184,7 +1185,7 @@ set of quads that spans w tile columns and h tile rows holds at least
 w + h - 1 quads. A box over all sixteen tiles needs at least seven quads,
 and its window takes two cycles. The run's fourth shape, diagonal, is such a
 primitive (a thin one from about (0.5, 0.5) to (7.5, 7.5), five to eight
-quads), offered back to back. It drew 91.74 mW at SS (run r91), less than
+quads), offered back to back. It drew 91.77 mW at SS (run r91), less than
 the sliver, because its tiles load only in every second cycle. It is kept
 for comparison and is not a peak load.
 

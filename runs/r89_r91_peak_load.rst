@@ -36,13 +36,21 @@ The last group leaves exactly 8 + D edges after the first take, so the block
 keeps one window a cycle with no hold. The figure of 99.22% is 1,024 over
 1,032 edges, the fill alone. The load window covers the 1,013 cycles in
 which the link, the walker, the tiles and the lanes are all busy. A run
-takes 0.12 to 0.18 s in Verilator once the bench is built (about 80 s on
-four threads), about 1 s in the simulator on the RTL, and 55 to 75 s in the
+takes about 0.1 s in Verilator once the bench is built (about 80 s on four
+threads), about 1 s in the simulator on the RTL, and 55 to 75 s in the
 simulator on the routed netlists.
 
 The shape check was seen to fail once, with each primitive checked against
 the next shape's box, and the one-window-a-cycle check once, against one
 cycle too many.
+
+A thin primitive can need a depth or barycentric step beyond its field, and
+the record builder then saturates the field. The first measurement of the
+sliver, row and diagonal on this layout carried such primitives (about a
+fifth of the sliver's and a third of the diagonal's), whose saturated steps
+stood still. They are now drawn again, as the setup unit could not send them,
+and the figures below are from the redrawn streams. The compact shape never
+saturated, and its dump is byte for byte that of the first measurement.
 
 Power
 -----
@@ -51,7 +59,8 @@ Power
 ran in this worktree's build folder on copies of the release build's
 ``8_ports.v`` and ``8_ports.spef`` and of the tile's ``5_2_route.v`` and
 ``5_2_route.spef``, with
-``LOADS="full partial idle peak_compact peak_sliver peak_row"``. Every load
+``LOADS="full partial idle peak_compact peak_sliver peak_row peak_diagonal"``
+(the diagonal is run r91, below). Every load
 annotated 100.0% of 1,018,837 pins, and the units sum to the power report's
 totals within 5 uW at both corners.
 
@@ -79,21 +88,22 @@ totals within 5 uW at both corners.
      - 97.098
      - 217%
    * - peak, sliver
-     - 93.165
-     - 115.790
-     - 258%
+     - 93.815
+     - 116.610
+     - 259%
    * - peak, row
-     - 91.607
-     - 113.780
-     - 253%
+     - 92.106
+     - 114.410
+     - 255%
 
 Full, partial and idle equal those of run r88 to the microwatt, so the build
 is the layout signed off there. The idle and partial checks are unchanged
 and still judge against full load: idle passes (6.8%) and partial still
 misses its 45%. The sliver is the peak load of the top and the power check's
-fourth load. Run r89, the same measurement on the build's ECO database
-before its port stage, gave full 36.004 mW, compact 78.101, sliver 93.076 and
-row 91.544 mW at SS, the same order.
+fourth load. Run r89, on the build's ECO database before its port stage and
+with the first streams, gave full 36.004 mW, compact 78.101, sliver 93.076
+and row 91.544 mW at SS, and the first streams gave 93.165 mW for the sliver
+and 91.607 mW for the row on the final layout, the same order.
 
 The split by unit at SS, in mW:
 
@@ -108,28 +118,28 @@ The split by unit at SS, in mW:
    * - tiles
      - 18.157
      - 30.372
-     - 43.181
-     - 31.854
+     - 43.308
+     - 31.859
    * - column trunk buffers and channel repeaters
      - 0.727
      - 9.097
-     - 13.376
-     - 18.187
+     - 13.411
+     - 18.140
    * - repair buffers
      - 5.005
      - 8.526
-     - 7.480
-     - 8.438
+     - 7.668
+     - 8.633
    * - branch and feed repeaters
      - 0.245
      - 6.081
-     - 6.000
-     - 6.124
+     - 6.019
+     - 6.113
    * - record repeaters
      - 2.624
      - 5.991
-     - 4.149
-     - 5.883
+     - 4.333
+     - 6.144
    * - clock tree (buffers and gates)
      - 3.096
      - 4.785
@@ -138,38 +148,38 @@ The split by unit at SS, in mW:
    * - window registers and ``win_active``
      - 0.812
      - 3.402
-     - 4.473
-     - 5.617
+     - 4.482
+     - 5.611
    * - packer, sideband, lane registers and credits
      - 4.960
      - 5.670
-     - 4.869
-     - 5.410
+     - 4.962
+     - 5.526
    * - walker, link register, skid and cull
      - 0.266
      - 3.878
-     - 3.875
-     - 3.899
+     - 3.869
+     - 3.886
    * - band-crossing trunks, configuration, scan
      - 0.266
      - 0.522
-     - 0.523
+     - 0.524
      - 0.524
    * - total
      - 36.159
      - 78.325
-     - 93.165
-     - 91.607
+     - 93.815
+     - 92.106
 
 The tiles decide the order. An active tile draws 6.6 to 7.5 mW at the peak
 whether or not its quad is covered (tiles (0,2) and (1,0) of the sliver,
-6.66 and 6.60 mW, cover nothing), a tile of an active column that takes no
+6.67 and 6.62 mW, cover nothing), a tile of an active column that takes no
 window 0.23 mW and a tile of a still column 0.06 mW. The sliver keeps six
 tiles active, the compact and row shapes four. The row's four column trunks
-take 4.8 mW more than the sliver's three, which is less than the sliver's
-two extra tiles. Against full load, the front end, the walker, the broadcast
-and the window registers grow from 2.1 mW to between 22 and 34 mW, and the
-tiles from 18.2 to between 30 and 43 mW.
+take 4.7 mW more than the sliver's three, which is less than the sliver's
+two extra tiles (11.4 mW). Against full load, the front end, the walker, the
+broadcast and the window registers grow from 2.1 mW to between 22 and
+34 mW, and the tiles from 18.2 to between 30 and 43 mW.
 
 Sixteen active tiles (r91)
 --------------------------
@@ -178,23 +188,23 @@ A primitive of four quads keeps at most six tiles active, as the sliver
 does. A box over all sixteen tiles needs at least seven quads, so its
 window takes two cycles. To see whether such a stream draws more, the run
 got a fourth shape, diagonal, a thin primitive from about (0.5, 0.5) to
-(7.5, 7.5) with five to eight quads (7.4 on average). Run r91 measured it on
-the same layout with ``LOADS="full peak_diagonal"``:
+(7.5, 7.5) with five to eight quads (7.5 on average). Run r91 measured it on
+the same layout, first alone (``LOADS="full peak_diagonal"``) and then in the
+run above:
 
 .. code-block:: text
 
-   stream: 1024 primitives, 1024 windows, 7571 quads, D 2048, first take at edge 123, last group after edge 2179
-   counters: 1024 primitives, 0 culled, 1024 windows, 7571 quads, 1024 holds read (1024 needed by the windows)
-   FIGURE power_peak_diagonal_ss_mw 91.742
-   FIGURE power_peak_diagonal_tt_mw 114.090
+   stream: 1024 primitives, 1024 windows, 7684 quads, D 2048, first take at edge 123, last group after edge 2179
+   counters: 1024 primitives, 0 culled, 1024 windows, 7684 quads, 1024 holds read (1024 needed by the windows)
+   FIGURE power_peak_diagonal_ss_mw 91.769
+   FIGURE power_peak_diagonal_tt_mw 114.120
 
-Its sixteen tiles draw 57.53 mW (3.43 to 3.77 mW each, since each loads a
-fresh window in every second cycle), against the sliver's 43.18 mW, but its
-column trunks (9.03 mW), walker feeds (3.04 mW) and front end (2.06 mW)
-switch at half the rate, so the whole stays 1.4 mW under the sliver. The
+Its sixteen tiles draw 57.20 mW (3.40 to 3.76 mW each, since each loads a
+fresh window in every second cycle), against the sliver's 43.31 mW, but its
+column trunks (8.90 mW), walker feeds (3.00 mW) and front end (2.03 mW)
+switch at half the rate, so the whole stays 2.0 mW under the sliver. The
 diagonal is kept in the testbench for comparison and is not a peak load.
-The split's last step, the tile activations of the partial load, failed in
-this run, which had no partial load.
+Its first stream, with saturated planes, gave 91.742 mW.
 
 Tile (0,0)
 ----------
@@ -203,7 +213,7 @@ Every shape covers tile (0,0), so the tile that the tile's sign-off reads
 (``dut.g_tile_row[0].g_tile_column[0].u_tile``) takes a fresh primitive in
 every cycle and loads every stage and its record register in every cycle.
 No separate tile run was needed. ``make check-power-rast_tile`` with the
-same six loads gave, for that tile on its own netlist and parasitics:
+same seven loads gave, for that tile on its own netlist and parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -224,14 +234,17 @@ same six loads gave, for that tile on its own netlist and parasitics:
      - 6.985
      - 8.738
    * - peak, sliver
-     - 6.761
-     - 8.460
+     - 6.804
+     - 8.512
    * - peak, row
-     - 6.980
-     - 8.731
+     - 6.984
+     - 8.736
+   * - diagonal
+     - 3.469
+     - 4.312
 
 The tile's partial share stays at 48.0% of its full load, as in run r88. For
-the tile the row is the peak load: the compact shape draws 0.005 mW more, but
+the tile the row is the peak load: the compact shape draws 0.001 mW more, but
 the sign-off's bench takes at most twelve runs and lists only the sliver and
 row shapes.
 
@@ -251,7 +264,7 @@ Not run or not checked
   copies take the peak load (pending row ``lock``).
 * A whole sign-off, the mutant and coverage items with the new runs, and the
   hand-off's power figures (which still list three loads) were not run.
-* The three peak shapes lie within 1.6 mW of each other at the top (sliver,
-  row and, in run r91, diagonal), which is about the spread between two
-  layouts of one RTL (runs r73 and r76). Another layout may put the row or
-  the diagonal first.
+* The three highest shapes lie within 2.1 mW of each other at the top
+  (sliver, row and, in run r91, diagonal), about twice the spread of full
+  load between two layouts of one RTL (runs r73 and r76). Another layout
+  may put the row first.

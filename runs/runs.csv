@@ -99,6 +99,6 @@ r85,2026-12-22,rast_top,routed,11.2,0,16.7,,0,,,"kept configuration with the tes
 r86,2026-12-22,rast_top,routed,10.7,0,16.3,,0,,,"r85 with placement seed 2: -43.3 ps before the ECO, three ECO rounds; sign-off slack and electrical pass (setup +18.1 ps, hold +16.8 ps); full 35.36 mW, partial 29.50 mW (83.4%), idle 2.48 mW; clock tree 798 cells, 2.71 mW"
 r87,2026-12-22,rast_top,routed,13.8,0,13.3,,0,,,"r85 with placement seed 3: -40.8 ps before the ECO, two ECO rounds; sign-off slack and electrical pass (setup +20.6 ps, hold +12.3 ps); full 35.32 mW, partial 29.74 mW (84.2%), idle 2.48 mW; clock tree 759 cells, 2.63 mW"
 r88,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"whole sign-off of the layout of r85 (same routed DEF) with SIGNOFF_FLAGS=--record make signoff at commit 4413c1a: SIGNOFF PASS rast_tile and rast_top; project checks pass but partial load (83.6%) and channel contents (three remap cells); full 36.16 mW, idle 2.47 mW (6.8%); insertion 436.5 ps; clock tree 1,105 cells, 3.10 mW; hand-off views built and read back"
-r89,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build's ECO database before its port stage, with the tile of r49t: full 36.00 mW; peak load (+test=peak) at SS compact 78.10 mW, sliver 93.08 mW, row 91.54 mW"
-r90,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build (commit e295442, the layout of r85): full 36.16 mW, partial 30.23 mW (83.6%), idle 2.47 mW (6.8%) as in r88; peak load at SS compact 78.33 mW, sliver 93.17 mW, row 91.61 mW, and at TT 97.10, 115.79 and 113.78 mW; sliver kept as the top's peak; tile (0,0) 6.99, 6.76 and 6.98 mW at SS"
-r91,2026-12-22,rast_top,routed power,,,,,,,,"the layout of r90 with the peak run's diagonal shape (a box over all sixteen tiles, 5 to 8 quads, two cycles a window): 91.74 mW at SS and 114.09 mW at TT; tiles 57.53 mW against 43.18 mW with the sliver; below the sliver, so not a peak load"
+r89,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build's ECO database before its port stage, with the tile of r49t: full 36.00 mW; peak load (+test=peak, before primitives with saturated planes were drawn again) at SS compact 78.10 mW, sliver 93.08 mW, row 91.54 mW"
+r90,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build (commit e295442, the layout of r85): full 36.16 mW, partial 30.23 mW (83.6%), idle 2.47 mW (6.8%) as in r88; peak load with planes in range at SS compact 78.33 mW, sliver 93.82 mW, row 92.11 mW, and at TT 97.10, 116.61 and 114.41 mW; sliver kept as the top's peak; tile (0,0) 6.99, 6.80 and 6.98 mW at SS"
+r91,2026-12-22,rast_top,routed power,,,,,,,,"the layout of r90 with the peak run's diagonal shape (a box over all sixteen tiles, 5 to 8 quads, two cycles a window): 91.77 mW at SS and 114.12 mW at TT; tiles 57.20 mW against 43.31 mW with the sliver; 2.0 mW below the sliver, so not a peak load"
