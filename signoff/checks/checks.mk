@@ -170,11 +170,12 @@ check-flat-timing-%:
 	test $$failed -eq 0
 
 # power at full, partial, idle and peak load, from the testbench's runs on the routed netlists
-# The peak load is the peak run of the shape that drew most on the routed top. A load named peak_SHAPE runs that
-# shape instead (LOADS="full peak_compact peak_sliver peak_row" compares them).
+# The peak load of a level is the peak run of the shape that drew most there among the bench's runs. A load named
+# peak_SHAPE runs that shape instead (LOADS="full peak_compact peak_sliver peak_row" compares them).
 LOADS := full partial idle peak
-PEAK_SHAPE := sliver
-load_plusargs = $(if $(filter peak,$(1)),+test=peak +shape=$(PEAK_SHAPE),$(if $(filter peak_%,$(1)),+test=peak \
+PEAK_SHAPE_rast_tile := row
+PEAK_SHAPE_rast_top := sliver
+load_plusargs = $(if $(filter peak,$(1)),+test=peak +shape=$(PEAK_SHAPE_$(2)),$(if $(filter peak_%,$(1)),+test=peak \
     +shape=$(patsubst peak_%,%,$(1)),+test=$(1)))
 ACTIVITY_SCOPE_rast_tile = rast_tb.$(call bench_field,rast_tile,instance)
 ACTIVITY_SCOPE_rast_top = rast_tb.dut
@@ -195,7 +196,7 @@ check-power-%:
 	@$(foreach load,$(LOADS),tools/checks_bench.sh '$(SIM)' $(call bench_field,$*,top),activity_dump \
 	    $(CHECKS)/$*/power/$(load).log $(CELL_MODELS) $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/power/$(level).v) \
 	    $(call bench_field,$*,files) $(CHECKS)/$*/power/scopes.svh $(CHECK_SCRIPTS)/activity_dump.sv \
-	    $(call load_plusargs,$(load)) +period_ns=$(call clock_period,$*) +activity_vcd=$(CHECKS)/$*/power/$(load).vcd &&) true
+	    $(call load_plusargs,$(load),$*) +period_ns=$(call clock_period,$*) +activity_vcd=$(CHECKS)/$*/power/$(load).vcd &&) true
 	@$(call flat_copies,$*,$(foreach load,$(LOADS),$(CHECKS)/$*/power/$(load).vcd))
 	@$(call power_session,$*) CHECK_IDLE_MAX_PCT=$(IDLE_MAX_PCT) CHECK_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) \
 	    $(call run_session,$(CHECKS)/$*/power/power.log,$(CHECK_SCRIPTS)/power.tcl)
