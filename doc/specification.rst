@@ -1098,10 +1098,10 @@ registers load only for a box of more than one window row.
 SLVT is aimed at 10% of cells or less, well inside the limit of 25%, because
 leakage counts in idle. Only the top's routed ECO may choose SLVT cells, in
 its repair of the last near misses (60 cells in run r40). The later
-stages of the top read the SLVT views only to time those cells. The idle and partial figures are judged at SS,
-the targets' corner, and every load is also reported at TT. A first estimate of the full and
-partial loads is made on the first placed netlist, before the floorplan is
-settled.
+stages of the top read the SLVT views only to time those cells. The idle and
+partial figures are judged at SS, the targets' corner, and every load is also
+reported at TT. A first estimate of the full and partial loads is made on the
+first placed netlist, before the floorplan is settled.
 
 .. list-table::
    :header-rows: 1
@@ -1160,15 +1160,16 @@ that draws most:
 
 Every shape stands at the top left of its window and covers tile (0,0), so
 the tile whose power the tile's sign-off reads takes a fresh, covered
-primitive in every cycle, which loads every stage and the record register of
-that tile in every cycle, the most that its clock gates allow. Vertices move within a pixel or two of their places from one
-primitive to the next, and are mirrored and given in a random order, so that
-every field of the broadcast changes. Vertex depths lie within 2^17 of each
-other, and a primitive whose depth or barycentric fields would leave their
-range is drawn again, because the setup unit cannot send it (see Planes).
-The peak's activity is taken only over the cycles in which every
-stage is busy, from the first group on the lanes to the edge before the last
-primitive is taken, so that the fill and drain do not dilute it.
+primitive in every cycle. That loads every stage and the record register of
+the tile in every cycle, the most that its clock gates allow. Vertices move
+within a pixel or two of their places from one primitive to the next, and
+are mirrored and given in a random order, so that every field of the
+broadcast changes. Vertex depths lie within 2^17 of each other, and a
+primitive whose depth or barycentric fields would leave their range is drawn
+again, because the setup unit cannot send it (see Planes). The peak's
+activity is taken only over the cycles in which every stage is busy, from
+the first group on the lanes to the edge before the last primitive is taken,
+so that the fill and drain do not dilute it.
 
 On the routed top of release 1.1 (run r90) the sliver draws 93.82 mW at SS,
 the row 92.11 mW and the compact shape 78.33 mW, against 36.16 mW at full
