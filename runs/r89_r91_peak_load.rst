@@ -262,8 +262,13 @@ Not run or not checked
   in the testbench by hand.
 * The lock item fails on the testbench and stimulus files until their locked
   copies take the peak load (pending row ``lock``).
-* A whole sign-off, the mutant and coverage items with the new runs, and the
-  hand-off's power figures (which still list three loads) were not run.
+* A whole sign-off, ``make ci`` and the hand-off's power figures (which
+  still list three loads) were not run. The sign-off's lock, design, bench,
+  coverage and mutant items ran on both levels with the new bench lists and
+  passed (no lock here to compare): lines and branches 100% at both levels,
+  mutants 100% of all and 80% of control at the top, with the release's
+  four control survivors (94, 104, 105, 106), and 93.3% and 95.0% in the
+  tile. They took 11 and 4 minutes on four cores.
 * The three highest shapes lie within 2.1 mW of each other at the top
   (sliver, row and, in run r91, diagonal), about twice the spread of full
   load between two layouts of one RTL (runs r73 and r76). Another layout
