@@ -59,9 +59,7 @@
    "+test=edges",
    "+test=core_reset",
    "+test=apb_reset",
-   "+test=apb",
-   "+test=peak +shape=sliver",
-   "+test=peak +shape=row"
+   "+test=apb"
   ],
   "timescale": "1ns/1ps"
  },

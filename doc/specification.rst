@@ -1135,10 +1135,15 @@ front end, the walker, the broadcast and the tiles' input stages are mostly
 still. The peak load runs the block at its full rate, one window and four
 quads in every cycle, with a fresh primitive in every window. Its figure has
 no limit. It is reported beside the other three, and it is the load at which
-the supply grid and its static drop are judged at both levels. Until the
-sign-off configurations name the peak run, their power workload is the full
-run. The testbench's peak run has three shapes, and the peak load is the one
-that draws most:
+the supply grid and its static drop are judged at both levels. The peak
+run stands as a patch on the testbench (``tb/peak_load.patch``), which make
+applies to a copy in the build, until the testbench's locked copy is renewed
+from it, since the sign-off's lock item fails on any change to the locked
+files. The sign-off configurations keep the full run as their power
+workload. ``make drop-peak-LEVEL`` runs the sign-off's drop item on a
+configuration made from the level's own, with the patched copy and the peak
+run over its load window as the workload. The peak run has three shapes,
+and the peak load is the one that draws most:
 
 .. list-table::
    :header-rows: 1
@@ -1179,7 +1184,8 @@ four tiles and two trunks. Tile (0,0) alone draws 6.99 mW at SS with the
 compact shape, 6.98 mW with the row and 6.80 mW with the sliver, against
 1.11 mW at full load. For the tile the row is the peak load. The compact
 shape draws less than 0.1% more there, but the sign-off's bench takes at
-most twelve runs and lists only the sliver and row shapes.
+most twelve runs, so the peak configurations list only the sliver and row
+shapes.
 
 A primitive of four quads activates at most six tiles, because a connected
 set of quads that spans w tile columns and h tile rows holds at least

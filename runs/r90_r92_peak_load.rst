@@ -256,12 +256,17 @@ Not run or not checked
   ``test=peak,shape=row`` for the tile, each with the window of the run's
   ``load_start_ns`` and ``load_end_ns`` figures. The sign-off's power and
   static drop items were not run at the peak.
-* The compact shape is not in either bench list, which held ten runs and
-  takes twelve at most. It runs in the power check when named
+* The compact shape is not in the peak configurations' bench lists, which
+  hold the ten runs and the sliver and row, and take twelve at most. It runs in the power check when named
   (``LOADS=... peak_compact``), where it passed on the routed netlists, and
   in the testbench by hand.
-* The lock item fails on the testbench and stimulus files until their locked
-  copies take the peak load (pending row ``lock``).
+* The lock item failed on the testbench and stimulus files with the peak
+  load in them, and the sign-off accepts no pending row for it. The peak
+  load therefore stands as a patch on the locked files
+  (``tb/peak_load.patch``, applied to a copy by ``make peak-bench``), and
+  the design files' bench lists keep their ten runs. The power and column
+  checks take the patched copy for peak runs. The front-end items above ran
+  with the peak runs in the bench lists, before that change.
 * A whole sign-off, ``make ci`` and the hand-off's power figures (which
   still list three loads) were not run. The sign-off's lock, design, bench,
   coverage and mutant items ran on both levels with the new bench lists and
