@@ -17,11 +17,9 @@ and each partial-load measure was reviewed the same way by a reviewer who
 had no part in it, which added D rows for the tile's stage registers, E1 for
 the repeater sizes, F1 for the column heads and G1 to G3 for the front-end
 slots. Every fix below is part of the Specification, and the last column
-names the testbench run, or the record in runs/, that covers it.
-requirements and the specification, which added P1 to P7. The tile measure of
-the partial-load work was reviewed the same way, which added D1 to D3. Every fix below is
-part of the Specification, and the last column names the testbench run, or
-the record in runs/, that covers it.
+names the testbench run, or the record in runs/, that covers it. After
+release 1.1's layout was signed off, the workload of its power figures and
+static drop was reviewed the same way, which added H1 to H5.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +504,49 @@ the record in runs/, that covers it.
      - minor
      - The target is derived from the budget in the table's units.
      - the split by stage in runs/
+   * - H1
+     - Making the peak stream the full load of the idle and partial limits
+       would read run r88's partial load at 34 to 43% instead of 83.6% with
+       nothing built, and raise the idle allowance from 5.4 mW to 10.5 to
+       13.5 mW an engine.
+     - serious
+     - The large-triangle stream stays the reference of both limits. Peak
+       load is a fourth load, the workload of the drop at peak, and handed
+       over as its own figure. Partial load stays open.
+     - the idle and partial checks against the full run (runs r88 and r91);
+       the peak-load power record (runs r90 to r92)
+   * - H2
+     - A sliver covering four quads can activate six tiles in three
+       columns, about 17 to 20 mW above a compact four-quad stream.
+     - serious
+     - The peak is chosen by measuring compact, sliver and row shapes. The
+       sliver draws 93.82 mW at SS against 78.33 mW for the compact shape
+       and is the top's peak.
+     - the peak shapes' power record (run r91, and the diagonal shape in run
+       r92)
+   * - H3
+     - The tile's drop (0.09 to 0.11%) was measured at 1.2 mW. A fresh
+       primitive in every cycle costs about 9 mW and about 0.75% of drop.
+     - serious
+     - Shares stay 1% and 2%. Every peak shape covers tile (0,0), the tile
+       that the tile's sign-off reads, so it takes a fresh primitive in
+       every cycle. A level over its share at peak gets its grid redesigned
+       at that load.
+     - drop at peak at both levels (run r93)
+   * - H4
+     - Release 1.1 hands over 36.2 mW and a drop signed off at about 38 mW,
+       while the peak is estimated at 85 to 100 mW.
+     - serious
+     - Release 1.1 says that its power and drop are at the large-triangle
+       stream and that peak was not measured. Release 1.2 is to sign off at
+       peak.
+     - the README and integration notes of release 1.1; release 1.2 not
+       made
+   * - H5
+     - The mixed stream fills 27 of 36 quad slots and prints no load window,
+       and the drop scaled at release 1.0's worst point (south band) misses
+       where the peak's extra current flows.
+     - minor
+     - The mixed stream is not a candidate. The drop is read by region from
+       the map at peak.
+     - the drop map at peak (run r93)
