@@ -15,13 +15,22 @@ windows = dict((load, (start, end)) for load, start, end in
 
 rows = []
 missing = []
-for load in ("full", "partial", "idle"):
-    run = re.search(r"^run (\w+) seed (\d+)$", (args.log.parent / (load + ".log")).read_text(), re.MULTILINE)
+for load in ("full", "partial", "idle", "peak"):
+    path = args.log.parent / (load + ".log")
+    bench = path.read_text() if path.is_file() else ""
+    run = re.search(r"^run (\w+) seed (\d+)$", bench, re.MULTILINE)
     values = [figures.get("power_%s_%s_mw" % (load, corner)) for corner in ("ss", "tt")]
     if run is None or run.group(1) != load or load not in windows or None in values:
         missing.append(load)
         continue
-    rows.append((load, "rast_tb +test=%s, seed %s" % (load, run.group(2)), "%s to %s" % windows[load], *values))
+    plusargs = "+test=%s" % load
+    if load == "peak":
+        shape = re.search(r"^peak shape (\w+): load window", bench, re.MULTILINE)
+        if shape is None:
+            missing.append(load)
+            continue
+        plusargs += " +shape=%s" % shape.group(1)
+    rows.append((load, "rast_tb %s, seed %s" % (plusargs, run.group(2)), "%s to %s" % windows[load], *values))
 if missing:
     sys.exit("%s: no complete figures for the %s load" % (args.log, ", ".join(missing)))
 
@@ -29,12 +38,13 @@ full = {corner: float(rows[0][3 + index]) for index, corner in enumerate(("ss", 
 print("Standard-cell power of rast_top with its sixteen tiles, from the routed netlist %s" % args.netlist)
 print("and the testbench's activity at 943 ps (make check-power-rast_top).")
 print()
-print("%-8s %-30s %-18s %9s %9s %9s %9s" % ("load", "activity run", "window (ns)", "SS (mW)", "of full", "TT (mW)",
+print("%-8s %-40s %-18s %9s %9s %9s %9s" % ("load", "activity run", "window (ns)", "SS (mW)", "of full", "TT (mW)",
                                              "of full"))
 for load, run, window, slow, typical in rows:
-    print("%-8s %-30s %-18s %9s %8.1f%% %9s %8.1f%%" % (load, run, window, slow, 100 * float(slow) / full["ss"],
+    print("%-8s %-40s %-18s %9s %8.1f%% %9s %8.1f%%" % (load, run, window, slow, 100 * float(slow) / full["ss"],
                                                           typical, 100 * float(typical) / full["tt"]))
 print()
+print("The peak run is a patch on the testbench (tb/peak_load.patch). Full load is the reference of both limits.")
 print("Limits at SS: idle at most 15% and partial at most 45% of full load. The check's verdicts:")
 for line in re.findall(r"^((?:pass|FAIL): (?:idle|partial) load at SS.*)$", text, re.MULTILINE):
     print("  " + line)
