@@ -115,9 +115,31 @@ The power figures handed over and the sign-off's static drop are taken at
 full load as specified (the testbench's large-triangle stream, 36.16 mW at
 SS in run r88). That stream covers every quad of every window but issues a
 window only once in four cycles. The block's peak load, one primitive of four
-quads in every cycle, was not measured in release 1.1, and the drop and power
-at that load are not known. The chip's power plan should not take 36.2 mW
-as the engine's peak.
+quads in every cycle, was not measured in release 1.1. It was measured after
+the release on the same routed layout (run r91): one engine draws 93.8 mW
+of standard-cell power at SS and 116.6 mW at TT at its peak (the sliver
+shape of the testbench's peak run), 2.6 times full load. The chip's power
+plan should take these figures, not 36.2 mW, as the engine's peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Load (run r91)
+     - SS, mW
+     - TT, mW
+   * - peak (one four-quad primitive in every cycle)
+     - 93.82
+     - 116.61
+   * - full (large triangles)
+     - 36.16
+     - 43.98
+   * - partial (small triangles)
+     - 30.23
+     - 36.67
+   * - idle (clock running, no primitive)
+     - 2.47
+     - 1.78
 
 Clocks
 ------
