@@ -353,8 +353,11 @@ repair_design -max_wire_length 180
 join_fences
 detailed_placement
 
+# Setup repair only sizes and buffers here, as in the ECO. A rebuilt cone stands by its pins and joins no fence,
+# so three of its logic cells were left in the pair channel beside the length repair buffers of their inputs (run
+# r88). The placement's rebuilt cones all join the band of the cells they replace.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_remap -skip_gate_cloning
 join_fences
 detailed_placement
 
@@ -379,11 +382,53 @@ detailed_placement
 # test nets
 # The repairs above time the functional mode, in which scan_en and test_mode are constant, and move the buffers
 # of those nets without reading their wires: a BUFx2 of the test_mode net was left driving 36 fF (run r79). With
-# the case analysis lifted, the whole design gets one more slew and load repair and the length repair buffers
-# their sizes.
+# the case analysis lifted, the test nets and every net that breaks a limit get one more slew and load repair, and
+# the length repair buffers their sizes.
+# The other nets are kept from this repair, since no setup repair follows it. Open to it on the whole design, it
+# strung six small buffers on a tile's quad_early net, and the stage ended at -261.6 ps after its setup repair had
+# reached -52.0 ps (run r95).
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+            lappend nets {*}[tree_nets [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+set open {}
+foreach port {scan_en test_mode} {
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+        dict set open [$net getName] 1
+    }
+}
+with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+        foreach object [concat [get_pins -quiet $name] [get_ports -quiet $name]] {
+            foreach net [get_nets -of_objects $object] {
+                dict set open [get_full_name $net] 1
+            }
+        }
+    }
+}
+set closed {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $open [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend closed $net
+    }
+}
+puts "test net repair: [dict size $open] nets open"
 repair_design
+foreach net $closed {
+    $net setDoNotTouch 0
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 size_length_buffers 160 1
 join_fences
