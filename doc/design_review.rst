@@ -287,11 +287,13 @@ the record in runs/, that covers it.
        the placer's commands, and would also push out the strap ties and
        the channel repeaters.
      - serious
-     - The ECO's setup repair builds no new logic (no remapped cones and no
-       cloned gates); it only sizes cells and adds buffers, which the
-       channels may hold. The outline check enforces the rule.
+     - The setup repairs of the clock tree stage and the ECO build no new
+       logic (no remapped cones and no cloned gates). They only size cells
+       and add buffers, which the channels may hold, and the placement's
+       rebuilt cells join the bands' fences. The outline check enforces the
+       rule.
      - ``make check-outline-rast_top``, which failed on run r25's two
-       remapped cells
+       remapped cells and run r88's three, and passes on runs r96 to r98
    * - B5
      - Hold repair in the ECO with a 5 ps margin lost 12 to 16 ps in the
        reroute, a 15 ps margin added 3,035 buffers and 50 routing faults, and

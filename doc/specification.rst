@@ -646,6 +646,11 @@ M7 strap down to the band rails take horizontal tracks in the strap's column.
 Channels hold only repeaters, clock buffers and tie cells. Soft blockages
 keep the placer's cells out of them, while hand-placed repeaters and clock
 buffers may still be legalized there. The top logic lies outside the array.
+Only the placement's setup repair may rebuild logic, and each cell that it
+rebuilt joined a band's fence (runs r96 to r98). The setup repairs of the
+clock tree stage and the ECO size cells and add buffers but never rebuild or
+clone logic, because a cone that they rebuilt was placed by its pins, joined
+no fence and left logic cells in a channel (runs r25 and r88).
 
 The top's cells are assigned to the bands by module before placement, and
 every band is a fence. The APB block takes the west end of the north band.
@@ -892,7 +897,8 @@ mean), and this was not measured again.
 
 After the tree stands, the constraints are read again with propagated
 clocks, so that the port delays count from the registers' mean arrival at
-each corner, and the design and setup are repaired. Hold is repaired at FF
+each corner, and the design and setup are repaired, setup by sizing and
+buffering only. Hold is repaired at FF
 with a margin of 20 ps on estimated wires, so that the routed ECO has little
 left to add, because the ECO's reroute has cost 12 to 16 ps of hold (runs r19
 and r25).
@@ -911,7 +917,7 @@ buffers long wires and wires over the tiles, and its reroute then did not
 converge (runs r36 and r37). A limit counts as broken where the flow's timer
 reads it so with ``scan_en`` and ``test_mode`` free, or where OpenSTA reads
 it so on the stage's netlist and extraction in either mode. Setup is repaired with a margin of 12 ps by sizing and buffering
-only, so that no new logic cell lands in a channel (run r25). This repair
+only, as at the clock tree stage. This repair
 alone may swap cells to SLVT. Hold is repaired with a margin of 18 ps, which
 covers the reroute, on every net including those kept from repair. Every
 signal net is then routed again.
@@ -959,7 +965,11 @@ test nets are judged with the case analysis lifted at every stage that can
 move their cells:
 
 * The placement repairs slew and load once with the case lifted, and so
-  does the clock tree stage after its hold repair.
+  does the clock tree stage after its hold repair. There the repair is open
+  only to the test nets and to nets that break a limit, because no setup
+  repair follows it. On the whole design it strung six small buffers on a
+  tile's ``quad_early`` net, and the stage ended at -261.6 ps of setup
+  against -48.4 ps with the repair so kept (runs r95 and r96).
 * Each length repair buffer takes the next size while a load of the net that
   it drives reads a slew over a bound: 160 ps on the estimated wires of the
   placement and the clock tree stage, where the estimate read about 60% of

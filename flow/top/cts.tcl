@@ -354,8 +354,8 @@ join_fences
 detailed_placement
 
 # Setup repair only sizes and buffers here, as in the ECO. A rebuilt cone stands by its pins and joins no fence,
-# so three of its logic cells were left in the pair channel beside the length repair buffers of their inputs (run
-# r88). The placement's rebuilt cones all join the band of the cells they replace.
+# so three of its logic cells were left in the pair channel beside the repair buffers that drive them (run
+# r88). Every cell that the placement's setup repair rebuilt joined a band's fence (runs r96 to r98).
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -skip_remap -skip_gate_cloning
 join_fences
