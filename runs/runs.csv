@@ -99,3 +99,10 @@ r85,2026-12-22,rast_top,routed,11.2,0,16.7,,0,,,"kept configuration with the tes
 r86,2026-12-22,rast_top,routed,10.7,0,16.3,,0,,,"r85 with placement seed 2: -43.3 ps before the ECO, three ECO rounds; sign-off slack and electrical pass (setup +18.1 ps, hold +16.8 ps); full 35.36 mW, partial 29.50 mW (83.4%), idle 2.48 mW; clock tree 798 cells, 2.71 mW"
 r87,2026-12-22,rast_top,routed,13.8,0,13.3,,0,,,"r85 with placement seed 3: -40.8 ps before the ECO, two ECO rounds; sign-off slack and electrical pass (setup +20.6 ps, hold +12.3 ps); full 35.32 mW, partial 29.74 mW (84.2%), idle 2.48 mW; clock tree 759 cells, 2.63 mW"
 r88,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"whole sign-off of the layout of r85 (same routed DEF) with SIGNOFF_FLAGS=--record make signoff at commit 4413c1a: SIGNOFF PASS rast_tile and rast_top; project checks pass but partial load (83.6%) and channel contents (three remap cells); full 36.16 mW, idle 2.47 mW (6.8%); insertion 436.5 ps; clock tree 1,105 cells, 3.10 mW; hand-off views built and read back"
+r95,2026-12-22,rast_top,clock tree,-261.6,-2746.4,20.0,,,,,"r85's placement through a clock tree stage whose setup repair only sizes and buffers: no logic cell in a channel (three in r85), but the last slew and load repair with the test nets free, open to the whole design, strung six small buffers on tile (3,2)'s quad_early net; stopped at the clock tree stage"
+r96,2026-12-22,rast_top,routed,11.7,0,5.5,,0,,,"channel fix (commit 84c80c9), flow's draw: clock tree -48.4 ps (r85 -53.4 ps); -127.8 ps before the ECO, one ECO round; sign-off slack and electrical pass (setup +19.1 ps, hold +12.5 ps); channel check passes; clock tree 1,105 cells, 3.07 mW; full 36.10, partial 30.20 mW (83.6%), idle 2.48 mW"
+r97,2026-12-22,rast_top,routed,5.8,0,3.7,,0,,,"r96 with placement seed 2: clock tree -61.5 ps (-21.1 ps before the change, r99t); -73.0 ps before the ECO, one ECO round; sign-off slack and electrical pass (setup +14.5 ps, hold +13.7 ps); channel check passes; clock tree 798 cells, 2.69 mW; full 35.28, partial 29.45 mW (83.5%), idle 2.51 mW"
+r98,2026-12-22,rast_top,routed,5.0,0,15.0,,0,,,"r96 with placement seed 3: clock tree -47.9 ps (-28.1 ps before the change, r100t); -81.5 ps before the ECO, two ECO rounds; sign-off slack and electrical pass (setup +14.7 ps, hold +13.3 ps); channel check passes; clock tree 759 cells, 2.64 mW; full 35.37, partial 29.82 mW (84.3%), idle 2.50 mW"
+r99t,2026-12-22,rast_top,clock tree,-21.1,-420.4,20.0,,,,,"r97's placement through the clock tree stage of commit bb0aa26 (that of r86): no logic cell in a channel"
+r100t,2026-12-22,rast_top,clock tree,-28.1,-287.8,20.0,,,,,"r98's placement through the clock tree stage of commit bb0aa26 (that of r87): no logic cell in a channel"
+r101t,2026-12-22,rast_top,clock tree,-61.5,-2463.0,13.4,,,,,"r97's placement through the clock tree stage of r95 (setup repair without rebuilt logic, last slew and load repair on the whole design): the same figures as r97"

@@ -31,7 +31,10 @@ draws, each passing the sign-off's slack and electrical items. Both levels
 of the fixed layout give SIGNOFF PASS (run r88, commit 4413c1a, figures
 recorded in runs/signoff.csv since). The project's checks pass there but
 partial-load power (83.6% of full load) and channel contents (three logic
-cells). Release 1.1 has not been made: the plain `make signoff` of a clean
+cells). Those cells came from the clock tree stage's setup repair, which now
+only sizes and buffers. The changed flow leaves no logic cell in the channels
+and passes the sign-off's slack and electrical items in three placement
+draws (runs r95 to r98), but its layout has had no whole sign-off. Release 1.1 has not been made: the plain `make signoff` of a clean
 checkout with the recorded figures was not run. The table's second column
 still gives runs r49t, r76 and r79; run r88's record holds the new figures.
 
