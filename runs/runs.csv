@@ -103,3 +103,10 @@ r89,2026-12-22,rast_top,sign-off item,,,,,,,,"the sign-off's drop item alone (si
 r90,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build's ECO database before its port stage, with the tile of r49t: full 36.00 mW; peak load (+test=peak, before primitives with saturated planes were drawn again) at SS compact 78.10 mW, sliver 93.08 mW, row 91.54 mW"
 r91,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build (commit e295442, the layout of r85): full 36.16 mW, partial 30.23 mW (83.6%), idle 2.47 mW (6.8%) as in r88; peak load with planes in range at SS compact 78.33 mW, sliver 93.82 mW, row 92.11 mW, and at TT 97.10, 116.61 and 114.41 mW; sliver kept as the top's peak; tile (0,0) 6.99, 6.80 and 6.98 mW at SS"
 r92,2026-12-22,rast_top,routed power,,,,,,,,"the layout of r91 with the peak run's diagonal shape (a box over all sixteen tiles, 5 to 8 quads, two cycles a window): 91.77 mW at SS and 114.12 mW at TT; tiles 57.20 mW against 43.31 mW with the sliver; 2.0 mW below the sliver, so not a peak load"
+r95,2026-12-22,rast_top,clock tree,-261.6,-2746.4,20.0,,,,,"r85's placement through a clock tree stage whose setup repair only sizes and buffers: no logic cell in a channel (three in r85), but the last slew and load repair with the test nets free, open to the whole design, strung six small buffers on tile (3,2)'s quad_early net; stopped at the clock tree stage"
+r96,2026-12-22,rast_top,routed,11.7,0,5.5,,0,,,"channel fix (commit 84c80c9), flow's draw: clock tree -48.4 ps (r85 -53.4 ps); -127.8 ps before the ECO, one ECO round; sign-off slack and electrical pass (setup +19.1 ps, hold +12.5 ps); channel check passes; clock tree 1,105 cells, 3.07 mW; full 36.10, partial 30.20 mW (83.6%), idle 2.48 mW"
+r97,2026-12-22,rast_top,routed,5.8,0,3.7,,0,,,"r96 with placement seed 2: clock tree -61.5 ps (-21.1 ps before the change, r99t); -73.0 ps before the ECO, one ECO round; sign-off slack and electrical pass (setup +14.5 ps, hold +13.7 ps); channel check passes; clock tree 798 cells, 2.69 mW; full 35.28, partial 29.45 mW (83.5%), idle 2.51 mW"
+r98,2026-12-22,rast_top,routed,5.0,0,15.0,,0,,,"r96 with placement seed 3: clock tree -47.9 ps (-28.1 ps before the change, r100t); -81.5 ps before the ECO, two ECO rounds; sign-off slack and electrical pass (setup +14.7 ps, hold +13.3 ps); channel check passes; clock tree 759 cells, 2.64 mW; full 35.37, partial 29.82 mW (84.3%), idle 2.50 mW"
+r99t,2026-12-22,rast_top,clock tree,-21.1,-420.4,20.0,,,,,"r97's placement through the clock tree stage of commit bb0aa26 (that of r86): no logic cell in a channel"
+r100t,2026-12-22,rast_top,clock tree,-28.1,-287.8,20.0,,,,,"r98's placement through the clock tree stage of commit bb0aa26 (that of r87): no logic cell in a channel"
+r101t,2026-12-22,rast_top,clock tree,-61.5,-2463.0,13.4,,,,,"r97's placement through the clock tree stage of r95 (setup repair without rebuilt logic, last slew and load repair on the whole design): the same figures as r97"

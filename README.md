@@ -83,8 +83,8 @@ testbench's full, partial and idle runs.
 
 Signed off: release 1.0 at both levels, and release 1.1's layout at both
 levels in run r88. Open, in
-signoff/pending: the partial-load power target, the channels' contents, and
-the power and static drop at peak load, which were not measured.
+signoff/pending: the partial-load power target, and the peak load's
+testbench patch and static drop.
 
 Partial load fell from 97.5% of full load (run r40) to 83.2% (run r76) with
 the four measures, each sized on paper, reviewed, measured alone and then
@@ -102,10 +102,13 @@ smaller than the spread between two layouts of one RTL. Whether 45% can be
 reached was not shown. The specification's "Partial-load measures" gives the
 figures of each measure built and of those not tried.
 
-The channels hold three logic cells that the setup repair of the placement
-or clock tree stage rebuilt there (`remap24925`, `remap24929`,
-`remap24930`), beside 11,402 repeaters and 64 ties. Only the ECO's repair
-keeps from rebuilding logic.
+The release's channels hold three logic cells that the setup repair of the
+clock tree stage rebuilt there (`remap24925`, `remap24929`, `remap24930`),
+beside 11,402 repeaters and 64 ties. Since the release that repair only
+sizes and buffers, as the ECO's does, and three placement draws of the
+changed flow leave no logic cell in the channels and pass the sign-off's
+slack and electrical items (runs r95 to r98). That layout has had no whole
+sign-off.
 
 Known weaknesses: the slew gap between the flow's timer and the sign-off is
 closed for the test nets, but the flow still judges slew with the bounds of
