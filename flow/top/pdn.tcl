@@ -58,7 +58,24 @@ foreach edge [list [expr {$core_x0 + 0.6}] [expr {$core_x1 - 0.6 - $m7_strap_wid
         }
     }
 }
-puts "M7 straps: [llength $m7_straps], pitch [format %.3f $m7_strap_pitch] um for each net"
+
+# straps between the tiles
+# Outside the tiles two more straps of each net stand in every span, so each net repeats every 7.9 um over the
+# bands, channels and strips. Over the tiles M7 is left to the column trunks.
+set extra_straps {}
+foreach x $m7_x {
+    set net [expr {round(($x - $m7_first) / ($m7_strap_pitch / 2)) % 2 == 0 ? "VDD" : "VSS"}]
+    foreach step {1 2} {
+        set extra_x [expr {$x + $step * $m7_strap_pitch / 3}]
+        if {$extra_x >= $core_x0 + 0.5 && $extra_x + $m7_strap_width <= $core_x1 - 0.5 && [nearest VDD $extra_x] > 1.0
+                && [nearest VSS $extra_x] > 1.0} {
+            lappend extra_straps [list $net [format %.3f $extra_x]]
+        }
+    }
+}
+set m7_straps [concat $m7_straps $extra_straps]
+puts "M7 straps: [llength $m7_straps], [llength $extra_straps] of them between the tiles, pitch [format %.3f \
+    $m7_strap_pitch] um for each net over the tiles"
 
 # mesh and straps
 # M8 and M9 carry only supply, so their mesh is dense. The M7 straps are the only supply wires on the
@@ -71,7 +88,7 @@ foreach strap $m7_straps {
     add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch [expr {$core_x1 - $core_x0}] \
         -offset [format %.3f [expr {$x - $core_x0}]] -number_of_straps 1 -nets $net
 }
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -spacing 1.1 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
@@ -89,6 +106,58 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rast_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# The straps between the tiles are cut where they cross a tile, with their vias there.
+set tile_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "rast_tile" ? [$inst getBBox] : [continue]}}]
+set removed 0
+foreach strap $extra_straps {
+    lassign $strap net x
+    set x [expr {round($x * $dbu)}]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {abs([$box xCenter] - $x - $m7_strap_width * $dbu / 2) > 0.2 * $dbu} {
+                continue
+            }
+            if {[$box isVia]} {
+                foreach tile $tile_boxes {
+                    if {[$box yCenter] > [$tile yMin] && [$box yCenter] < [$tile yMax]
+                            && [$box xCenter] > [$tile xMin] && [$box xCenter] < [$tile xMax]} {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                        break
+                    }
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            set cuts {}
+            foreach tile $tile_boxes {
+                if {[$box xCenter] > [$tile xMin] && [$box xCenter] < [$tile xMax]} {
+                    lappend cuts [list [$tile yMin] [$tile yMax]]
+                }
+            }
+            if {[llength $cuts] == 0} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            odb::dbSBox_destroy $box
+            foreach cut [lsort -integer -index 0 $cuts] {
+                if {[lindex $cut 0] > $y0} {
+                    odb::dbSBox_create $wire $layer $x0 $y0 $x1 [lindex $cut 0] STRIPE
+                }
+                set y0 [expr {max($y0, [lindex $cut 1])}]
+            }
+            if {$y1 > $y0} {
+                odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+            }
+        }
+    }
+}
+puts "straps between the tiles: $removed vias over the tiles removed"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
