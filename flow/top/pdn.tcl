@@ -60,16 +60,19 @@ foreach edge [list [expr {$core_x0 + 0.6}] [expr {$core_x1 - 0.6 - $m7_strap_wid
 }
 
 # straps between the tiles
-# Outside the tiles two more straps of each net stand in every span, so each net repeats every 7.9 um over the
-# bands, channels and strips. Over the tiles M7 is left to the column trunks.
+# Outside the tiles each net gets a strap beside every strap of the other net, so that it repeats about every
+# 11.8 um, and the north band gets two more of each net in every span, every 7.9 um, in place of those.
+# Over the tiles M7 is left to the column trunks.
+set north_y0 [expr {round(($array_y0 + $array_height) * $dbu)}]
 set extra_straps {}
 foreach x $m7_x {
     set net [expr {round(($x - $m7_first) / ($m7_strap_pitch / 2)) % 2 == 0 ? "VDD" : "VSS"}]
-    foreach step {1 2} {
-        set extra_x [expr {$x + $step * $m7_strap_pitch / 3}]
-        if {$extra_x >= $core_x0 + 0.5 && $extra_x + $m7_strap_width <= $core_x1 - 0.5 && [nearest VDD $extra_x] > 1.0
-                && [nearest VSS $extra_x] > 1.0} {
-            lappend extra_straps [list $net [format %.3f $extra_x]]
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    foreach extra_net [list $other $net $net] extra_x [list [expr {$x + 1.2}] [expr {$x + $m7_strap_pitch / 3}] \
+            [expr {$x + 2 * $m7_strap_pitch / 3}]] area {outside north north} {
+        if {$extra_x >= $core_x0 + 0.5 && $extra_x + $m7_strap_width <= $core_x1 - 0.5
+                && [nearest VDD $extra_x] > 1.0 && [nearest VSS $extra_x] > 1.0} {
+            lappend extra_straps [list $extra_net [format %.3f $extra_x] $area]
         }
     }
 }
@@ -107,22 +110,34 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# The straps between the tiles are cut where they cross a tile, with their vias there.
+# The straps between the tiles are cut where they cross a tile, and the north band's own below the band, with
+# their vias there.
 set tile_boxes [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "rast_tile" ? [$inst getBBox] : [continue]}}]
 set removed 0
 foreach strap $extra_straps {
-    lassign $strap net x
+    lassign $strap net x area
     set x [expr {round($x * $dbu)}]
+    set center [expr {$x + round($m7_strap_width * $dbu / 2)}]
+    if {$area eq "north"} {
+        set cuts [list [list 0 $north_y0]]
+    } else {
+        set cuts [list [list $north_y0 [expr {round($die_height * $dbu)}]]]
+        foreach tile $tile_boxes {
+            if {$center > [$tile xMin] && $center < [$tile xMax]} {
+                lappend cuts [list [$tile yMin] [$tile yMax]]
+            }
+        }
+    }
+    set cuts [lsort -integer -index 0 $cuts]
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
-            if {abs([$box xCenter] - $x - $m7_strap_width * $dbu / 2) > 0.2 * $dbu} {
+            if {[$box xMin] < $center - 0.3 * $dbu || [$box xMax] > $center + 0.3 * $dbu} {
                 continue
             }
-            if {[$box isVia]} {
-                foreach tile $tile_boxes {
-                    if {[$box yCenter] > [$tile yMin] && [$box yCenter] < [$tile yMax]
-                            && [$box xCenter] > [$tile xMin] && [$box xCenter] < [$tile xMax]} {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                foreach cut $cuts {
+                    if {[$box yCenter] > [lindex $cut 0] && [$box yCenter] < [lindex $cut 1]} {
                         odb::dbSBox_destroy $box
                         incr removed
                         break
@@ -133,20 +148,11 @@ foreach strap $extra_straps {
             if {[[$box getTechLayer] getName] ne "M7"} {
                 continue
             }
-            set cuts {}
-            foreach tile $tile_boxes {
-                if {[$box xCenter] > [$tile xMin] && [$box xCenter] < [$tile xMax]} {
-                    lappend cuts [list [$tile yMin] [$tile yMax]]
-                }
-            }
-            if {[llength $cuts] == 0} {
-                continue
-            }
             set layer [$box getTechLayer]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
             odb::dbSBox_destroy $box
-            foreach cut [lsort -integer -index 0 $cuts] {
-                if {[lindex $cut 0] > $y0} {
+            foreach cut $cuts {
+                if {[lindex $cut 0] > $y0 && [lindex $cut 0] < $y1} {
                     odb::dbSBox_create $wire $layer $x0 $y0 $x1 [lindex $cut 0] STRIPE
                 }
                 set y0 [expr {max($y0, [lindex $cut 1])}]
@@ -157,7 +163,7 @@ foreach strap $extra_straps {
         }
     }
 }
-puts "straps between the tiles: $removed vias over the tiles removed"
+puts "straps between the tiles: $removed vias and pads removed where they are cut"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
