@@ -836,6 +836,19 @@ the top, because the drops of the two levels add. The drop of run r40 is
 measured by the sign-off, whose figures are in the README's table of targets
 and results.
 
+This grid was sized at full load. At the peak load the tile keeps within its
+share (0.33% on each net, run r93), but the top drops 6.47% on ``VDD`` and
+5.94% on ``VSS``. The top's cells then draw 62.3 mW at TT, half of it in the
+north band and 11.9 mW in the row channels, packed into the few rows of the
+column heads, the walker's feeds and the trunks' repeaters. At the worst
+rail, mid-span between two straps, the drop splits into about 20 mV along
+the rail, 20 mV in the single-cut via stack (about 66 ohm) and 5 mV along
+the strap from the nearest M8 stripe. Straps of each net every 7.88 um
+outside the tiles, with M8 stripes every 5.4 um, bring the top to 1.54% and
+1.61% at peak (run r94). Their stacks took enough horizontal tracks in the bands and
+row channels that the ECO missed setup and slew, so the grid above stays
+until those tracks are found elsewhere.
+
 Clock tree
 ~~~~~~~~~~
 
