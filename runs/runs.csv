@@ -104,5 +104,5 @@ r90,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build's ECO databas
 r91,2026-12-22,rast_top,routed power,,,,,,,,"the release 1.1 build (commit e295442, the layout of r85): full 36.16 mW, partial 30.23 mW (83.6%), idle 2.47 mW (6.8%) as in r88; peak load with planes in range at SS compact 78.33 mW, sliver 93.82 mW, row 92.11 mW, and at TT 97.10, 116.61 and 114.41 mW; sliver kept as the top's peak; tile (0,0) 6.99, 6.80 and 6.98 mW at SS"
 r92,2026-12-22,rast_top,routed power,,,,,,,,"the layout of r91 with the peak run's diagonal shape (a box over all sixteen tiles, 5 to 8 quads, two cycles a window): 91.77 mW at SS and 114.12 mW at TT; tiles 57.20 mW against 43.31 mW with the sliver; 2.0 mW below the sliver, so not a peak load"
 r93,2026-12-22,rast_top,sign-off item,,,,,,,,"the sign-off's drop item at peak load (make drop-peak-LEVEL: sliver at the top, row in the tile) on release 1.1's layout, as r89: top VDD 6.472% (45.3 mV at walker_feed_482_tap_2, north band), VSS 5.943% (41.6 mV); south band 26.3 mV, row channels 21.4 and 22.4 mV; tile VDD 0.329%, VSS 0.329%; the top misses its 2% share, the tile keeps its 1%"
-r94,2026-12-22,rast_top,routed,-31.2,-276.7,14.6,755,0,,,"top grid with two more M7 straps of each net in every span outside the tiles (every 7.88 um) and M8 every 5.4 um (commit 07f0523): drop at peak VDD 1.537% (10.8 mV at walker_feed_67_tap_1, north band), VSS 1.610%; global route overflow 755 tracks (27 in r85); detailed route clean; -51.9 ps before the ECO, three rounds, 12 slew pins up to 494.2 ps on column 0's records; not kept"
+r94,2026-12-22,rast_top,routed,-31.2,-276.7,14.6,755,0,,,"top grid with two more M7 straps of each net in every span outside the tiles (every 7.88 um) and M8 every 5.4 um (commit 07f0523): drop at peak VDD 1.537% (10.8 mV at walker_feed_67_tap_1, north band), VSS 1.610%; global route overflow 755 tracks (27 in r85); detailed route clean; sign-off setup -40.8 ps and 11 slew pins at SS; -51.9 ps before the ECO, three rounds, 12 slew pins up to 494.2 ps on column 0's records; not kept"
 r99,2026-12-22,rast_top,detailed route,,,,9296,206,,,"top grid with straps every 7.88 um in the north band and elsewhere a strap beside each strap of the other net (commit 9664c65): solver's drop at peak 1.84% and 1.61% on release 1.1's placement; global route overflow 9296 tracks (row channels 2782), detailed route 206 violations, extraction refused; not kept"
