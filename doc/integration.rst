@@ -119,7 +119,11 @@ quads in every cycle, was not measured in release 1.1. It was measured after
 the release on the same routed layout (run r91): one engine draws 93.8 mW
 of standard-cell power at SS and 116.6 mW at TT at its peak (the sliver
 shape of the testbench's peak run), 2.6 times full load. The chip's power
-plan should take these figures, not 36.2 mW, as the engine's peak.
+plan should take these figures, not 36.2 mW, as the engine's peak. At that
+load the block's own static drop on release 1.1's layout is 6.47% on
+``VDD`` and 5.94% on ``VSS`` (45.3 mV at a walker feed in the north band,
+run r93), three times the top's share of 2%, so the block's grid is not yet
+fit for the peak.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +431,8 @@ Open items
 
 The release call of release 1.1 rebuilt both levels and ran the sign-off
 command on each: the tile and the top are signed off (SIGNOFF PASS). The
-project's own checks pass on both levels but for two targets, which stand in
-the pending list with a third item that was not measured:
+project's own checks pass on both levels but for two targets, and the drop
+at peak load, measured after the release, misses the top's share:
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +456,13 @@ the pending list with a third item that was not measured:
      - the setup repair of the placement or clock tree stage may rebuild
        logic, and placed these cells there; the ECO's repair does not
        rebuild logic
-   * - power and drop at peak load
-     - not measured
-     - the power figures and the static drop are taken at full load as
-       specified, which issues a window once in four cycles
+   * - static drop at peak load
+     - not measured in the release; on its layout after it (run r93) 6.47%
+       on VDD and 5.94% on VSS at the top, against a share of 2%, worst in
+       the north band; 0.33% in the tile, within its 1%
+     - the release's drop is taken at full load as specified, which issues
+       a window once in four cycles, and the top's grid was designed at
+       that load
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.

@@ -17,14 +17,13 @@ show, made by `make doc/images/rast_top_routed.png`.
 
 ## Release
 
-Release 1.1 is the design of the commit that brings this section, once one
-plain `make signoff` on a clean checkout of it gives SIGNOFF PASS for
-`rast_tile` and `rast_top`. That call had not run when this text was
-written. The table's figures
-come from the runs of its layout, each named in the table. The static drop
-was measured again on that layout (run r89), since run r88's reports were
-not kept. Release 1.0 is the design of commit
-7e082f5 (release 1.0 record).
+Release 1.1 is the design of commit d534729, signed off at both levels
+(SIGNOFF PASS for `rast_tile` and `rast_top`) by one plain `make signoff` on
+a clean checkout of it, which rebuilt run r85's layout byte for byte
+(release 1.1 record in runs/). The table's figures come from the runs of
+that layout, each named in the table. The static drop was measured again on
+that layout (run r89), since run r88's reports were not kept. Release 1.0 is
+the design of commit 7e082f5 (release 1.0 record).
 
 Since release 1.0 the partial-load measures of the specification are built
 in (runs r45 to r78), and the slew miss of run r79 is fixed at its cause: the
@@ -36,8 +35,29 @@ run r85 is the release's layout.
 The release's power figures and its static drop are taken at full load as
 specified (the large-triangle stream, which covers every quad of every
 window but issues one window in four cycles). The block's peak load, one
-four-quad primitive in every cycle, was not measured in this release, and
-its power may be two to three times full load.
+four-quad primitive in every cycle, was not measured in this release.
+
+## Since release 1.1
+
+The testbench gained a peak load, one primitive of four quads in every
+cycle, as a patch on its locked copy (`tb/peak_load.patch`) until that copy
+is renewed. On the routed top of release 1.1 its sliver shape draws
+93.82 mW at SS and 116.61 mW at TT, 2.6 times full load (run r91), and the
+static drop at that load is 6.47% on VDD and 5.94% on VSS at the top,
+against its share of 2%, and 0.33% in the tile, within its 1% (run r93,
+`make drop-peak-LEVEL`). The top's grid was designed for full load and is
+not yet designed for the peak. Straps every 7.88 um outside the tiles bring
+the top to 1.54% and 1.61% (run r94), but their via stacks take the bands'
+horizontal tracks and the ECO then misses setup by 31 ps with 12 slew pins,
+and a denser grid in the north band did not route (run r99), so the
+release's grid stays. These drop-only runs list the tile instances at 0 W
+in their power table; at full load the release's whole sign-off gave the
+same drop as the drop-only run r89.
+
+The clock tree stage's setup repair no longer rebuilds logic, so no logic
+cell lands in a channel. Three placement draws of that flow close after the
+ECO and pass the sign-off's slack and electrical items (runs r95 to r98),
+but that layout has had no whole sign-off.
 
 ## Targets and results
 
@@ -74,15 +94,14 @@ may swap cells to SLVT. Run r88 is the whole sign-off of that layout.
 | Scan | every flop on a chain | 40,561 flops on 8 chains, traced and shifted | 39,651 flops on 8 chains, traced and shifted (r88) |
 | Idle power | 15% of full | 7.2% (2.57 of 35.82 mW) | 6.8% (2.47 of 36.16 mW, r88) |
 | Partial-load power | 45% of full | 97.5% (34.91 mW) | 83.6% (30.23 mW, r88); open |
-| Power at peak load | none set | not measured | not measured |
+| Power at peak load | none set | not measured | not measured in the release; 93.82 mW at SS on its layout (r91) |
 
 Power is at SS with the sign-off's extraction of the routed top, on the
 testbench's full, partial and idle runs.
 
 ## Status
 
-Signed off: release 1.0 at both levels, and release 1.1's layout at both
-levels in run r88. Open, in
+Signed off: release 1.0 and release 1.1 at both levels. Open, in
 signoff/pending: the partial-load power target, and the peak load's
 testbench patch and static drop.
 
