@@ -11,8 +11,7 @@ It synthesized both levels, took the tile through its flow to GDS and views,
 ran the sign-off command on the tile with eight jobs, took the top through
 its flow to GDS and views with that tile, ran the sign-off command on the
 top, and ran the project's own checks on both levels. The call started at
-16:39; both sign-off verdicts were in by 20:16 (the top's sign-off took
-about 2 hours 25 minutes beside other layout runs). The rebuilt top is byte for byte the layout of run r85
+16:39 and ended at 20:20, 3 hours 41 minutes beside other layout runs. The rebuilt top is byte for byte the layout of run r85
 (its routed DEF and netlist equal those of the working build, whose flow
 figures are r85's: -96.4 ps before the ECO, three rounds, +11.2 and
 +16.7 ps after), and the tile's routed DEF equals the working build's, the
@@ -58,9 +57,22 @@ its own run.
 Project checks
 --------------
 
-``make -k checks`` was still running at the end of the call's sign-off,
-when this record was written. Its figures on the same layout are those of
-run r88.
+``make -k checks`` at the end of the call, on the rebuilt layouts:
+
+.. code-block:: text
+
+   pass: func setup at SS: worst slack 18.47 ps at u_walker.depth[34]/D
+   pass: func hold at FF: worst slack 11.51 ps at tile (3,1) u_bary1.base_s2[18]/SI
+   pass: shift setup at SS: worst slack 252.44 ps; shift hold at FF: 11.51 ps
+   pass: idle load at SS: 2.465 mW, 6.8% of full load, at most 15%
+   FAIL: partial load at SS: 30.232 mW, 83.6% of full load, at most 45%
+   FAIL: channels hold 11402 repeater, 64 tie, 527937 physical cells, and 3 others,
+         such as remap24925 (XOR2x2), remap24929 (OR2x2), remap24930 (OR2x2)
+   FAIL: partial load at SS: 0.533 mW, 48.0% of full load (the tile's share; the limit is the top's)
+
+Every other check passed, so the call ended with make's error status (exit
+2), as the target does when any step fails. The misses are those expected
+of the release's layout: partial-load power and the channels' contents.
 
 What stays open
 ---------------

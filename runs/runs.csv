@@ -113,4 +113,4 @@ r99t,2026-12-22,rast_top,clock tree,-21.1,-420.4,20.0,,,,,"r97's placement throu
 r100t,2026-12-22,rast_top,clock tree,-28.1,-287.8,20.0,,,,,"r98's placement through the clock tree stage of commit bb0aa26 (that of r87): no logic cell in a channel"
 r101t,2026-12-22,rast_top,clock tree,-61.5,-2463.0,13.4,,,,,"r97's placement through the clock tree stage of r95 (setup repair without rebuilt logic, last slew and load repair on the whole design): the same figures as r97"
 r99,2026-12-22,rast_top,detailed route,,,,9296,206,,,"top grid with straps every 7.88 um in the north band and elsewhere a strap beside each strap of the other net (commit 9664c65): solver's drop at peak 1.84% and 1.61% on release 1.1's placement; global route overflow 9296 tracks (row channels 2782), detailed route 206 violations, extraction refused; not kept"
-r102,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"release 1.1 call: plain make signoff on a clean checkout of commit d534729; rebuilt top byte for byte the layout of r85, tile that of r49t; SIGNOFF PASS rast_tile and rast_top, record item passed; drop VDD 1.746%, VSS 1.543% at full load"
+r102,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"release 1.1 call: plain make signoff on a clean checkout of commit d534729 (16:39 to 20:20); rebuilt top byte for byte the layout of r85, tile that of r49t; SIGNOFF PASS rast_tile and rast_top, record item passed; drop VDD 1.746%, VSS 1.543% at full load; project checks pass but partial load (83.6%) and channels (three remap cells)"
