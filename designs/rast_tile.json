@@ -57,7 +57,9 @@
    "+test=edges",
    "+test=core_reset",
    "+test=apb_reset",
-   "+test=apb"
+   "+test=apb",
+   "+test=peak +shape=sliver",
+   "+test=peak +shape=row"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.g_tile_row[0].g_tile_column[0].u_tile"

@@ -59,7 +59,9 @@
    "+test=edges",
    "+test=core_reset",
    "+test=apb_reset",
-   "+test=apb"
+   "+test=apb",
+   "+test=peak +shape=sliver",
+   "+test=peak +shape=row"
   ],
   "timescale": "1ns/1ps"
  },

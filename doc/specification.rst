@@ -1159,14 +1159,12 @@ still. The peak load runs the block at its full rate, one window and four
 quads in every cycle, with a fresh primitive in every window. Its figure has
 no limit. It is reported beside the other three, and it is the load at which
 the supply grid and its static drop are judged at both levels. The peak
-run stands as a patch on the testbench (``tb/peak_load.patch``), which make
-applies to a copy in the build, until the testbench's locked copy is renewed
-from it, since the sign-off's lock item fails on any change to the locked
-files. The sign-off configurations keep the full run as their power
-workload. ``make drop-peak-LEVEL`` runs the sign-off's drop item on a
-configuration made from the level's own, with the patched copy and the peak
-run over its load window as the workload. The peak run has three shapes,
-and the peak load is the one that draws most:
+run is the sign-off's power workload at both levels, over its load window
+(``load_start_ns`` to ``load_end_ns``), with the row in the tile and the
+sliver at the top. ``make drop-LEVEL-SHAPE`` runs the sign-off's drop item
+with another shape as the workload, so that the shapes can be compared on
+one layout. The peak run has three shapes, and the peak load is the one
+that draws most:
 
 .. list-table::
    :header-rows: 1

@@ -81,4 +81,6 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
 
 [power]
-workload = "test=full"
+workload = "test=peak,shape=row"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -70,4 +70,6 @@ plusargs = ["+stream=p1", "+stream=p2", "+stream=edges", "+stream=random +seed=1
 timescale = "1ns/1ps"
 
 [power]
-workload = "test=full"
+workload = "test=peak,shape=sliver"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -44,7 +44,7 @@ for load, run, window, slow, typical in rows:
     print("%-8s %-40s %-18s %9s %8.1f%% %9s %8.1f%%" % (load, run, window, slow, 100 * float(slow) / full["ss"],
                                                           typical, 100 * float(typical) / full["tt"]))
 print()
-print("The peak run is a patch on the testbench (tb/peak_load.patch). Full load is the reference of both limits.")
+print("Each load is averaged over its run's load window. Full load is the reference of both limits.")
 print("Limits at SS: idle at most 15% and partial at most 45% of full load. The check's verdicts:")
 for line in re.findall(r"^((?:pass|FAIL): (?:idle|partial) load at SS.*)$", text, re.MULTILINE):
     print("  " + line)

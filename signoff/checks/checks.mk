@@ -84,39 +84,20 @@ check-xprop-%:
 	    $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/xprop/$(level).v) $(CHECK_SCRIPTS)/$(XPROP_BENCH_$*).sv \
 	    +label=netlist
 
-# peak load: the testbench with the peak runs, a patch on its locked copy applied to a copy in the build
-# The locked testbench can change only when its locked copy is renewed, and the sign-off's lock item fails on any
-# difference, so the peak runs stand as a patch until then.
-PEAK_BENCH := build/peak_bench
-PEAK_BENCH_FILES := tb/rast_tb.sv tb/rast_stimulus_pkg.sv
-
-$(PEAK_BENCH)/patched.stamp: $(PEAK_BENCH_FILES) tb/peak_load.patch
-	@rm -rf $(PEAK_BENCH)/tb && mkdir -p $(PEAK_BENCH)/tb
-	cp $(PEAK_BENCH_FILES) $(PEAK_BENCH)/tb/
-	patch -s -d $(PEAK_BENCH) -p1 < tb/peak_load.patch
-	@touch $@
-
-peak-bench: $(PEAK_BENCH)/patched.stamp
-
-# the sign-off's drop item with the peak run as the power workload
-$(PEAK_BENCH)/%.toml: $(PEAK_BENCH)/patched.stamp signoff/%.toml designs/%.json $(CHECK_SCRIPTS)/peak_config.py
-	python3 $(CHECK_SCRIPTS)/peak_config.py --level $* --shape $(PEAK_SHAPE_$*) --bench $(PEAK_BENCH) --out $(PEAK_BENCH)
-
-drop-peak-%: $(PEAK_BENCH)/%.toml
-	$(SIGNOFF) run $< --only ir -j $(SIGNOFF_JOBS) --out build/signoff_peak/$*
-
-.PRECIOUS: $(PEAK_BENCH)/%.toml
-.PHONY: peak-bench
-
-# a run's bench files: the patched copy for peak runs
-run_files = $(if $(filter peak%,$(1)),$(foreach file,$(2),$(if $(filter $(PEAK_BENCH_FILES),$(file)),$(PEAK_BENCH)/$(file),$(file))),$(2))
+# the sign-off's drop item with another shape of the peak run as the power workload (make drop-rast_top-row)
+# The configuration is the level's own with only the workload's shape replaced, so that shapes are compared on one
+# layout. The top counts each tile at the tile's own whole run under build/signoff.
+drop-%:
+	python3 $(CHECK_SCRIPTS)/peak_config.py --level $(firstword $(subst -, ,$*)) --shape $(lastword $(subst -, ,$*)) \
+	    --out build/drop
+	$(SIGNOFF) run build/drop/$*.toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff_drop/$*
 
 # column heads: the testbench's runs on the RTL with the heads' bound assertions
 COLUMN_RUNS := full partial mixed random,seed=1 random,seed=2 peak,shape=sliver peak,shape=row
-check-columns-rast_top: $(PEAK_BENCH)/patched.stamp
+check-columns-rast_top:
 	@$(foreach run,$(COLUMN_RUNS),tools/checks_bench.sh '$(SIM)' $(call bench_field,rast_top,top) \
 	    $(CHECKS)/rast_top/columns/$(subst $(comma),_,$(subst =,,$(run))).log $(RTL_CELL_MODELS) $(SOURCES_rast_top) \
-	    $(call run_files,$(run),$(call bench_field,rast_top,files)) tb/rast_column_checks.sv $(addprefix +,$(subst $(comma), ,test=$(run))) \
+	    $(call bench_field,rast_top,files) tb/rast_column_checks.sv $(addprefix +,$(subst $(comma), ,test=$(run))) \
 	    +period_ns=$(call clock_period,rast_top) && echo "pass: run $(run), column heads as asserted" &&) true
 
 # every chain traced and shifted on the routed netlists
@@ -216,13 +197,13 @@ power_session = $(call flat_session,$(1)) CHECK_SDC=constraints/$(1)_func.sdc CH
     CHECK_ACTIVITY="$(foreach load,$(LOADS),$(load)=$(if $(BLOCKS_$(1)),$(CHECKS)/$(1)/flat,$(CHECKS)/$(1)/power)/$(load).vcd=$(CHECKS)/$(1)/power/$(load).log)" \
     CHECK_MIN_ANNOTATED_PCT=$(ACTIVITY_MIN_PCT)
 
-check-power-%: $(PEAK_BENCH)/patched.stamp
+check-power-%:
 	@$(call need,$(call level_files,$*,$(ROUTED_STAGE_$*)) build/$*/$(ROUTED_STAGE_$*).spef)
 	@$(foreach file,$(call level_files,$*,$(ROUTED_STAGE_$*)),$(call model_names,$(file),$(call copy_name,$*,power,$(file)).v) &&) true
 	@$(call activity_scopes,$*,$(CHECKS)/$*/power/scopes.svh)
 	@$(foreach load,$(LOADS),tools/checks_bench.sh '$(SIM)' $(call bench_field,$*,top),activity_dump \
 	    $(CHECKS)/$*/power/$(load).log $(CELL_MODELS) $(foreach level,$* $(BLOCKS_$*),$(CHECKS)/$*/power/$(level).v) \
-	    $(call run_files,$(load),$(call bench_field,$*,files)) $(CHECKS)/$*/power/scopes.svh $(CHECK_SCRIPTS)/activity_dump.sv \
+	    $(call bench_field,$*,files) $(CHECKS)/$*/power/scopes.svh $(CHECK_SCRIPTS)/activity_dump.sv \
 	    $(call load_plusargs,$(load),$*) +period_ns=$(call clock_period,$*) +activity_vcd=$(CHECKS)/$*/power/$(load).vcd &&) true
 	@$(call flat_copies,$*,$(foreach load,$(LOADS),$(CHECKS)/$*/power/$(load).vcd))
 	@$(call power_session,$*) CHECK_IDLE_MAX_PCT=$(IDLE_MAX_PCT) CHECK_PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) \

@@ -40,12 +40,11 @@ four-quad primitive in every cycle, was not measured in this release.
 ## Since release 1.1
 
 The testbench gained a peak load, one primitive of four quads in every
-cycle, as a patch on its locked copy (`tb/peak_load.patch`) until that copy
-is renewed. On the routed top of release 1.1 its sliver shape draws
+cycle, and its locked copy now holds it. The peak run is the sign-off's
+power workload at both levels over its load window. On the routed top of release 1.1 its sliver shape draws
 93.82 mW at SS and 116.61 mW at TT, 2.6 times full load (run r91), and the
 static drop at that load is 6.47% on VDD and 5.94% on VSS at the top,
-against its share of 2%, and 0.33% in the tile, within its 1% (run r93,
-`make drop-peak-LEVEL`). The top's grid was designed for full load and is
+against its share of 2%, and 0.33% in the tile, within its 1% (run r93). The top's grid was designed for full load and is
 not yet designed for the peak. Straps every 7.88 um outside the tiles bring
 the top to 1.54% and 1.61% (run r94), but their via stacks take the bands'
 horizontal tracks and the ECO then misses setup by 31 ps with 12 slew pins,
