@@ -75,10 +75,12 @@ if {[violations]} {
     }
     violations
 } else {
-    # The files are copied as they are, so that the layout's later stages see the same content.
+    # The files are copied as they are, so that the layout's later stages see the same content. A copy keeps
+    # the source's date, older than this stage's stamp, so the copies are dated now or make runs the stage again.
     puts "eco: nothing to repair"
     foreach suffix {odb def v spef} {
         file copy -force $::env(RESULTS_DIR)/5_2_detail.$suffix $::env(RESULTS_DIR)/5_2_route.$suffix
+        file mtime $::env(RESULTS_DIR)/5_2_route.$suffix [clock seconds]
     }
 }
 report_stage 5_2_route
