@@ -119,7 +119,8 @@ check-run-table:
 
 .PHONY: check-run-table
 
-# every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks
+# every level from a clean checkout to GDS and views, the sign-off command on each, the project's own checks, then
+# the hand-off views of the same layouts, each read back against the sign-off's figures
 # A failing level does not stop the next, so one run shows every miss; the target fails if any step failed.
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
@@ -131,6 +132,7 @@ signoff:
 	$(MAKE) synth-rast_top top-gds top-views || status=1; \
 	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
 
 .PHONY: signoff
