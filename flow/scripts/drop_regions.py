@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--map", required=True, help="folder of NET.voltage.csv files")
 parser.add_argument("--sizes", help="floorplan_sizes.tcl of the top; without it the map is one tile's, read by quarter")
 parser.add_argument("--volts", type=float, default=0.7)
+parser.add_argument("--powers", help="the sign-off's power/instances.tsv, for the power drawn in each region")
+parser.add_argument("--places", help="instance, x and y of each cell's centre in um, tab-separated, for --powers")
 args = parser.parse_args()
 
 sizes = {}
@@ -64,3 +66,21 @@ for path in sorted(pathlib.Path(args.map).glob("*.voltage.csv")):
         count, sum_mv = total[name]
         print(f"{net} {name:18s} {drop:7.2f} mV {100 * drop / 1000 / args.volts:6.3f}%  mean {sum_mv / count:5.2f} mV  "
               f"{instance} ({float(x):.2f}, {float(y):.2f})")
+
+
+# power drawn in each region, from the instance table and the cells' places
+if args.powers and args.places:
+    places = {}
+    with open(args.places) as stream:
+        for line in stream:
+            name, x, y = line.rstrip("\n").split("\t")
+            places[name.replace("\\", "")] = (float(x), float(y))
+    drawn = {}
+    with open(args.powers) as stream:
+        for row in csv.reader(stream, delimiter="\t"):
+            if row[0] == "instance" or row[0] not in places:
+                continue
+            name = region(*places[row[0]])
+            drawn[name] = drawn.get(name, 0.0) + float(row[-1])
+    for name in sorted(drawn):
+        print(f"power {name:18s} {1000 * drawn[name]:7.2f} mW")
