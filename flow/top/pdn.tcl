@@ -60,14 +60,17 @@ foreach edge [list [expr {$core_x0 + 0.6}] [expr {$core_x1 - 0.6 - $m7_strap_wid
 }
 puts "M7 straps: [llength $m7_straps], pitch [format %.3f $m7_strap_pitch] um for each net"
 
-# north band stubs
-# At peak load the north band's rails carry the column heads, feed buffers, roots and trunk buffers, which switch
-# with every window. Over each tile column two more M7 stubs of each net stand in every span, only inside the band,
-# so that a net repeats every 7.88 um there. Stubs in the column channels would also join the short rails between
-# the tiles, which are cut off once the stubs end.
+# band stubs
+# At peak load the north band's rails carry the column heads, feed buffers, roots and trunk buffers, and the south
+# band's the records' repeaters and the pair-packers, all of which switch with every window. Over each tile column
+# two more M7 stubs of each net stand in every span, only inside the bands, so that a net repeats every 7.88 um
+# there. Stubs in the column channels would also join the short rails between the tiles, which are cut off once
+# the stubs end. In the south band they end 3.5 um below the array, above the records' repeaters below the gaps:
+# up to the array's edge, where the records come down, the detailed route ended with 451 violations (run r119).
 set stub_offsets {0.3333 0.6667}
 set stub_zones [list [list [expr {round(($array_y0 + $array_height) * $dbu)}] \
-    [expr {round(($die_height - $core_margin) * $dbu)}]]]
+    [expr {round(($die_height - $core_margin) * $dbu)}]] [list [expr {round($core_margin * $dbu)}] \
+    [expr {round(($array_y0 - 3.5) * $dbu)}]]]
 set stubs {}
 foreach x $m7_x {
     set net [expr {round(($x - $m7_first) / ($m7_strap_pitch / 2)) % 2 == 0 ? "VDD" : "VSS"}]
