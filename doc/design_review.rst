@@ -19,7 +19,9 @@ the repeater sizes, F1 for the column heads and G1 to G3 for the front-end
 slots. Every fix below is part of the Specification, and the last column
 names the testbench run, or the record in runs/, that covers it. After
 release 1.1's layout was signed off, the workload of its power figures and
-static drop was reviewed the same way, which added H1 to H5.
+static drop was reviewed the same way, which added H1 to H5. The plan for the
+top's grid at peak load was reviewed before its layout runs, which added J1
+to J4.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +554,54 @@ static drop was reviewed the same way, which added H1 to H5.
      - The mixed stream is not a candidate. The drop is read by region from
        the map at peak.
      - the drop map at peak (run r93)
+   * - J1
+     - The sliver stands at the window's top left, so column 3's head, feed
+       buffers and trunk repeaters and the east strip's records never switch
+       (east strip 0.33 mV at peak against 1.39 mV at full load), while the
+       row loads four column heads and trunks against three (about 52.6
+       against 48.2 pJ a cycle in the top's own cells). A grid reinforced
+       only where the sliver's map needs it misses the mirrored places.
+     - serious
+     - Every measure is applied to every column alike: the spread rows,
+       the roots' places, the records' repeaters below every gap and the
+       north band's stubs over every tile column. The top's drop at peak is
+       measured with the sliver and with the row, and the higher one stands
+       as the top's workload.
+     - the drop item at peak with both shapes on the kept grid (runs r115 and r116 on the north band's grid, r121 on the
+       final grid, which is not kept)
+   * - J2
+     - The sign-off counts each copy of a hardened block at its own run's
+       power, so with the tile's peak workload sixteen tiles count at about
+       7 to 8.7 mW each, where a four-quad primitive activates at most six.
+       The drop-only runs gave the tiles 0 W, so runs r93 and r94 counted no
+       tile current.
+     - serious
+     - The top's drop comes from a run that has the tile's whole run beside
+       it, so that every tile counts at the tile's own peak (8.66 mW), which
+       bounds their current from above. The block's power at each load comes
+       from the project's power check. Runs with the tiles at 0 W only
+       compare grids.
+     - the drop item at peak with the tile's whole run present (runs r115,
+       r116 and r121)
+   * - J3
+     - The south band drops 26.3 mV on ``VDD`` (3.76%) at peak at the
+       records' repeaters of its west end (12.2 mV at full load). Spreading
+       only the north band's and the row channels' cells leaves it 1.76
+       points over the share, and more stacks there overflowed the band
+       twice.
+     - serious
+     - The records' repeaters below every gap are spread over five times
+       the gap's width, at half a row in every second row. Every candidate
+       reports the south band's figure.
+     - the drop by region of every candidate (runs r107 to r122)
+   * - J4
+     - At the worst rail 39.9 of 45.3 mV lie in the rail and the stack. M8
+       stripes over the hot rows remove at most the strap's 5.4 mV and M3
+       ties add no feed point, so spreading must cut the rail and stack part
+       by about 3.1 to 4.8 times before margin.
+     - minor
+     - The spread was sized from these parts on the placed top before the
+       first layout candidate, and every cell that switches with each
+       window takes every second row, so that no rail feeds two of its rows.
+       M3 ties are not counted as feed points.
+     - the solver's comparisons before the layout runs (runs r107 to r109)

@@ -854,6 +854,22 @@ outside the tiles, with M8 stripes every 5.4 um, bring the top to 1.54% and
 row channels that the ECO missed setup and slew, so the grid above stays
 until those tracks are found elsewhere.
 
+A third grid was designed together with the placement of the cells that
+switch with every window (runs r107 to r122). The trunk buffers, column
+heads, channel repeaters, feed buffers and roots took every second row, so
+that no rail fed two of their rows, the feed buffers and roots at half of
+each row, and the records' repeaters below the gaps at half of every second
+row over five times the gap's width. M8 stripes stood every 5.4 um, and two
+M7 stubs of each net in every span over each tile column inside the bands,
+ending 3.5 um below the array in the south band. With the row as workload
+and every tile at its own peak, the top dropped 1.817% on ``VDD`` and
+1.746% on ``VSS`` (run r121), with the north band at 9.6 mV against
+46.4 mV on this grid. Its flow did not close three placement draws: the
+second draw of the north band's grid missed the sign-off's setup by 3.0 ps
+(run r118), and the flow's draw of the final grid left one cell rebuilt by
+the placement's setup repair in a column channel (run r120). The grid above
+therefore stays.
+
 Clock tree
 ~~~~~~~~~~
 

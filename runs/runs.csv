@@ -114,3 +114,19 @@ r100t,2026-12-22,rast_top,clock tree,-28.1,-287.8,20.0,,,,,"r98's placement thro
 r101t,2026-12-22,rast_top,clock tree,-61.5,-2463.0,13.4,,,,,"r97's placement through the clock tree stage of r95 (setup repair without rebuilt logic, last slew and load repair on the whole design): the same figures as r97"
 r99,2026-12-22,rast_top,detailed route,,,,9296,206,,,"top grid with straps every 7.88 um in the north band and elsewhere a strap beside each strap of the other net (commit 9664c65): solver's drop at peak 1.84% and 1.61% on release 1.1's placement; global route overflow 9296 tracks (row channels 2782), detailed route 206 violations, extraction refused; not kept"
 r102,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"release 1.1 call: plain make signoff on a clean checkout of commit d534729 (16:39 to 20:20); rebuilt top byte for byte the layout of r85, tile that of r49t; SIGNOFF PASS rast_tile and rast_top, record item passed; drop VDD 1.746%, VSS 1.543% at full load; project checks pass but partial load (83.6%) and channels (three remap cells)"
+r107,2026-12-22,rast_top,placed,,,,,,,,"hot cells of the north band over more rows (trunk buffers and channel repeaters in every second row, column heads in every fourth with feed buffers and roots between them, records' repeaters below the gaps over five times the gap's width in every second row), release 1.1's grid: solver at peak with r93's powers north band 30.0 mV (51.3 on release 1.1's placement), south band 20.0, row channels 16.7 and 18.2 mV; worst at the roots, 673 of them within 60 um of the die's middle"
+r108,2026-12-22,rast_top,placed,,,,,,,,"every hot cell in every second row, feed buffers and roots in 16 rows each, roots spread up to 28 um either side of the middle, records' repeaters below the gaps at half a row, M8 every 5.4 um: solver north band 19.8 and 18.7 mV (inner feed buffers and roots), south band 10.9, row channels 16.9 and 18.5 mV in the channels' first repeater row, whose rail has no stack"
+r109,2026-12-22,rast_top,placed,,,,,,,,"solver alone on r108's placement with M7 stubs over the tile columns inside the north band: two of each net in every span 8.2 and 8.4 mV in the band, one 14.6 and 8.0 mV, one in the band's upper half 14.6 and 16.6 mV (trunk buffers at the foot); stubs in the column channels cut off the short rails between the tiles"
+r110,2026-12-22,rast_top,global route,-57.5,-1486.1,5.4,231,,,,"r108 with two stubs of each net in every span over the tile columns in the north band and the channel repeaters from four rows above the tile: solver north band 8.2 and 8.8 mV, south band 10.9 and 9.9, row channels 12.7 and 12.9 mV; clock tree stage -57.5 ps; global route overflow 231 tracks, 162 of them in the row channels at x = 20 to 30 um where column 0's records cross to the west strip (none in the north band); stopped there"
+r111,2026-12-22,rast_top,placed,,,,61,,,,"global routes of placed tops to find the row channels' overflow: release 1.1 13 tracks, r110 94, r110 with the channel repeaters in consecutive rows 143, with M8 every 10.8 um 132, release 1.1's placement with r110's grid 183 (north band 122), band crossings' slots from the column's inner edge 61, the same with enables and crossings between the repeater rows 98; the crossings' slots from the inner edge kept"
+r112,2026-12-22,rast_top,routed,9.9,0,3.5,190,0,,,"placement for peak load and grid with two M7 stubs of each net in every span over the tile columns inside the north band, M8 every 5.4 um (commits c53ad7e and fce6707), flow's draw: placement -31.8 ps, clock tree -57.3 and +1.2 ps, global route overflow 190 tracks (row channels 119), detailed route clean, -96.6 ps before the ECO, one ECO round; wire 2207782 um; 834 clock tree cells; outline check passes; drop at peak and sign-off items in r115 to r117"
+r113,2026-12-22,rast_top,routed,6.3,0,14.5,124,0,,,"r112 with placement seed 2: placement -74.9 ps, clock tree -82.8 and +1.0 ps, overflow 124 tracks (row channels 20, south band 7), detailed route clean, -177.6 ps and 3 slew pins before the ECO, two ECO rounds; wire 2210570 um; 780 clock tree cells; outline check passes"
+r114,2026-12-22,rast_top,routed,7.7,0,15.0,144,0,,,"r112 with placement seed 3: placement -30.7 ps, clock tree -53.2 and +4.4 ps, overflow 144 tracks (row channels 46), detailed route clean, -110.1 ps before the ECO, three ECO rounds (the second round's reroute left -36.6 ps at u_packer.u_east.g_slot[0].data[202]); wire 2218815 um; 777 clock tree cells; outline check passes; sign-off items not run"
+r115,2026-12-22,rast_top,sign-off item,,,,,,,,"the sign-off's drop item at peak (sliver) on r112 with the tile's whole run present, every tile at 8.66 mW (200.9 mW in all): VDD 1.983% (13.9 mV at rebuffer7766, south band, x = 59.8 um), VSS 1.903% (13.3 mV at a south band clock buffer); north band 8.4 and 9.3 mV (45.3 and 41.6 in r93), row channels 12.3 and 11.6, tiles' pins 6.3 and 11.2 mV"
+r116,2026-12-22,rast_top,sign-off item,,,,,,,,"the drop item at peak with the row on r112, tiles at 8.66 mW (212.1 mW in all, top's own 73.5 against 61.4 mW with the sliver): fail VDD 2.128% (14.9 mV at record_far_52, x = 60.3 um, y = 48.33 um), VSS 2.004% (14.0 mV at x = 261.1 um, the mirrored place); the row is the top's peak shape for the drop; the south band's records' repeaters limit it"
+r117,2026-12-22,rast_top,sign-off item,15.1,,12.2,,,,,"signoff run --only slack,electrical on r112: pass, 36 of 36 and 13 of 13 items, setup +15.1 ps, hold +12.2 ps (r96 on release 1.1's grid +19.1 and +12.5 ps)"
+r119,2026-12-22,rast_top,detailed route,,,,261,451,,,"r112 with the stubs also over the whole south band, up to the array's edge, after the solver on r112's routed top with r116's powers read the south band at 9.6 and 7.2 mV against 17.8 and 16.4 mV: clock tree -53.0 ps, overflow 261 tracks (south band 68, row channels 66), detailed route 451 violations (V6 cut spacing where the records come down at y = 52.5 to 53 um), extraction refused; stopped"
+r118,2026-12-23,rast_top,sign-off item,-3.0,,13.7,,,,,"signoff run --only slack,electrical on r113 (seed 2): fail, setup -3.0 ps at SS at one end (tile (0,3) quad_early to u_packer.hold_east, +6.3 ps in the flow's timer), electrical 13 of 13 items pass"
+r120,2026-12-23,rast_top,routed,11.7,0,12.5,119,0,,,"r112 with the stubs also in the south band, ending 3.5 um below the array (commit 9d3b2e0), flow's draw: placement -48.1 ps, clock tree -55.7 and +2.1 ps, overflow 119 tracks (row channels 26), detailed route clean, -114.3 ps before the ECO, three ECO rounds; wire 2208860 um; 817 clock tree cells; outline check fails on one cell rebuilt by the placement's setup repair (remap17346, XOR2x2) in the centre channel"
+r121,2026-12-23,rast_top,sign-off item,,,,,,,,"the drop item at peak with the row on r120, each tile at 8.66 mW: pass, VDD 1.817% (12.7 mV at record_cross_363_1, channel crossing), VSS 1.746% (12.2 mV at a row channel repeater); south band 8.3 and 7.2 mV, north band 9.6 and 9.0 mV; best figure of the third attempt, 0.02 points over the 1.8% aim; sliver not run"
+r122,2026-12-23,rast_top,sign-off item,6.2,,11.3,,,,,"signoff run --only slack,electrical on r120: pass, 36 of 36 and 13 of 13 items, setup +6.2 ps, hold +11.3 ps; seed draws of this grid not laid out; release 1.1's grid stays because r118 misses setup and r120 fails the channel check"
