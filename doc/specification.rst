@@ -1160,10 +1160,12 @@ quads in every cycle, with a fresh primitive in every window. Its figure has
 no limit. It is reported beside the other three, and it is the load at which
 the supply grid and its static drop are judged at both levels. The peak
 run is the sign-off's power workload at both levels, over its load window
-(``load_start_ns`` to ``load_end_ns``), with the row in the tile and the
-sliver at the top. ``make drop-LEVEL-SHAPE`` runs the sign-off's drop item
-with another shape as the workload, so that the shapes can be compared on
-one layout. The peak run has three shapes, and the peak load is the one
+(``load_start_ns`` to ``load_end_ns``). The tile takes the row, which
+covers tile (0,0) in every cycle. The top takes the shape that gives the
+higher drop on its grid, which is the row on release 1.1's grid (6.63%
+against 6.57% on ``VDD``, runs r105 and r104). ``make drop-LEVEL-SHAPE``
+runs the sign-off's drop item with another shape as the workload, so that
+the shapes can be compared on one layout. The peak run has three shapes, and the peak load is the one
 that draws most:
 
 .. list-table::

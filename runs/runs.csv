@@ -114,3 +114,7 @@ r100t,2026-12-22,rast_top,clock tree,-28.1,-287.8,20.0,,,,,"r98's placement thro
 r101t,2026-12-22,rast_top,clock tree,-61.5,-2463.0,13.4,,,,,"r97's placement through the clock tree stage of r95 (setup repair without rebuilt logic, last slew and load repair on the whole design): the same figures as r97"
 r99,2026-12-22,rast_top,detailed route,,,,9296,206,,,"top grid with straps every 7.88 um in the north band and elsewhere a strap beside each strap of the other net (commit 9664c65): solver's drop at peak 1.84% and 1.61% on release 1.1's placement; global route overflow 9296 tracks (row channels 2782), detailed route 206 violations, extraction refused; not kept"
 r102,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"release 1.1 call: plain make signoff on a clean checkout of commit d534729 (16:39 to 20:20); rebuilt top byte for byte the layout of r85, tile that of r49t; SIGNOFF PASS rast_tile and rast_top, record item passed; drop VDD 1.746%, VSS 1.543% at full load; project checks pass but partial load (83.6%) and channels (three remap cells)"
+r103,2026-12-22,rast_tile,sign-off run,20.6,,11.5,,0,,1858.4,"whole sign-off of the tile with --record, peak run (row) over its load window 124.5 to 1079.7 ns as the power workload: SIGNOFF PASS (27 passed); 8.665 mW at TT; drop VDD 0.329%, VSS 0.329%"
+r104,2026-12-22,rast_top,sign-off run,19.1,,12.5,,0,,10543,"whole sign-off of the top with --record on r96's layout (release 1.1 grid, clock tree stage of r95 to r98), peak run (sliver) over 124.5 to 1079.7 ns, each tile at 8.665 mW: SIGNOFF FAIL, 28 passed, ir failed: VDD 6.566% (46.0 mV, north band feed tap), VSS 5.981%; tile pins 10.0 and 14.8 mV; worst slew 295.8 ps; power 200.77 mW at TT with the tiles"
+r105,2026-12-22,rast_top,sign-off item,,,,,,,,"the drop item alone with the row as workload (make drop-rast_top-row) on r104's layout, each tile at 8.665 mW: VDD 6.630% (46.4 mV), VSS 6.044% (42.3 mV); higher than the sliver's on both nets, so the row becomes the top's workload"
+r106,2026-12-22,rast_top,power check,,,,,,,,"make check-power-rast_top on r104's layout, each load over its window: peak (sliver) 93.673 mW SS, 116.410 TT; full 36.104, 43.888; partial 30.199 (83.6%, fails 45%), 36.611; idle 2.478 (6.9%), 1.781"

@@ -69,7 +69,8 @@ files = ["tb/rast_model_pkg.sv", "tb/rast_stimulus_pkg.sv", "tb/rast_shader.sv",
 plusargs = ["+stream=p1", "+stream=p2", "+stream=edges", "+stream=random +seed=1"]
 timescale = "1ns/1ps"
 
+# the row drops more than the sliver on this grid (runs r104 and r105)
 [power]
-workload = "test=peak,shape=sliver"
+workload = "test=peak,shape=row"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
