@@ -111,38 +111,44 @@ drop was 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25, against a share of
 for that, and its drop is the sign-off's, in the README. A chip grid that
 feeds fewer stripes adds to the drop.
 
-The power figures handed over and the sign-off's static drop are taken at
-full load as specified (the testbench's large-triangle stream, 36.16 mW at
-SS in run r88). That stream covers every quad of every window but issues a
-window only once in four cycles. The block's peak load, one primitive of four
-quads in every cycle, was not measured in release 1.1. It was measured after
-the release on the same routed layout (run r91): one engine draws 93.8 mW
-of standard-cell power at SS and 116.6 mW at TT at its peak (the sliver
-shape of the testbench's peak run), 2.6 times full load. The chip's power
-plan should take these figures, not 36.2 mW, as the engine's peak. At that
-load the block's own static drop on release 1.1's layout is 6.47% on
-``VDD`` and 5.94% on ``VSS`` (45.3 mV at a walker feed in the north band,
-run r93), three times the top's share of 2%, so the block's grid is not yet
-fit for the peak.
+The power figures handed over are those of the project's power check on
+the routed top, each load averaged over its testbench run's load window
+(``rast_top/power.txt``). The sign-off judges the static drop at the peak
+load, one primitive of four quads in every cycle, and the drop at full load
+is only a figure. At its peak one engine draws 93.67 mW of standard-cell
+power at SS and 116.41 mW at TT (the sliver shape of the testbench's peak
+run, run r106), 2.6 times full load. The chip's power plan should take
+these figures, not the full load's, as the engine's peak. At that load the
+block's own static drop, with every tile counted at the tile's own peak of
+8.665 mW, is 6.63% on ``VDD`` and 6.04% on ``VSS`` with the row shape (46.4
+mV at a walker feed in the north band, run r105), three times the top's
+share of 2%, so the block's grid is not yet fit for the peak. Counting all
+sixteen tiles at that power bounds their current from above, since a
+four-quad primitive activates at most six tiles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 36 24 20 20
 
-   * - Load (run r91)
+   * - Load (run r106)
+     - Window, ns
      - SS, mW
      - TT, mW
    * - peak (one four-quad primitive in every cycle)
-     - 93.82
-     - 116.61
+     - 124.5 to 1079.7
+     - 93.67
+     - 116.41
    * - full (large triangles)
-     - 36.16
-     - 43.98
+     - 115.0 to 1123.1
+     - 36.10
+     - 43.89
    * - partial (small triangles)
-     - 30.23
-     - 36.67
+     - 116.0 to 1091.1
+     - 30.20
+     - 36.61
    * - idle (clock running, no primitive)
-     - 2.47
+     - 114.2 to 2000.1
+     - 2.48
      - 1.78
 
 Clocks
@@ -386,8 +392,8 @@ databases, and ``make handoff-check`` reads them back.
        clock arrival at that corner. In ``shift``, ``test_mode`` is held on
        its loads other than the clock gates' test enables.
    * - ``rast_top/power.txt``
-     - full, partial and idle power at SS and TT, with the testbench run of
-       each load
+     - peak, full, partial and idle power at SS and TT, with the testbench
+       run of each load and the load window it is averaged over
 
 The SDC is per corner because a port delay that counts from the registers'
 clock arrival differs between corners. In the block's own sign-off each port
@@ -430,9 +436,10 @@ Open items
 ----------
 
 The release call of release 1.1 rebuilt both levels and ran the sign-off
-command on each: the tile and the top are signed off (SIGNOFF PASS). The
-project's own checks pass on both levels but for two targets, and the drop
-at peak load, measured after the release, misses the top's share:
+command on each: the tile and the top are signed off (SIGNOFF PASS) with
+their drop at full load. Since then the sign-off judges the drop at peak
+load. The whole sign-off of the present flow's layout at peak load passes
+the tile and fails the top on that item alone (runs r103 and r104). Open:
 
 .. list-table::
    :header-rows: 1
@@ -442,27 +449,24 @@ at peak load, measured after the release, misses the top's share:
      - Figure
      - Cause
    * - partial-load power
-     - 83.6% of full load at SS (30.23 of 36.16 mW, run r88), against at
-       most 45%; 97.5% in release 1.0 (run r40)
+     - 83.6% of full load at SS (30.20 of 36.10 mW, run r106; 30.23 of
+       36.16 mW in release 1.1, run r88), against at most 45%; 97.5% in
+       release 1.0 (run r40)
      - a small triangle brings a new primitive into every window, so the
        active tiles load their operands and every operand bit of an active
        column charges its trunk; four measures are built in since release
        1.0 (tile stage registers, column heads, repeater sizes, front-end
        slots), and the known measures that were not built or not tried are
        listed in the specification's "Partial-load measures"
-   * - channel contents
-     - three logic cells in the channels between tiles (one XOR2, two OR2,
-       run r88), beside 11,402 repeaters and 64 ties
-     - the setup repair of the placement or clock tree stage may rebuild
-       logic, and placed these cells there; the ECO's repair does not
-       rebuild logic
    * - static drop at peak load
-     - not measured in the release; on its layout after it (run r93) 6.47%
-       on VDD and 5.94% on VSS at the top, against a share of 2%, worst in
-       the north band; 0.33% in the tile, within its 1%
-     - the release's drop is taken at full load as specified, which issues
-       a window once in four cycles, and the top's grid was designed at
-       that load
+     - 6.63% on VDD and 6.04% on VSS at the top with the row shape and each
+       tile at its own peak (run r105), 6.57% and 5.98% with the sliver
+       (run r104), against a share of 2%, worst in the north band; 0.33%
+       in the tile, within its 1% (run r103)
+     - release 1.1's grid was designed at full load, which issues a window
+       once in four cycles; at peak the north band's feed taps and column
+       heads draw up to 1.4 mW in a strap span of five rows, and the tiles'
+       own current leaves 14.8 mV at their VSS pins
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.

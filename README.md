@@ -39,24 +39,22 @@ four-quad primitive in every cycle, was not measured in this release.
 
 ## Since release 1.1
 
-The testbench gained a peak load, one primitive of four quads in every
-cycle, and its locked copy now holds it. The peak run is the sign-off's
-power workload at both levels over its load window. On the routed top of release 1.1 its sliver shape draws
-93.82 mW at SS and 116.61 mW at TT, 2.6 times full load (run r91), and the
-static drop at that load is 6.47% on VDD and 5.94% on VSS at the top,
-against its share of 2%, and 0.33% in the tile, within its 1% (run r93). The top's grid was designed for full load and is
-not yet designed for the peak. Straps every 7.88 um outside the tiles bring
-the top to 1.54% and 1.61% (run r94), but their via stacks take the bands'
-horizontal tracks and the ECO then misses setup by 31 ps with 12 slew pins,
-and a denser grid in the north band did not route (run r99), so the
-release's grid stays. These drop-only runs list the tile instances at 0 W
-in their power table; at full load the release's whole sign-off gave the
-same drop as the drop-only run r89.
+The locked testbench now holds a peak load, one primitive of four quads in
+every cycle, and the peak run over its load window is the sign-off's power
+workload at both levels (the row in the tile; at the top the shape that
+drops more, the row on the present grid). From here on the signed-off
+static drop is the one at peak load, and the full-load drop is given beside
+it only as a figure. The clock tree stage's setup repair no longer rebuilds
+logic, so no logic cell lands in a channel (runs r95 to r98).
 
-The clock tree stage's setup repair no longer rebuilds logic, so no logic
-cell lands in a channel. Three placement draws of that flow close after the
-ECO and pass the sign-off's slack and electrical items (runs r95 to r98),
-but that layout has had no whole sign-off.
+The flow of this commit builds the tile of run r49t and the top of run
+r96's draw. Its whole sign-off at peak load gave SIGNOFF PASS for the tile
+(run r103) and failed only the static drop at the top (run r104): with each
+tile counted at its own peak of 8.665 mW, the top drops 6.63% on VDD and
+6.04% on VSS with the row (run r105) against its share of 2%, worst at the
+walker's feed taps in the north band. The tile drops 0.33% against its 1%.
+The next release needs a top grid designed for the peak (pending row
+`rast_top:ir`). Release 1.2 has not been made.
 
 ## Targets and results
 
@@ -68,41 +66,53 @@ long wire and sized in the ECO, three front-end slots, a trunk for every net
 between the bands, M7 straps of each net every 23.7 um, test nets repaired
 with their case analysis lifted and length repair buffers sized by their
 wires, and an ECO that repairs on extracted wires in up to three rounds and
-may swap cells to SLVT. Run r88 is the whole sign-off of that layout.
+may swap cells to SLVT. Run r88 is the whole sign-off of that layout. The
+last column is the layout that this commit's flow builds, the top of run
+r96's draw with the clock tree stage that no longer rebuilds logic, signed
+off whole at peak load (runs r103 and r104); the project's checks other than
+power were not run on it.
 
-| Target | Limit | Release 1.0 (r18 tile, r40 top) | Release 1.1 (r49t tile, r85 top) |
+| Target | Limit | Release 1.1 (r49t tile, r85 top) | This commit (r49t tile, r96 top), peak workload |
 | --- | --- | --- | --- |
-| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +28.1 ps, SIGNOFF PASS | +20.6 ps, SIGNOFF PASS (r88) |
-| Hold at FF, tile | 8 ps uncertainty | +11.2 ps | +11.5 ps (r88) |
-| Flat timing of the tile | the same | setup +21.3 ps at SS, hold +11.6 ps at FF | setup +20.2 ps at SS, hold +11.5 ps at FF (r88) |
-| Core clock, top | 943 ps at SS | +17.2 ps in the sign-off | +18.6 ps in the sign-off (r88); flow's own +11.2 ps (r85), and +10.7 and +13.8 ps in two other placement draws (r86, r87) |
-| Hold, top | 8 ps uncertainty, SS and FF | +14.5 ps at FF, +16.4 ps at SS | +16.6 ps in the sign-off (r88) |
-| Flat timing of the top, func | the same | setup +8.0 ps and hold +12.4 ps at SS, hold +11.6 ps at FF | setup +18.5 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) |
-| Flat timing of the top, shift | 10 ns, the same uncertainty | setup +67.8 ps and hold +12.4 ps at SS, hold +11.2 ps at FF | setup +252.4 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) |
-| Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation | no violation in the sign-off (r88); worst slew 245.1 ps against 320 ps in the sign-off's extraction, 253.7 ps in OpenSTA on the router's extraction (r85) |
-| Window issue to packed quad | 9 cycles | 6 cycles, checked on every uncontended window | the same, and every cycle of the directed schedule streams (`make bench-schedule`) |
-| Throughput | ceil(q/4) cycles a window, figure at least 97% | 99.25% (full), 99.22% (partial), 99.20% (mixed), exact cycle counts | the same (r88) |
-| Clock insertion at a tile flop | 595 ps | 440.5 ps | 436.5 ps (r88) |
-| SLVT share of cells | 25% (10% aimed) | 0.02% (60 cells) | 0.07% (186 cells, r88) |
-| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 58.8% placed, 59.1 x 59.1 um (3,493 um2) | 57.4% placed, the same outline (r49t) |
-| Die outline, top | aspect 1.2, 123,000 um2 | 317.3 x 372.6 um (118,226 um2), aspect 1.17 | the same, aspect 1.174 (r88) |
-| Channels between tiles | 12 um, plain | only repeaters, clock buffers and ties | 11.93 um wide; three logic cells in them (one XOR2, two OR2), a miss (r88) |
-| Routing | tile M1 to M6, top M1 to M7 | detailed routes clean; routing, DRC and LVS pass | detailed routes clean; routing, DRC and LVS pass at both levels (r88) |
-| Static IR drop at full load | 1% in the tile, 2% in the top | tile 0.10%, top 1.72% and 1.63% | tile 0.088% (VDD) and 0.069% (VSS), top 1.746% and 1.543% (r89, the drop item on r88's layout) |
-| Flops behind clock gates | 90% | 99.75% tile, 99.44% top | 99.74% tile, 99.38% top (r88) |
-| Scan | every flop on a chain | 40,561 flops on 8 chains, traced and shifted | 39,651 flops on 8 chains, traced and shifted (r88) |
-| Idle power | 15% of full | 7.2% (2.57 of 35.82 mW) | 6.8% (2.47 of 36.16 mW, r88) |
-| Partial-load power | 45% of full | 97.5% (34.91 mW) | 83.6% (30.23 mW, r88); open |
-| Power at peak load | none set | not measured | not measured in the release; 93.82 mW at SS on its layout (r91) |
+| Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +20.6 ps, SIGNOFF PASS (r88) | +20.6 ps, SIGNOFF PASS at peak load (r103) |
+| Hold at FF, tile | 8 ps uncertainty | +11.5 ps (r88) | +11.5 ps (r103) |
+| Flat timing of the tile | the same | setup +20.2 ps at SS, hold +11.5 ps at FF (r88) | not run |
+| Core clock, top | 943 ps at SS | +18.6 ps in the sign-off (r88); flow's own +11.2 ps (r85), and +10.7 and +13.8 ps in two other placement draws (r86, r87) | +19.1 ps in the sign-off (r104); +14.5 and +14.7 ps in the sign-off's slack item on two other draws (r97, r98) |
+| Hold, top | 8 ps uncertainty, SS and FF | +16.6 ps in the sign-off (r88) | +12.5 ps at FF in the sign-off (r104) |
+| Flat timing of the top, func | the same | setup +18.5 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) | not run |
+| Flat timing of the top, shift | 10 ns, the same uncertainty | setup +252.4 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) | not run |
+| Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation in the sign-off (r88); worst slew 245.1 ps against 320 ps in the sign-off's extraction, 253.7 ps in OpenSTA on the router's extraction (r85) | no violation in the sign-off (r104); worst slew 295.8 ps against 320 ps |
+| Window issue to packed quad | 9 cycles | the same, and every cycle of the directed schedule streams (`make bench-schedule`) | the same |
+| Throughput | ceil(q/4) cycles a window, figure at least 97% | the same (r88) | the same bench (r103, r104) |
+| Clock insertion at a tile flop | 595 ps | 436.5 ps (r88) | not run |
+| SLVT share of cells | 25% (10% aimed) | 0.07% (186 cells, r88) | not run |
+| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 57.4% placed, the same outline (r49t) | the same layout (r49t) |
+| Die outline, top | aspect 1.2, 123,000 um2 | the same, aspect 1.174 (r88) | the same (r104) |
+| Channels between tiles | 12 um, plain | 11.93 um wide; three logic cells in them (one XOR2, two OR2), a miss (r88) | no logic cell (r96, the same layout, and r97, r98) |
+| Routing | tile M1 to M6, top M1 to M7 | detailed routes clean; routing, DRC and LVS pass at both levels (r88) | routing, DRC and LVS pass at both levels (r103, r104) |
+| Static IR drop at peak load | 1% in the tile, 2% in the top | not measured in the release; on its layout tile 0.33%, top 6.47% and 5.94% with the tiles at 0 W (r93) | tile 0.329% (VDD) and 0.329% (VSS) (r103); top 6.630% and 6.044% with the row (r105), 6.566% and 5.981% with the sliver (r104), each tile at 8.665 mW; open |
+| Static IR drop at full load, a figure only | none | tile 0.088% and 0.069%, top 1.746% and 1.543% (r89) | not run |
+| Flops behind clock gates | 90% | 99.74% tile, 99.38% top (r88) | not run |
+| Scan | every flop on a chain | 39,651 flops on 8 chains, traced and shifted (r88) | not run |
+| Idle power | 15% of full | 6.8% (2.47 of 36.16 mW, r88) | 6.9% (2.478 of 36.104 mW, r106) |
+| Partial-load power | 45% of full | 83.6% (30.23 mW, r88); open | 83.6% (30.199 mW, r106); open |
+| Power at full load | none set | 36.16 mW at SS, 43.98 mW at TT (r88, r91) | 36.104 mW at SS, 43.888 mW at TT (r106) |
+| Power at peak load | none set | not measured in the release; 93.82 mW at SS, 116.61 mW at TT on its layout (r91) | 93.673 mW at SS, 116.410 mW at TT (r106) |
 
-Power is at SS with the sign-off's extraction of the routed top, on the
-testbench's full, partial and idle runs.
+Power is the project's power check on the routed top with the sign-off's
+extraction, each load averaged over its run's load window: full load from
+115.0 to 1123.1 ns, partial from 116.0 to 1091.1 ns, idle from 114.2 to
+2000.1 ns and peak (the sliver, the shape that draws most) from 124.5 to
+1079.7 ns. The sign-off's own power figure at the top (200.77 mW at TT in
+run r104) counts every tile at its own peak and is not the block's power.
 
 ## Status
 
-Signed off: release 1.0 and release 1.1 at both levels. Open, in
-signoff/pending: the partial-load power target, and the peak load's
-testbench patch and static drop.
+Signed off: release 1.0 and release 1.1 at both levels, with their drop at
+full load. The flow of this commit is not signed off at the top: the
+sign-off's drop item at peak load fails (run r104). Open, in
+signoff/pending: the partial-load power target (`partial_power_pct`) and
+the top's static drop at peak load (`rast_top:ir`).
 
 Partial load fell from 97.5% of full load (run r40) to 83.2% (run r76) with
 the four measures, each sized on paper, reviewed, measured alone and then
@@ -125,8 +135,9 @@ clock tree stage rebuilt there (`remap24925`, `remap24929`, `remap24930`),
 beside 11,402 repeaters and 64 ties. Since the release that repair only
 sizes and buffers, as the ECO's does, and three placement draws of the
 changed flow leave no logic cell in the channels and pass the sign-off's
-slack and electrical items (runs r95 to r98). That layout has had no whole
-sign-off.
+slack and electrical items (runs r95 to r98). The whole sign-off of the
+first of those draws passed every item but the drop at peak load (run
+r104).
 
 Known weaknesses: the slew gap between the flow's timer and the sign-off is
 closed for the test nets, but the flow still judges slew with the bounds of
@@ -138,8 +149,7 @@ proved on the current RTL, three equal at the ports by the equivalence
 checker and one by a cycle-level induction proof under the reset rules that
 it assumes (the records of the surviving mutants). Full load moved by about
 1 mW between placement draws of the same RTL (35.32 to 36.16 mW, runs r85
-to r87). Power and drop at peak load were not measured, so the static drop
-of the release holds at full load only.
+to r87). The release's static drop holds at full load only.
 
 ## Use
 
@@ -153,7 +163,7 @@ placed tile against its RTL, and the early sign-off of both levels.
 | Target | What it does |
 | --- | --- |
 | `make ci` | the landing checks above |
-| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command on each, then the project's own checks; fails if any step fails; `SIGNOFF_FLAGS=--record` records the main figures in runs/signoff.csv |
+| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command on each, the project's own checks, then the hand-off views of the same layouts, read back against the sign-off; fails if any step fails; `SIGNOFF_FLAGS=--record` records the main figures in runs/signoff.csv |
 | `make synth-rast_tile`, `make synth-rast_top` | synthesis of one level |
 | `make place`, `make cts`, `make route`, `make gds`, `make views` | the tile's layout stages |
 | `make top-place`, `top-stitch`, `top-cts`, `top-detail-route`, `top-eco`, `top-gds`, `top-views` | the top's layout stages, each rerun only when its inputs' content changes |
@@ -162,6 +172,7 @@ placed tile against its RTL, and the early sign-off of both levels.
 | `make handoff` | the hand-off views of both levels (stream, LEF, netlists, SPEF, SDC of each mode and corner, Liberty at SS, TT and FF, and the top's power figures) in `build/handoff/`, from the routed databases |
 | `make -j4 handoff-check` | reads the views back in OpenSTA and KLayout and fails where they differ from the sign-off of the same layout or from each other |
 | `make checks` | the project's own checks on both levels: flat timing, insertion delay, scan shift, four-state reset, SLVT share, outline and channels, gated flops, power |
+| `make drop-rast_top-sliver`, `make drop-rast_top-row` | the sign-off's drop item alone with that shape of the peak run as the workload, for comparing shapes on one layout; the top counts each tile at the tile's own whole run under build/signoff |
 | `make check-rtl-frozen`, `make rtl-freeze` | the RTL against its frozen hashes; writing the hashes anew |
 | `make model-test` | reference model unit tests |
 
