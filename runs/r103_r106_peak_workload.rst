@@ -176,8 +176,27 @@ check-power-rast_top``), each load averaged over its own window:
 Idle passes at 6.9% of full load and partial load misses at 83.6%, as in
 release 1.1 (83.6% in run r88).
 
+Hand-off views of the same layout
+---------------------------------
+
+``make handoff handoff-check``, the step that ``make signoff`` now ends
+with, built the views of both levels from r103's and r104's layouts and
+read them back. Every slack read back in static timing is within 1.2 ps of
+the sign-off's (2 ps allowed), and each abstract matches its stream:
+
+.. code-block:: text
+
+   pass: rast_top setup_slack_func_SS: 19.1 ps read back, 19.1 ps in the sign-off, +0.00 ps, at most 2
+   pass: rast_top hold_slack_func_SS: 34.9 ps read back, 33.7 ps in the sign-off, +1.15 ps, at most 2
+   pass: rast_top hold_slack_func_FF: 12.5 ps read back, 12.5 ps in the sign-off, +0.02 ps, at most 2
+   pass: rast_top: 1875 pins in the LEF, 1875 in the stream, 0 only in the LEF, 0 only in the stream
+
 Not run
 -------
+
+* The project's checks other than power (flat timing, insertion, scan,
+  four-state reset, SLVT share, outline, gated flops) were not run on this
+  layout.
 
 * The compact shape was not run as a workload; it draws 78.3 mW at SS
   against 93.8 for the sliver (run r91).
