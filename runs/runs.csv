@@ -117,4 +117,4 @@ r102,2026-12-22,rast_top,sign-off run,18.6,,16.6,,0,,10593.3,"release 1.1 call: 
 r103,2026-12-22,rast_tile,sign-off run,20.6,,11.5,,0,,1858.4,"whole sign-off of the tile with --record, peak run (row) over its load window 124.5 to 1079.7 ns as the power workload: SIGNOFF PASS (27 passed); 8.665 mW at TT; drop VDD 0.329%, VSS 0.329%"
 r104,2026-12-22,rast_top,sign-off run,19.1,,12.5,,0,,10543,"whole sign-off of the top with --record on r96's layout (release 1.1 grid, clock tree stage of r95 to r98), peak run (sliver) over 124.5 to 1079.7 ns, each tile at 8.665 mW: SIGNOFF FAIL, 28 passed, ir failed: VDD 6.566% (46.0 mV, north band feed tap), VSS 5.981%; tile pins 10.0 and 14.8 mV; worst slew 295.8 ps; power 200.77 mW at TT with the tiles"
 r105,2026-12-22,rast_top,sign-off item,,,,,,,,"the drop item alone with the row as workload (make drop-rast_top-row) on r104's layout, each tile at 8.665 mW: VDD 6.630% (46.4 mV), VSS 6.044% (42.3 mV); higher than the sliver's on both nets, so the row becomes the top's workload"
-r106,2026-12-22,rast_top,power check,,,,,,,,"make check-power-rast_top on r104's layout, each load over its window: peak (sliver) 93.673 mW SS, 116.410 TT; full 36.104, 43.888; partial 30.199 (83.6%, fails 45%), 36.611; idle 2.478 (6.9%), 1.781"
+r106,2026-12-23,rast_top,project checks,18.8,,11.5,,,,,"make check-power-rast_top and make -k checks on r103's and r104's layouts: all pass but partial load; flat func setup +18.8 ps SS, hold +11.5 ps FF, shift hold +7.6 ps FF; insertion 438.7 ps; channels 11447 repeaters, 64 ties, no logic cell; SLVT 0.07%; each load over its window: peak (sliver) 93.673 mW SS, 116.410 TT; full 36.104, 43.888; partial 30.199 (83.6%, fails 45%), 36.611; idle 2.478 (6.9%), 1.781"

@@ -69,31 +69,31 @@ wires, and an ECO that repairs on extracted wires in up to three rounds and
 may swap cells to SLVT. Run r88 is the whole sign-off of that layout. The
 last column is the layout that this commit's flow builds, the top of run
 r96's draw with the clock tree stage that no longer rebuilds logic, signed
-off whole at peak load (runs r103 and r104); the project's checks other than
-power were not run on it.
+off whole at peak load (runs r103 and r104) and judged by the project's
+checks (run r106).
 
 | Target | Limit | Release 1.1 (r49t tile, r85 top) | This commit (r49t tile, r96 top), peak workload |
 | --- | --- | --- | --- |
 | Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +20.6 ps, SIGNOFF PASS (r88) | +20.6 ps, SIGNOFF PASS at peak load (r103) |
 | Hold at FF, tile | 8 ps uncertainty | +11.5 ps (r88) | +11.5 ps (r103) |
-| Flat timing of the tile | the same | setup +20.2 ps at SS, hold +11.5 ps at FF (r88) | not run |
+| Flat timing of the tile | the same | setup +20.2 ps at SS, hold +11.5 ps at FF (r88) | setup +20.2 ps at SS, hold +11.5 ps at FF (r106) |
 | Core clock, top | 943 ps at SS | +18.6 ps in the sign-off (r88); flow's own +11.2 ps (r85), and +10.7 and +13.8 ps in two other placement draws (r86, r87) | +19.1 ps in the sign-off (r104); +14.5 and +14.7 ps in the sign-off's slack item on two other draws (r97, r98) |
 | Hold, top | 8 ps uncertainty, SS and FF | +16.6 ps in the sign-off (r88) | +12.5 ps at FF in the sign-off (r104) |
-| Flat timing of the top, func | the same | setup +18.5 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) | not run |
-| Flat timing of the top, shift | 10 ns, the same uncertainty | setup +252.4 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) | not run |
+| Flat timing of the top, func | the same | setup +18.5 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) | setup +18.8 ps and hold +25.1 ps at SS, hold +11.5 ps at FF (r106) |
+| Flat timing of the top, shift | 10 ns, the same uncertainty | setup +252.4 ps and hold +34.1 ps at SS, hold +11.5 ps at FF (r88) | setup +236.3 ps and hold +16.4 ps at SS, hold +7.6 ps at FF (r106) |
 | Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation in the sign-off (r88); worst slew 245.1 ps against 320 ps in the sign-off's extraction, 253.7 ps in OpenSTA on the router's extraction (r85) | no violation in the sign-off (r104); worst slew 295.8 ps against 320 ps |
 | Window issue to packed quad | 9 cycles | the same, and every cycle of the directed schedule streams (`make bench-schedule`) | the same |
 | Throughput | ceil(q/4) cycles a window, figure at least 97% | the same (r88) | the same bench (r103, r104) |
-| Clock insertion at a tile flop | 595 ps | 436.5 ps (r88) | not run |
-| SLVT share of cells | 25% (10% aimed) | 0.07% (186 cells, r88) | not run |
-| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 57.4% placed, the same outline (r49t) | the same layout (r49t) |
+| Clock insertion at a tile flop | 595 ps | 436.5 ps (r88) | 438.7 ps (r106) |
+| SLVT share of cells | 25% (10% aimed) | 0.07% (186 cells, r88) | 0.07% (192 cells, r106) |
+| Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 57.4% placed, the same outline (r49t) | 57.4% placed, the same layout (r49t, r106) |
 | Die outline, top | aspect 1.2, 123,000 um2 | the same, aspect 1.174 (r88) | the same (r104) |
-| Channels between tiles | 12 um, plain | 11.93 um wide; three logic cells in them (one XOR2, two OR2), a miss (r88) | no logic cell (r96, the same layout, and r97, r98) |
+| Channels between tiles | 12 um, plain | 11.93 um wide; three logic cells in them (one XOR2, two OR2), a miss (r88) | 11.93 um wide; 11,447 repeaters, 64 ties and no other cell (r106) |
 | Routing | tile M1 to M6, top M1 to M7 | detailed routes clean; routing, DRC and LVS pass at both levels (r88) | routing, DRC and LVS pass at both levels (r103, r104) |
 | Static IR drop at peak load | 1% in the tile, 2% in the top | not measured in the release; on its layout tile 0.33%, top 6.47% and 5.94% with the tiles at 0 W (r93) | tile 0.329% (VDD) and 0.329% (VSS) (r103); top 6.630% and 6.044% with the row (r105), 6.566% and 5.981% with the sliver (r104), each tile at 8.665 mW; open |
 | Static IR drop at full load, a figure only | none | tile 0.088% and 0.069%, top 1.746% and 1.543% (r89) | not run |
-| Flops behind clock gates | 90% | 99.74% tile, 99.38% top (r88) | not run |
-| Scan | every flop on a chain | 39,651 flops on 8 chains, traced and shifted (r88) | not run |
+| Flops behind clock gates | 90% | 99.74% tile, 99.38% top (r88) | 99.74% tile, 99.38% top (r106) |
+| Scan | every flop on a chain | 39,651 flops on 8 chains, traced and shifted (r88) | 39,651 flops on 8 chains, traced and shifted (r106) |
 | Idle power | 15% of full | 6.8% (2.47 of 36.16 mW, r88) | 6.9% (2.478 of 36.104 mW, r106) |
 | Partial-load power | 45% of full | 83.6% (30.23 mW, r88); open | 83.6% (30.199 mW, r106); open |
 | Power at full load | none set | 36.16 mW at SS, 43.98 mW at TT (r88, r91) | 36.104 mW at SS, 43.888 mW at TT (r106) |
