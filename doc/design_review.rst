@@ -19,9 +19,9 @@ the repeater sizes, F1 for the column heads and G1 to G3 for the front-end
 slots. Every fix below is part of the Specification, and the last column
 names the testbench run, or the record in runs/, that covers it. After
 release 1.1's layout was signed off, the workload of its power figures and
-static drop was reviewed the same way, which added H1 to H5. The plan for the
-top's grid at peak load was reviewed before its layout runs, which added J1
-to J4.
+static drop was reviewed the same way, which added H1 to H5. Findings on
+release 1.1's grid at peak load added J1 to J4, and each was answered in the
+plan of the third grid before its layout runs.
 
 .. list-table::
    :header-rows: 1

@@ -53,8 +53,14 @@ r96's draw. Its whole sign-off at peak load gave SIGNOFF PASS for the tile
 tile counted at its own peak of 8.665 mW, the top drops 6.63% on VDD and
 6.04% on VSS with the row (run r105) against its share of 2%, worst at the
 walker's feed taps in the north band. The tile drops 0.33% against its 1%.
-The next release needs a top grid designed for the peak (pending row
-`rast_top:ir`). Release 1.2 has not been made.
+A third grid for the peak (runs r107 to r122) placed the cells that switch
+with every window in every second row and added M7 stubs over the tile
+columns in both bands. It brought the top to 1.817% on VDD and 1.746% on
+VSS with the row and the tiles counted (run r121), but its flow did not
+close three placement draws: one draw missed the sign-off's setup by 3.0 ps
+(run r118), and the final grid's draw left a rebuilt logic cell in a channel
+(run r120). The flow therefore keeps release 1.1's grid, and the drop at
+peak stays open (pending row `rast_top:ir`). Release 1.2 has not been made.
 
 ## Targets and results
 
