@@ -50,6 +50,14 @@ set operands [expr {$operands - 1}]
 set trunk_rows [expr {int(ceil(1.3 * $operands * [$trunk_master getWidth] / ($tile_width * $dbu)))}]
 set repeater_rows [expr {int(ceil(1.3 * $operands * [$repeater_master getWidth] / ($tile_width * $dbu)))}]
 
+# spread of the hot rows
+# At peak load a rail between two straps carries the current of the cells on the two rows beside it, through a
+# one-cut stack at each strap, so its drop falls with the cells' density across rows. The cells that switch with
+# every window therefore take every second row, so that no rail feeds two of their rows: trunk buffers, channel
+# repeaters and column heads at 77% of a row, feed buffers and roots at 38%.
+set row_step 2
+set trunk_span [expr {$trunk_rows * $row_step}]
+
 proc hand_place {name master group input output x y} {
     global block site_dbu
     set inst [odb::dbInst_create $block $master $name]
@@ -69,10 +77,11 @@ proc pin_x {iterm} {
 }
 
 # The chain down one column: the driver feeds the first row's pin and a repeater in the channel above the next row,
-# and so on down to the last row that has a pin, with a repeater in every channel on the way.
+# and so on down to the last row that has a pin, with a repeater in every channel on the way. The repeaters start
+# four rows above the tile, because the rail two rows above it has no via stack to the straps of its net.
 set kept {}
 set repeaters 0
-proc column_chain {prefix driver_net iterms slot rows} {
+proc column_chain {prefix driver_net iterms slot rows step} {
     global block repeater_master row_edges tile_height_dbu row_dbu kept repeaters
     set by_row {}
     foreach iterm $iterms {
@@ -82,7 +91,7 @@ proc column_chain {prefix driver_net iterms slot rows} {
     set x [pin_x [dict get $by_row [lindex [lsort -integer [dict keys $by_row]] 0]]]
     for {set row 0} {$row <= [tcl::mathfunc::max {*}[dict keys $by_row]]} {incr row} {
         if {$row > 0} {
-            set y [expr {[lindex $row_edges $row] + $tile_height_dbu + 540 + ($slot % $rows) * $row_dbu}]
+            set y [expr {[lindex $row_edges $row] + $tile_height_dbu + 1080 + ($slot % $rows) * $step * $row_dbu}]
             set next [odb::dbNet_create $block ${prefix}_${row}]
             lappend kept $next
             set width [$repeater_master getWidth]
@@ -99,12 +108,13 @@ proc column_chain {prefix driver_net iterms slot rows} {
 }
 
 # column heads
-# Each head flop stands over its trunk buffer, in rows of its own above the band's crossings, and its clock gate in
-# the middle of them. The head flop drives its trunk through the register's output inverter, which placement
-# puts between the two.
+# Each head flop stands over its trunk buffer, in every second row above the band's crossings, and its clock gate
+# in a free row in the middle of them. The head flop drives its trunk through the register's output inverter, which
+# placement puts between the two.
 set flop_width [[$db findMaster SDFHx1_ASAP7_75t_R] getWidth]
-set head_base [expr {$trunk_rows + 12}]
+set head_base [expr {$trunk_span + 12}]
 set head_rows [expr {int(ceil(1.3 * $operands * $flop_width / ($tile_width * $dbu)))}]
+set head_span [expr {$head_rows * $row_step}]
 set heads {}
 set head_columns {}
 set head_gates {}
@@ -161,11 +171,11 @@ foreach net [$block getNets] {
         dict incr column_slots $column
         set slot [dict get $column_slots $column]
         hand_place $name $trunk_master $north $net $trunk [expr {$pin - [$trunk_master getWidth] / 2}] \
-            [expr {$band_foot + ($slot % $trunk_rows) * $row_dbu}]
-        column_chain column_trunk_$trunks $trunk $iterms $slot $repeater_rows
+            [expr {$band_foot + ($slot % $trunk_rows) * $row_step * $row_dbu}]
+        column_chain column_trunk_$trunks $trunk $iterms $slot $repeater_rows $row_step
         if {$flop ne "NULL" && [dict size $columns] == 1} {
             $flop setLocation [expr {($pin - $flop_width / 2) / $site_dbu * $site_dbu}] \
-                [expr {$band_foot + ($head_base + $slot % $head_rows) * $row_dbu}]
+                [expr {$band_foot + ($head_base + ($slot % $head_rows) * $row_step) * $row_dbu}]
             $flop setPlacementStatus FIRM
             lappend heads $flop
             dict set head_columns $flop [lsearch -exact $column_edges $column]
@@ -183,11 +193,11 @@ if {$missing_heads > 0} {
 dict for {name gate} $head_gates {
     lassign $gate inst column
     set x [expr {($column + $tile_dbu / 2 - [[$inst getMaster] getWidth] / 2) / $site_dbu * $site_dbu}]
-    $inst setLocation $x [expr {$band_foot + ($head_base + $head_rows / 2) * $row_dbu}]
+    $inst setLocation $x [expr {$band_foot + ($head_base + $head_span / 2 + 1) * $row_dbu}]
     $inst setPlacementStatus FIRM
     lappend heads $inst
 }
-puts "column heads: [llength $heads] cells in $head_rows rows, [dict size $head_gates] clock gates"
+puts "column heads: [llength $heads] cells in $head_rows rows over $head_span, [dict size $head_gates] clock gates"
 
 # walker feeds
 # The walker's operands reach the heads along the band. Each bit gets a feed buffer beside its head flop in every
@@ -197,9 +207,10 @@ puts "column heads: [llength $heads] cells in $head_rows rows, [dict size $head_
 # ECO's reroute in a placement draw (run r74), so every feed buffer is a BUFx6f. The root's output net is named
 # apart from the root, since a net and an instance of one name stop the sign-off's gate-level netlist reader.
 set feed_master [$db findMaster BUFx6f_ASAP7_75t_R]
-set tap_base [expr {$head_base + $head_rows + 1}]
 set tap_rows [expr {int(ceil(1.3 * $operands * [$feed_master getWidth] / ($tile_width * $dbu)))}]
-set root_base [expr {$tap_base + $tap_rows + 1}]
+set tap_rows [expr {2 * $tap_rows}]
+set tap_base [expr {$head_base + $head_span}]
+set root_base [expr {$tap_base + $tap_rows * $row_step}]
 set by_source {}
 dict for {flop column} $head_columns {
     set data [$flop findITerm D]
@@ -236,7 +247,7 @@ dict for {source entries} $by_source {
         }
         dict incr tap_slots $column
         set x [lindex [[[lindex $pins 0] getInst] getLocation] 0]
-        set y [expr {$band_foot + ($tap_base + [dict get $tap_slots $column] % $tap_rows) * $row_dbu}]
+        set y [expr {$band_foot + ($tap_base + ([dict get $tap_slots $column] % $tap_rows) * $row_step) * $row_dbu}]
         set tap [odb::dbInst_create $block $feed_master ${name}_tap_$column]
         $north addInst $tap
         [$tap findITerm Y] connect $tap_net
@@ -261,24 +272,30 @@ dict for {source entries} $by_source {
             }
         }
     }
+
+    # A root anywhere between its two inner feed buffers drives the same wire, so the roots are spread over nine
+    # places up to 28 um either side of the middle. At the middle alone their rows drew 1 mW in 60 um.
     set xs [lmap tap $inner {lindex [$tap getLocation] 0}]
+    set middle [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 2}]
+    set offset [expr {max(-$reach, min($reach, (($root_slot / $tap_rows) % 9 - 4) * 7 * $dbu))}]
     set root [odb::dbInst_create $block $feed_master ${name}_root]
     $north addInst $root
     [$root findITerm A] connect $net
     [$root findITerm Y] connect $root_net
-    $root setLocation [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / $site_dbu * $site_dbu}] \
-        [expr {$band_foot + ($root_base + $root_slot % $tap_rows) * $row_dbu}]
+    $root setLocation [expr {($middle + $offset) / $site_dbu * $site_dbu}] \
+        [expr {$band_foot + ($root_base + ($root_slot % $tap_rows) * $row_step) * $row_dbu}]
     $root setPlacementStatus FIRM
     lappend heads $root
     incr root_slot
     incr feed_count
 }
 puts "broadcast: $trunks column trunks in $trunk_rows rows, $repeaters channel repeaters"
-puts "walker feeds: $feed_count bits, feed buffers in $tap_rows rows"
+puts "walker feeds: $feed_count bits, feed buffers and roots in $tap_rows rows each"
 
 # tile enables
 # Each tile's win_active bit gets a buffer at the band's foot above its column and a repeater in each row channel on
-# the way down, in rows below the trunk repeaters.
+# the way down, in rows above the trunk repeaters.
 set enables 0
 foreach inst $tiles {
     set iterm [$inst findITerm win_active]
@@ -292,8 +309,8 @@ foreach inst $tiles {
     lappend kept $trunk
     set x [expr {[pin_x $iterm] - [$trunk_master getWidth] / 2}]
     set row [lsearch -exact $row_edges [[$inst getBBox] yMin]]
-    hand_place $name $trunk_master $north $net $trunk $x [expr {$band_foot + ($trunk_rows + 1 + $row) * $row_dbu}]
-    column_chain $name $trunk [list $iterm] [expr {$repeater_rows + 1 + $row}] 1000
+    hand_place $name $trunk_master $north $net $trunk $x [expr {$band_foot + ($trunk_span + 1 + $row) * $row_dbu}]
+    column_chain $name $trunk [list $iterm] [expr {$repeater_rows * $row_step + 1 + $row}] 1000 1
     incr enables
 }
 puts "tile enables: $enables trunks"
@@ -342,7 +359,8 @@ foreach inst $tiles {
 
 # Each record gets two repeaters, one beside the tile and one in the south band below the same gap, so that the
 # record follows the gap. Repeaters beside a tile spread over the row channel's height and the gap's width, since
-# their inputs arrive sideways. Those below a gap spread over three times its width. Stacked inside a channel's
+# their inputs arrive sideways. Those below a gap spread over five times its width, in every second row at half of
+# the row, so that the west strip's records do not pack the band's rails at peak load. Stacked inside a channel's
 # foot, their inputs and outputs crossed the same channel and overflowed it.
 # The repeaters below the gaps join the south band's fence. The legalizer keeps cells of no fence out of it, and
 # repair gives each new buffer its driver's fence, so outside it these repeaters and every buffer behind them on the
@@ -411,8 +429,8 @@ dict for {key iterms} $repeaters {
     lassign [lindex $gaps $gap] x0 x1
     set x0 [expr {$x0 + $margin}]
     set x1 [expr {$x1 - $margin}]
-    set far_x0 [expr {max(round($core_margin * $dbu), $x0 - ($x1 - $x0)) / 54 * 54}]
-    set far_x1 [expr {min(round(($die_width - $core_margin) * $dbu) - $margin, $x1 + ($x1 - $x0))}]
+    set far_x0 [expr {max(round($core_margin * $dbu), $x0 - 2 * ($x1 - $x0)) / 54 * 54}]
+    set far_x1 [expr {min(round(($die_width - $core_margin) * $dbu) - $margin, $x1 + 2 * ($x1 - $x0))}]
     if {![dict exists $bottom_slots $gap]} {
         dict set bottom_slots $gap [list $far_x0 [expr {$array_bottom - (3 + 2 * $low_rows) * $row_dbu}]]
     }
@@ -433,10 +451,10 @@ dict for {key iterms} $repeaters {
         }
         lassign [dict get $bottom_slots $gap] bottom_x bottom_y
         repeater record_far_$count $second $net $bottom_x $bottom_y
-        set bottom_x [expr {$bottom_x + $width + 54}]
+        set bottom_x [expr {$bottom_x + 2 * $width + 54}]
         if {$bottom_x + $width > $far_x1} {
             set bottom_x $far_x0
-            set bottom_y [expr {$bottom_y - $row_dbu}]
+            set bottom_y [expr {$bottom_y - 2 * $row_dbu}]
         }
         dict set bottom_slots $gap [list $bottom_x $bottom_y]
         incr count
@@ -684,7 +702,8 @@ foreach net $kept_feeds {
 puts "band feeds: $branches branch buffers, $feed_repeaters repeaters"
 
 # The trunks of the band crossings take the column nearest the middle of their two ends, in rows and slots of
-# their own in the channels and the bands' edge rows.
+# their own in the channels and the bands' edge rows. Their slots start at the column's edge nearer the middle of
+# the die, because the records of the outer columns cross the row channels to the strips at the outer edges.
 set column_centres [lmap edge $column_edges {expr {$edge + $tile_dbu / 2}}]
 set crossing_slots {}
 foreach crossing $band_crossings {
@@ -699,11 +718,17 @@ foreach crossing $band_crossings {
     }
     dict incr crossing_slots $column
     set slot [dict get $crossing_slots $column]
-    set x [expr {([lindex $column_edges $column] + 2000 + ($slot % 50) * 1134) / $site_dbu * $site_dbu}]
+    if {$column < [llength $column_edges] / 2} {
+        set x [expr {[lindex $column_edges $column] + $tile_dbu - 2000 - [$trunk_master getWidth] - ($slot % 50) * 1134}]
+    } else {
+        set x [expr {[lindex $column_edges $column] + 2000 + ($slot % 50) * 1134}]
+    }
+    set x [expr {$x / $site_dbu * $site_dbu}]
     set lane [expr {$slot / 50}]
-    set ys [list [expr {$band_foot + ($trunk_rows + 8 + $lane) * $row_dbu}]]
+    set ys [list [expr {$band_foot + ($trunk_span + 8 + $lane) * $row_dbu}]]
     for {set row 1} {$row < [llength $row_edges]} {incr row} {
-        lappend ys [expr {[lindex $row_edges $row] + $tile_height_dbu + 540 + (20 + $lane) * $row_dbu}]
+        lappend ys [expr {[lindex $row_edges $row] + $tile_height_dbu + 1080 + ($repeater_rows * $row_step + 5 + $lane) * \
+            $row_dbu}]
     }
     lappend ys [expr {$array_bottom - (3 + 2 * $low_rows + 8 + $lane) * $row_dbu}]
     if {$from eq "south"} {
