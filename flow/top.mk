@@ -11,8 +11,11 @@ TILE_LIB ?= $(wildcard build/rast_tile/views/rast_tile_ss.lib)
 TILE_FAST_LIB ?= $(wildcard build/rast_tile/views/rast_tile_ff.lib)
 TILE_GDS ?= build/rast_tile/6_final.gds
 
+# The routed stages extract their parasitics as the sign-off does, with OpenROAD on four threads (see
+# flow/top/parasitics.tcl).
+TOP_EXTRACT := openroad -no_splash -threads 4 -exit
 top_env = TOP_BUILD=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LAYOUT=$(TILE_LAYOUT) TILE_LIB=$(TILE_LIB) \
-    TILE_FAST_LIB=$(TILE_FAST_LIB) TOP_NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC)
+    TILE_FAST_LIB=$(TILE_FAST_LIB) TOP_NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC) TOP_EXTRACT="$(TOP_EXTRACT)"
 
 # A stage runs again only when the content of one of its inputs changes. Its key holds their hashes, with the
 # previous stage's key in place of that stage's database, and is rewritten only when they differ. Databases
@@ -61,7 +64,7 @@ $(TOP)/4_scan.odb: $(TOP)/4_scan.key | $(TOP)/4_pdn.odb
 	$(call top_stage,scan)
 
 # column trunks, record repeaters, global placement with the tiles fixed, repair against the tile's timing view
-$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SDC) \
+$(TOP)/5_place.key: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SDC) \
     $(TILE_LIB) $(TOP)/4_scan.key
 $(TOP)/5_place.odb: $(TOP)/5_place.key | $(TOP)/4_scan.odb
 	$(call top_stage,place)
@@ -87,7 +90,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_timing.key | $(TOP)/5_place.odb
 	$(call top_stage,timing)
 
 # clock trees, balance, repair with propagated clocks at SS and FF
-$(TOP)/6_cts.key: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl \
+$(TOP)/6_cts.key: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl \
     $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SDC) $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/5_stitch.key
 $(TOP)/6_cts.odb: $(TOP)/6_cts.key | $(TOP)/5_stitch.odb
 	$(call top_stage,cts)
@@ -108,14 +111,14 @@ top-congestion: $(TOP)/6_route.odb
 # detailed route, fill and extraction
 # The congestion check is not a prerequisite. Its overflow is counted against the derated tracks, and the detailed
 # router has closed routes that overflowed only those (run r19).
-$(TOP)/7_route.key: $(TOP_SCRIPTS)/detail_route.tcl $(TOP)/6_route.key
+$(TOP)/7_route.key: $(TOP_SCRIPTS)/detail_route.tcl $(TOP_SCRIPTS)/parasitics.tcl flow/scripts/extract.tcl $(TOP)/6_route.key
 $(TOP)/7_route.odb: $(TOP)/7_route.key | $(TOP)/6_route.odb
 	$(call top_stage,detail_route)
 
 $(TOP)/7_route.def $(TOP)/7_route.v $(TOP)/7_route.spef: $(TOP)/7_route.odb ;
 
 # repair of the last violations on the routed database
-$(TOP)/8_eco.key: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl \
+$(TOP)/8_eco.key: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/parasitics.tcl flow/scripts/extract.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/platform.tcl \
     $(TOP_SCRIPTS)/length_sizes.tcl $(TOP_SCRIPTS)/electrical.tcl $(TOP_SDC) constraints/rast_top_shift.sdc \
     $(TILE_LIB) $(TILE_FAST_LIB) $(TOP)/7_route.key
 $(TOP)/8_eco.odb: $(TOP)/8_eco.key | $(TOP)/7_route.odb
@@ -124,7 +127,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.key | $(TOP)/7_route.odb
 $(TOP)/8_eco.def $(TOP)/8_eco.v $(TOP)/8_eco.spef $(TOP)/8_eco.rpt: $(TOP)/8_eco.odb ;
 
 # buffers at the input ports that still meet logic, routed alone
-$(TOP)/8_ports.key: $(TOP_SCRIPTS)/port_eco.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/8_eco.key
+$(TOP)/8_ports.key: $(TOP_SCRIPTS)/port_eco.tcl $(TOP_SCRIPTS)/parasitics.tcl flow/scripts/extract.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_SCRIPTS)/platform.tcl $(TOP_SDC) $(TILE_LIB) $(TOP)/8_eco.key
 $(TOP)/8_ports.odb: $(TOP)/8_ports.key | $(TOP)/8_eco.odb
 	$(call top_stage,port_eco)
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/length_sizes.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -235,6 +236,7 @@ proc join_fences {} {
     }
 }
 join_fences
+fence_logic_cells clock_tree
 detailed_placement
 
 # balance
@@ -332,6 +334,7 @@ foreach row $balance {
     puts [format "  %-52s %5d registers  %6.1f -> %6.1f ps" {*}$row]
 }
 join_fences
+fence_logic_cells clock_tree
 detailed_placement
 
 # repair with propagated clocks
@@ -351,6 +354,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design -max_wire_length 180
 join_fences
+fence_logic_cells clock_tree
 detailed_placement
 
 # Setup repair only sizes and buffers here, as in the ECO. A rebuilt cone stands by its pins and joins no fence,
@@ -359,6 +363,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -skip_remap -skip_gate_cloning
 join_fences
+fence_logic_cells clock_tree
 detailed_placement
 
 # Hold is repaired here with a margin, on estimated wires, so that the routed ECO has little left to add. The
@@ -377,6 +382,7 @@ foreach net $kept_nets {
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 join_fences
+fence_logic_cells clock_tree
 detailed_placement
 
 # test nets
@@ -432,8 +438,10 @@ foreach net $closed {
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 size_length_buffers 160 1
 join_fences
+fence_logic_cells clock_tree
 detailed_placement
 check_placement
+check_fences clock_tree
 
 write_db $build/6_cts.odb
 

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/parasitics.tcl
+
 set build $::env(TOP_BUILD)
 set platform $::env(PLATFORM_DIR)
 
@@ -21,5 +23,4 @@ write_db $build/7_route.odb
 write_def $build/7_route.def
 write_verilog $build/7_route.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_route.spef
+extract_routed $build/7_route.def $build/7_route.spef

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/length_sizes.tcl
+source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -71,13 +73,18 @@ proc opensta_pins {stage} {
     return [llength $::opensta_pins]
 }
 
+# Setup and hold targets of the rounds
+# With the router's parasitics this timer read up to 9.3 ps more setup than the sign-off (runs r113 and r118). On
+# the sign-off's parasitics it read within 0.17 ps of the sign-off's setup on four routed tops (runs r104, r117,
+# r118 and r122; timer gap record), at most 0.12 ps above it, so a round ends only at 1 ps or more.
+set ::slack_target 1.0
 proc violations {} {
     set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
     set electrical [electrical_count]
-    puts [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations, %d pins over in OpenSTA" \
-        $setup $hold $electrical [llength $::opensta_pins]]
-    expr {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $::opensta_pins] > 0}
+    puts [format "setup %.1f ps, hold %.1f ps (target %.1f ps), %d slew, capacitance and fanout violations, %d pins\
+        over in OpenSTA" $setup $hold $::slack_target $electrical [llength $::opensta_pins]]
+    expr {$setup < $::slack_target || $hold < $::slack_target || $electrical > 0 || [llength $::opensta_pins] > 0}
 }
 opensta_pins 7_route
 
@@ -231,8 +238,10 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach net $kept_nets {
             $net setDoNotTouch 1
         }
+        fence_logic_cells eco
         detailed_placement
         check_placement
+        check_fences eco
 
         # The router goes over every signal net again, with the derates of the first route. An incremental route of
         # the repaired nets left the detailed router with 58,000 violations, while a whole route closes in minutes.
@@ -258,8 +267,7 @@ for {set round 1} {$round <= 3} {incr round} {
     write_db $build/8_eco.odb
     write_def $build/8_eco.def
     write_verilog $build/8_eco.v
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/8_eco.spef
+    extract_routed $build/8_eco.def $build/8_eco.spef
 
     # figures on the new wires
     foreach corner {ss ff} {

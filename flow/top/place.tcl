@@ -1,5 +1,6 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/length_sizes.tcl
+source [file dirname [info script]]/fences.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -776,6 +777,7 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 # warns that the limit adds delay.
 estimate_parasitics -placement
 repair_design -max_wire_length 180
+fence_logic_cells length_repair
 detailed_placement
 
 # scan enable tree
@@ -784,19 +786,24 @@ detailed_placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+fence_logic_cells scan_enable
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The estimate reads about 60% of the routed slew on the longest test net spans (243 against 402 ps, run r79), so
 # the length repair buffers hold half the limit here.
 size_length_buffers 160 1
+fence_logic_cells length_buffers
 detailed_placement
 
 # setup repair
+# Its rebuilt cones join their band's fence (see fences.tcl).
 estimate_parasitics -placement
 repair_timing -setup
+fence_logic_cells setup_repair
 detailed_placement
 check_placement
+check_fences placement
 
 write_db $build/5_place.odb
 write_def $build/5_place.def

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -88,8 +90,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: [llength $added]"
 
+fence_logic_cells port_buffers
 detailed_placement
 check_placement
+check_fences port_buffers
 
 # The nets of the new buffers and of every cell that legalizing moved lose their wires and are routed again.
 set touched $added
@@ -119,5 +123,4 @@ check_placement -verbose
 write_db $build/8_ports.odb
 write_def $build/8_ports.def
 write_verilog $build/8_ports.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_ports.spef
+extract_routed $build/8_ports.def $build/8_ports.spef
