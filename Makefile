@@ -90,7 +90,7 @@ early-rast_top: build/rast_top/1_synth.v
 	$(SIGNOFF) run signoff/rast_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_rast_top
 
 # the landing gate
-ci: model-test check-rtl-frozen check-run-table $(addprefix front-,$(LEVELS)) bench-schedule place check-floorplan equiv-rast_tile $(addprefix early-,$(LEVELS))
+ci: model-test check-rtl-frozen check-run-table check-drop-guard $(addprefix front-,$(LEVELS)) bench-schedule place check-floorplan equiv-rast_tile $(addprefix early-,$(LEVELS))
 
 test: ci
 

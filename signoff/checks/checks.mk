@@ -86,11 +86,24 @@ check-xprop-%:
 
 # the sign-off's drop item with another shape of the peak run as the power workload (make drop-rast_top-row)
 # The configuration is the level's own with only the workload's shape replaced, so that shapes are compared on one
-# layout. The top counts each tile at the tile's own whole run under build/signoff.
+# layout. The top counts each tile at the tile's own whole run under build/signoff; without one the target fails
+# and names the missing run, since the drop item would count the tile at 0 W (runs r93, r94).
 drop-%:
 	python3 $(CHECK_SCRIPTS)/peak_config.py --level $(firstword $(subst -, ,$*)) --shape $(lastword $(subst -, ,$*)) \
 	    --out build/drop
 	$(SIGNOFF) run build/drop/$*.toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff_drop/$*
+
+# The drop target's guard is seen to refuse a top whose tile has no whole run (an empty folder of runs).
+check-drop-guard:
+	@rm -rf build/ci/drop_guard && mkdir -p build/ci/drop_guard/runs
+	@if python3 $(CHECK_SCRIPTS)/peak_config.py --level rast_top --shape row --out build/ci/drop_guard \
+	    --runs build/ci/drop_guard/runs > build/ci/drop_guard/log 2>&1; then \
+	    echo "FAIL: the drop target's guard let a top without its tile's run pass"; exit 1; \
+	elif grep -q '^FAIL: rast_tile: no whole sign-off run' build/ci/drop_guard/log; then \
+	    echo "pass: the drop target refuses a top without its tile's whole run"; \
+	else echo "FAIL: the drop target's guard stopped for another reason, see build/ci/drop_guard/log"; exit 1; fi
+
+.PHONY: check-drop-guard
 
 # column heads: the testbench's runs on the RTL with the heads' bound assertions
 COLUMN_RUNS := full partial mixed random,seed=1 random,seed=2 peak,shape=sliver peak,shape=row
