@@ -93,6 +93,13 @@ drop-%:
 	    --out build/drop
 	$(SIGNOFF) run build/drop/$*.toml --only ir -j $(SIGNOFF_JOBS) --out build/signoff_drop/$*
 
+# a placement draw of the top in build/DRAW/rast_top, at peak with the given shape (make draw-d2-row): the sign-off's
+# slack, electrical and drop items on the draw's layout, the tiles counted at their whole run under build/signoff
+draw-%:
+	python3 $(CHECK_SCRIPTS)/peak_config.py --level rast_top --shape $(lastword $(subst -, ,$*)) \
+	    --layout build/$(firstword $(subst -, ,$*))/rast_top --out build/drop
+	$(SIGNOFF) run build/drop/rast_top-$*.toml --only slack,electrical,ir -j $(SIGNOFF_JOBS) --out build/signoff_draw/$*
+
 # The drop target's guard is seen to refuse a top whose tile has no whole run (an empty folder of runs).
 check-drop-guard:
 	@rm -rf build/ci/drop_guard && mkdir -p build/ci/drop_guard/runs

@@ -17,6 +17,7 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--shape", required=True, choices=["compact", "sliver", "row"])
 parser.add_argument("--out", required=True)
 parser.add_argument("--runs", default="build/signoff", help="folder of the whole sign-off runs, one per level")
+parser.add_argument("--layout", help="another layout folder of the level, such as a placement draw's (build/d2/rast_top)")
 args = parser.parse_args()
 
 source = pathlib.Path(f"signoff/{args.level}.toml")
@@ -49,8 +50,17 @@ if missing:
         print(f"FAIL: {line}")
     sys.exit(f"FAIL: the drop of {args.level} would count these blocks at 0 W; run their whole sign-off first")
 
+# a draw's layout in place of the level's own, for the items that read only the layout
+name = f"{args.level}-{args.shape}"
+if args.layout:
+    layout = args.layout.rstrip("/")
+    text, count = re.subn(rf'^(synth|def|gds) = "build/{args.level}/', rf'\1 = "{layout}/', text, flags=re.M)
+    if count != 3:
+        sys.exit(f"FAIL: {source} has {count} of the 3 layout files under build/{args.level}/")
+    name = f"{args.level}-{pathlib.Path(layout).parent.name}-{args.shape}"
+
 out = pathlib.Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-target = out / f"{args.level}-{args.shape}.toml"
+target = out / f"{name}.toml"
 target.write_text(text)
 print(f"{target}: power workload test=peak,shape={args.shape}")
