@@ -21,7 +21,8 @@ names the testbench run, or the record in runs/, that covers it. After
 release 1.1's layout was signed off, the workload of its power figures and
 static drop was reviewed the same way, which added H1 to H5. Findings on
 release 1.1's grid at peak load added J1 to J4, and each was answered in the
-plan of the third grid before its layout runs.
+plan of the third grid before its layout runs. Findings on runs r103 to r122
+added K1 to K3, which the release 1.2 closure answers.
 
 .. list-table::
    :header-rows: 1
@@ -605,3 +606,37 @@ plan of the third grid before its layout runs.
        window takes every second row, so that no rail feeds two of its rows.
        M3 ties are not counted as feed points.
      - the solver's comparisons before the layout runs (runs r107 to r109)
+   * - K1
+     - The placement's setup repair rebuilt an XOR2 in the centre channel on
+       the final grid (r120), though its rebuilt cells had stayed in the
+       bands' fences on release 1.1's grid (r95 to r98); the channel check
+       then fails.
+     - serious
+     - A rebuilt cell stands by its pins and takes the fence of the band it
+       lands in, or none; this cone's inputs came from repeaters in the
+       centre channel, so it landed at the channel's foot with no fence and
+       the legalizer kept it out of every band (runs r124, r125). Every cell
+       other than buffers, ties and fill now joins its nets' band before
+       each legalization, and the placement, clock tree, ECO and port stages
+       stop if any such cell stands outside the fences.
+     - ``make check-outline-rast_top`` on three draws (runs r126 to r128)
+   * - K2
+     - The flow's timer read +6.3 ps where the sign-off read -3.0 ps (r113,
+       r118), so the ECO stops at a slack that the sign-off does not
+       confirm.
+     - serious
+     - The gap lay in the parasitics: the same timer read the missed path
+       at +8.7 ps on the router's extraction and -3.1 ps on the sign-off's,
+       18.1 ps of it in the launch path's wire delays (run r123). The routed
+       stages now extract as the sign-off does, and the ECO's rounds end at
+       1 ps or more, above the 0.12 ps by which the timer on the sign-off's
+       parasitics read more than the sign-off on four tops (run r124).
+     - sign-off slack item on three draws (runs r126 to r128)
+   * - K3
+     - A drop run without the tile's whole run counts every tile at 0 W and
+       says nothing (r93, r94).
+     - minor
+     - The project's drop target fails, naming the missing run, when a
+       block of the level has no whole run with a power figure.
+     - the target failing on a build without the tile's run
+       (``make check-drop-guard`` in CI)

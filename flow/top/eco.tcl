@@ -75,8 +75,9 @@ proc opensta_pins {stage} {
 
 # Setup and hold targets of the rounds
 # With the router's parasitics this timer read up to 9.3 ps more setup than the sign-off (runs r113 and r118). On
-# the sign-off's parasitics it read within 0.17 ps of the sign-off's setup on four routed tops (runs r104, r117,
-# r118 and r122; timer gap record), at most 0.12 ps above it, so a round ends only at 1 ps or more.
+# the sign-off's parasitics it read within 0.33 ps of the sign-off's setup on four routed tops (runs r104, r117,
+# r118 and r122, measured in run r124), at most 0.12 ps above it, and hold at most 0.22 ps above the sign-off's, so
+# a round ends only at 1 ps or more of both.
 set ::slack_target 1.0
 proc violations {} {
     set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
