@@ -100,6 +100,10 @@ draw-%:
 	    --layout build/$(firstword $(subst -, ,$*))/rast_top --out build/drop
 	$(SIGNOFF) run build/drop/rast_top-$*.toml --only slack,electrical,ir -j $(SIGNOFF_JOBS) --out build/signoff_draw/$*
 
+# whether a level's recorded whole run still stands: every input it lists byte-equal to the file now
+run-inputs-%:
+	@python3 $(CHECK_SCRIPTS)/run_inputs.py build/signoff/$*/report.json
+
 # The drop target's guard is seen to refuse a top whose tile has no whole run (an empty folder of runs).
 check-drop-guard:
 	@rm -rf build/ci/drop_guard && mkdir -p build/ci/drop_guard/runs
