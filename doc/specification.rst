@@ -841,34 +841,66 @@ the top, because the drops of the two levels add. The drop of run r40 is
 measured by the sign-off, whose figures are in the README's table of targets
 and results.
 
-This grid was sized at full load. At the peak load the tile keeps within its
-share (0.33% on each net, run r93), but the top drops 6.47% on ``VDD`` and
-5.94% on ``VSS``. The top's cells then draw 62.3 mW at TT, half of it in the
-north band and 11.9 mW in the row channels, packed into the few rows of the
-column heads, the walker's feeds and the trunks' repeaters. At the worst
-rail, mid-span between two straps, the drop splits into about 20 mV along
-the rail, 20 mV in the single-cut via stack (about 66 ohm) and 5 mV along
-the strap from the nearest M8 stripe. Straps of each net every 7.88 um
-outside the tiles, with M8 stripes every 5.4 um, bring the top to 1.54% and
-1.61% at peak (run r94). Their stacks took enough horizontal tracks in the bands and
-row channels that the ECO missed setup and slew, so the grid above stays
-until those tracks are found elsewhere.
+The grid above was sized at full load (release 1.1). At the peak load the
+tile keeps within its share (0.33% on each net, run r103), but on that grid
+the top dropped 6.63% on ``VDD`` and 6.04% on ``VSS`` with the row and each
+tile at its own peak (run r105). The grid and placement of release 1.2 are
+derived from the currents at peak, as follows (runs r107 to r122).
 
-A third grid was designed together with the placement of the cells that
-switch with every window (runs r107 to r122). The trunk buffers, column
-heads, channel repeaters, feed buffers and roots took every second row, so
-that no rail fed two of their rows, the feed buffers and roots at half of
-each row, and the records' repeaters below the gaps at half of every second
-row over five times the gap's width. M8 stripes stood every 5.4 um, and two
-M7 stubs of each net in every span over each tile column inside the bands,
-ending 3.5 um below the array in the south band. With the row as workload
-and every tile at its own peak, the top dropped 1.817% on ``VDD`` and
-1.746% on ``VSS`` (run r121), with the north band at 9.6 mV against
-46.4 mV on this grid. Its flow did not close three placement draws: the
-second draw of the north band's grid missed the sign-off's setup by 3.0 ps
-(run r118), and the flow's draw of the final grid left one cell rebuilt by
-the placement's setup repair in a column channel (run r120). The grid above
-therefore stays.
+*Where the current is.* At peak the top's own cells draw 62.3 mW at TT, of
+which 31.0 mW stand in the north band (trunk buffers 5.0, column heads 4.5,
+feed buffers 4.8, roots 2.4 mW), 15.0 mW in the south band (records'
+repeaters below the gaps, pair-packers, lanes), 11.9 mW in the row channels
+and 2.9 mW at the channel crossings. These cells switch with every window.
+On release 1.1's placement the column heads and feed buffers filled
+consecutive rows, so each rail between two of their rows fed both, and the
+worst 1.08 um of the north band drew 2.6 mW. At its worst rail, mid-span
+between two straps, 39.9 of 45.3 mV lay along the M2 rail (which grows with
+the square of the span and with the current per unit length) and in the
+single-cut stack up to M7 (which grows with the span and the current), and
+about 5 mV along the strap from the nearest M8 stripe (run r93). Those parts
+had to fall by 3.1 to 4.8 times.
+
+*Hot rows.* The trunk buffers, column heads, channel repeaters, walker feed
+buffers and roots stand in every second row, so that no rail feeds two of
+their rows, which halves the current per unit length of each rail. The feed
+buffers and roots fill half of each of their rows, which halves it again;
+the roots are spread up to 28 um either side of the middle between their
+inner feed buffers, where 673 roots had shared 60 um. The records' repeaters
+below the gaps spread over five times the gap's width, at half of every
+second row, and the channel repeaters start four rows above the tile, since
+the rail two rows above a tile has no stack to its net's straps. The band
+crossings' slots start at the column's inner edge, so that their stacks do
+not stand where the records of the outer columns leave. With the release
+1.1 grid's straps this brought the north band from 51.3 to 19.8 mV in the
+router's solver on the placed top (runs r107, r108; the solver reads about
+17% above the sign-off).
+
+*Stubs.* The north band still needed the rail's span cut. Over each tile
+column, two more M7 stubs of each net stand in every 23.65 um span, at a
+third and two thirds of it, so that in the bands a net repeats every
+23.65 / 3 = 7.88 um. The rail part falls with the square of the span, to
+about a ninth, and the stack part to a third. One stub of each net per span
+left the band at 14.6 mV and two brought it to 8.2 mV in the solver (run
+r109). The stubs stand only inside the bands, with their vias and pads: in
+the north band from the array's top edge to the die's, in the south band
+from the die's bottom edge to 3.5 um below the array, above the records'
+repeaters below the gaps, where stubs up to the array's edge broke the cut
+spacing of M6 to M7 (run r119). They are kept out of the column channels,
+whose short rails between the tiles they would otherwise cut off.
+
+*M8 pitch.* The M8 stripes stand every 5.4 um for each net pair (1.6 um
+wide), halving the run along an M7 strap or stub to the nearest stripe; M9
+keeps its 10.8 um pitch. Over a tile column in a band the five straps and
+ten stubs (40 stubs in all) take 15 x (0.288 + 0.064) / 59.076 = 8.9% of the
+M7 tracks.
+
+With the row as workload and every tile at its own peak, this grid and
+placement dropped 1.817% on ``VDD`` and 1.746% on ``VSS`` on the flow's draw
+of run r120 (run r121): north band 9.6 mV, south band 8.3 mV, the worst at
+a channel crossing of the centre channel (12.7 mV) and in the row channels
+(12.2 mV on ``VSS``), and 6.3 and 11.2 mV at the tiles' pins. The figures of
+the release layout are in the README and its release record.
 
 Clock tree
 ~~~~~~~~~~
@@ -949,7 +981,24 @@ it so on the stage's netlist and extraction in either mode. Setup is repaired wi
 only, as at the clock tree stage. This repair
 alone may swap cells to SLVT. Hold is repaired with a margin of 18 ps, which
 covers the reroute, on every net including those kept from repair. Every
-signal net is then routed again.
+signal net is then routed again. Up to three rounds run, each on the
+extraction of the last reroute, until setup and hold are at least 1 ps.
+
+The detailed route, ECO and port stages extract the routed top as the
+sign-off does, with the kit's per-cut resistances (``flow/scripts/extract.tcl``),
+and time on that. On the router's own extraction the flow's timer read from
+7.4 ps below to 9.3 ps above the sign-off's setup on four routed tops, the
+long nets of the channels and clock feeds taking less wire delay there; on
+the sign-off's extraction it read within 0.33 ps of it, and at most 0.12 ps
+of setup and 0.22 ps of hold above it (runs r123 and r124). The 1 ps target
+covers that difference.
+
+Every cell that a repair creates, other than buffers, ties and fill, joins
+the fence of the band that its nets' cells belong to before each
+legalization, in the placement, clock tree, ECO and port stages, and each of
+those stages stops if such a cell stands outside the fences. A cone rebuilt
+by the placement's setup repair had otherwise stood at the centre channel's
+foot, by its inputs' repeaters, with no fence (runs r120 and r124).
 
 .. list-table::
    :header-rows: 1
@@ -974,7 +1023,7 @@ signal net is then routed again.
      - 0
      - 0
 
-These are the flow's own figures of run r40. Its setup repair reached +12.1 ps
+These are the flow's own figures of run r40, on the router's extraction. Its setup repair reached +12.1 ps
 before the reroute with 70 cells changed, 47 of them swapped to SLVT, and its
 hold repair added 879 buffers. The reroute takes back about 4 to 7 ps of setup
 (runs r38 to r40), which the 12 ps margin covers. Every overflowing gcell

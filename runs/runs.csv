@@ -134,3 +134,9 @@ r103,2026-12-22,rast_tile,sign-off run,20.6,,11.5,,0,,1858.4,"whole sign-off of 
 r104,2026-12-22,rast_top,sign-off run,19.1,,12.5,,0,,10543,"whole sign-off of the top with --record on r96's layout (release 1.1 grid, clock tree stage of r95 to r98), peak run (sliver) over 124.5 to 1079.7 ns, each tile at 8.665 mW: SIGNOFF FAIL, 28 passed, ir failed: VDD 6.566% (46.0 mV, north band feed tap), VSS 5.981%; tile pins 10.0 and 14.8 mV; worst slew 295.8 ps; power 200.77 mW at TT with the tiles"
 r105,2026-12-22,rast_top,sign-off item,,,,,,,,"the drop item alone with the row as workload (make drop-rast_top-row) on r104's layout, each tile at 8.665 mW: VDD 6.630% (46.4 mV), VSS 6.044% (42.3 mV); higher than the sliver's on both nets, so the row becomes the top's workload"
 r106,2026-12-23,rast_top,project checks,18.8,,11.5,,,,,"make check-power-rast_top and make -k checks on r103's and r104's layouts: all pass but partial load; flat func setup +18.8 ps SS, hold +11.5 ps FF, shift hold +7.6 ps FF; insertion 438.7 ps; channels 11447 repeaters, 64 ties, no logic cell; SLVT 0.07%; each load over its window: peak (sliver) 93.673 mW SS, 116.410 TT; full 36.104, 43.888; partial 30.199 (83.6%, fails 45%), 36.611; idle 2.478 (6.9%), 1.781"
+r123,2026-12-23,rast_top,probe,,,,,,,,"timer gap on r113's routed top (r118's miss): the router's timer reads tile (0,3) quad_early to u_packer.hold_east at +8.71 ps on the router's extraction and -3.12 ps on the sign-off's (sign-off -3.04 ps), one or two corners alike; wires +18.1 ps in the launch part, +8.9 ps in the capture part"
+r124,2026-12-23,rast_top,probe,,,,,,,,"placement probe on r120's netlist: the setup repair puts remap17346 (XOR2x2) and remap17251 (INVx1) at the centre channel's foot with no fence, the other 334 rebuilt cells in a band with its fence; fences.tcl moves both into the south band; timer on the sign-off's extraction within 0.33 ps of the sign-off's setup on r104, r117, r118 and r122 (at most 0.12 ps above), hold at most 0.22 ps above; the router's extraction is the same with and without cut resistances"
+r125,2026-12-23,rast_top,ECO,11.7,,12.5,36,0,,,"r120's flow draw built again with the third grid back in the flow (commit 9f36494): placement to the router's extraction byte-equal to r120's, ECO -114.3, -9.5, -1.1 ps and +11.7 ps after three rounds, routed and port DEF byte-equal"
+r126,2026-12-23,rast_top,ECO,12.0,,8.8,46,0,,,"flow's draw with the fences and the sign-off's extraction (commit 431d69d): remap17346 joins the south band; -68.5 ps before the ECO, one round; 817 clock tree cells, wire 2197789 um; outline check passes, no logic cell in the channels"
+r127,2026-12-23,rast_top,ECO,7.8,,4.3,52,0,,,"PLACE_SEED 2 of r126's flow: remap15954 (INVx1) joins the south band; -80.2 ps before the ECO, one round; 803 clock tree cells, wire 2206861 um; outline check passes"
+r128,2026-12-23,rast_top,ECO,7.7,,9.0,156,0,,,"PLACE_SEED 3 of r126's flow: -91.2 ps before the ECO, one round; 780 clock tree cells, wire 2209675 um; global route overflow 156 (row channels 112, south band 27); the first detailed route left 43 corner-spacing violations on M3 and M4 in the south band, the ECO's whole reroute and the port stage routed clean; outline check passes"
