@@ -69,8 +69,8 @@ files = ["tb/rast_model_pkg.sv", "tb/rast_stimulus_pkg.sv", "tb/rast_shader.sv",
 plusargs = ["+stream=p1", "+stream=p2", "+stream=edges", "+stream=random +seed=1"]
 timescale = "1ns/1ps"
 
-# the row drops more than the sliver on this grid (runs r104 and r105)
+# the sliver drops more than the row on this grid: 1.849% against 1.807% at the worst pin (runs r132 and r129)
 [power]
-workload = "test=peak,shape=row"
+workload = "test=peak,shape=sliver"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
