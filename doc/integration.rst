@@ -9,12 +9,15 @@ valid/ready link at its north edge and sends packed quads on four 272-bit
 credit-based lanes at its south edge. Its configuration registers are reached
 over APB at the west edge, and its scan ports lie at the east edge.
 
-Release 1.1 is the layout of run r85 for the top, signed off with the tile
-of run r49t in run r88 and in the release call (release 1.1 record).
-Outline, pins, grid, clock structure and scan ports are those of release
-1.0 (runs r40 and r18). Figures below that were not measured again on run
-r85's layout name the run that measured them, and several are still those
-of release 1.0.
+These notes describe the layout of release 1.2: the top of run r126, the
+flow's draw of the third grid for peak load, with the tile of run r49t. The
+top is signed off whole at peak load (run r134) and judged by the project's
+checks (run r133); the tile's whole run at peak is run r103. Release 1.2 is
+made by the release call of its commit (release 1.2 record); until then the
+signed-off releases are 1.1 and 1.0, whose notes are in their commits.
+Outline, pins, clock structure and scan ports are those of release 1.0 (runs
+r40 and r18); the grid inside the block is new. Figures below that were not
+measured again on run r126's layout name the run that measured them.
 
 Outline and pins
 ----------------
@@ -99,8 +102,12 @@ the tiles' M6 pins and to the rails of the bands. The block pins are the M9
 stripes: vertical, 1.6 um wide, 29 of each net at a pitch of 10.8 um, with
 ``VDD`` and ``VSS`` 5.4 um apart, from y = 1.07 um to 371.5 um. The M7
 straps, 0.288 um wide, repeat every 23.65 um for each net, a third of the
-tile column pitch, and each net has one more strap near each core edge. Run
-r40 has 30 of them. They lie inside the block and need nothing from the chip.
+tile column pitch, and each net has one more strap near each core edge (30
+in all). Inside the north and south bands, two more M7 stubs of each net
+stand in every span over each tile column (40 in all), and the M8 stripes
+stand every 5.4 um. All of these lie inside the block and need nothing from
+the chip; the specification's "Supply" derives them from the currents at
+peak.
 
 The chip grid must connect to every M9 stripe along its length, from the
 layer above (Pad) or by straps on M9 that meet them at the block edges. The
@@ -108,48 +115,48 @@ sign-off's static drop analysis feeds the nets at all of these pins. With a
 strap of each net only every 35.5 um and none in the strips, the top's own
 drop was 5.92% on ``VDD`` and 2.83% on ``VSS`` in run r25, against a share of
 2% (the tile keeps within its 1%). The denser straps of run r40 were added
-for that, and its drop is the sign-off's, in the README. A chip grid that
-feeds fewer stripes adds to the drop.
+for that. A chip grid that feeds fewer stripes adds to the drop.
 
 The power figures handed over are those of the project's power check on
 the routed top, each load averaged over its testbench run's load window
 (``rast_top/power.txt``). The sign-off judges the static drop at the peak
 load, one primitive of four quads in every cycle, and the drop at full load
-is only a figure. At its peak one engine draws 93.67 mW of standard-cell
-power at SS and 116.41 mW at TT (the sliver shape of the testbench's peak
-run, run r106), 2.6 times full load. The chip's power plan should take
+is only a figure. At its peak one engine draws 92.38 mW of standard-cell
+power at SS and 114.82 mW at TT (the sliver shape of the testbench's peak
+run, run r133), 2.6 times full load. The chip's power plan should take
 these figures, not the full load's, as the engine's peak. At that load the
 block's own static drop, with every tile counted at the tile's own peak of
-8.665 mW, is 6.63% on ``VDD`` and 6.04% on ``VSS`` with the row shape (46.4
-mV at a walker feed in the north band, run r105), three times the top's
-share of 2%, so the block's grid is not yet fit for the peak. Counting all
-sixteen tiles at that power bounds their current from above, since a
-four-quad primitive activates at most six tiles.
+8.665 mW, is 1.849% on ``VDD`` and 1.678% on ``VSS`` with the sliver (12.9
+mV at a channel crossing of the centre channel, run r132), and 1.807% at
+the worst pin with the row (run r129), within the top's share of 2%. The
+tile's own drop at its peak is 0.33% on each net (run r103), within its 1%.
+Counting all sixteen tiles at their peak bounds their current from above,
+since a four-quad primitive activates at most six tiles.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 24 20 20
 
-   * - Load (run r106)
+   * - Load (run r133)
      - Window, ns
      - SS, mW
      - TT, mW
    * - peak (one four-quad primitive in every cycle)
      - 124.5 to 1079.7
-     - 93.67
-     - 116.41
+     - 92.38
+     - 114.82
    * - full (large triangles)
      - 115.0 to 1123.1
-     - 36.10
-     - 43.89
+     - 34.95
+     - 42.47
    * - partial (small triangles)
      - 116.0 to 1091.1
-     - 30.20
-     - 36.61
+     - 29.46
+     - 35.74
    * - idle (clock running, no primitive)
      - 114.2 to 2000.1
-     - 2.48
-     - 1.78
+     - 2.42
+     - 1.75
 
 Clocks
 ------
@@ -352,9 +359,10 @@ output, so a chain inverts its data when it holds an odd number of flops.
 
 A full load or unload takes 5,847 shift cycles, 58.5 us at 10 ns. The
 lengths are those of the stitching of run r40. ``make check-scan-rast_top``
-last traced and shifted the chains on the routed netlists of run r25, whose
-chains held the same 40,561 flops with one band flop in chain 1 instead of
-chain 4. No test pattern generation has been run.
+traced and shifted all eight chains on the routed netlists of run r126 (run
+r133), with every flop of the block on a chain (39,651 flops as that check
+counts them) and chains 4, 6 and 7 inverting. No test pattern generation has
+been run.
 
 Views
 -----
@@ -438,8 +446,10 @@ Open items
 The release call of release 1.1 rebuilt both levels and ran the sign-off
 command on each: the tile and the top are signed off (SIGNOFF PASS) with
 their drop at full load. Since then the sign-off judges the drop at peak
-load. The whole sign-off of the present flow's layout at peak load passes
-the tile and fails the top on that item alone (runs r103 and r104). Open:
+load. On the layout of these notes the whole sign-off at peak load passes
+every item of the top but the pending list's stale drop row in run r129,
+and is run again with that row removed as run r134; the tile passes whole
+at its peak (run r103). Open:
 
 .. list-table::
    :header-rows: 1
@@ -449,24 +459,21 @@ the tile and fails the top on that item alone (runs r103 and r104). Open:
      - Figure
      - Cause
    * - partial-load power
-     - 83.6% of full load at SS (30.20 of 36.10 mW, run r106; 30.23 of
-       36.16 mW in release 1.1, run r88), against at most 45%; 97.5% in
-       release 1.0 (run r40)
+     - 84.3% of full load at SS (29.46 of 34.95 mW, run r133; 83.6% in
+       release 1.1, run r88), against at most 45%; 97.5% in release 1.0
+       (run r40)
      - a small triangle brings a new primitive into every window, so the
        active tiles load their operands and every operand bit of an active
        column charges its trunk; four measures are built in since release
        1.0 (tile stage registers, column heads, repeater sizes, front-end
        slots), and the known measures that were not built or not tried are
        listed in the specification's "Partial-load measures"
-   * - static drop at peak load
-     - 6.63% on VDD and 6.04% on VSS at the top with the row shape and each
-       tile at its own peak (run r105), 6.57% and 5.98% with the sliver
-       (run r104), against a share of 2%, worst in the north band; 0.33%
-       in the tile, within its 1% (run r103)
-     - release 1.1's grid was designed at full load, which issues a window
-       once in four cycles; at peak the north band's feed taps and column
-       heads draw up to 1.4 mW in a strap span of five rows, and the tiles'
-       own current leaves 14.8 mV at their VSS pins
+   * - release 1.2 call
+     - not yet made
+     - the release is one plain ``make signoff`` on a clean checkout of the
+       commit that records run r134's figures; that call also builds the
+       hand-off views of this layout and reads them back, and until then the
+       read-back figures above are those of runs r40 and r88
 
 The top's figures at sign-off are in the README's table of targets and
 results and in the release record.

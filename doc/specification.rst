@@ -895,12 +895,13 @@ keeps its 10.8 um pitch. Over a tile column in a band the five straps and
 ten stubs (40 stubs in all) take 15 x (0.288 + 0.064) / 59.076 = 8.9% of the
 M7 tracks.
 
-With the row as workload and every tile at its own peak, this grid and
-placement dropped 1.817% on ``VDD`` and 1.746% on ``VSS`` on the flow's draw
-of run r120 (run r121): north band 9.6 mV, south band 8.3 mV, the worst at
-a channel crossing of the centre channel (12.7 mV) and in the row channels
-(12.2 mV on ``VSS``), and 6.3 and 11.2 mV at the tiles' pins. The figures of
-the release layout are in the README and its release record.
+With every tile at its own peak, this grid and placement drop 1.849% on
+``VDD`` and 1.678% on ``VSS`` with the sliver on the release layout (run
+r132): north band 8.8 and 9.7 mV, south band 8.5 and 7.2 mV, the worst at a
+channel crossing of the centre channel (12.9 mV) and in the row channels
+(12.7 mV), and 6.3 and 11.2 mV at the tiles' pins. Two more placement draws
+of the same flow drop at most 1.935% with the row (runs r130 and r131),
+against the share of 2% (14 mV).
 
 Clock tree
 ~~~~~~~~~~
@@ -1227,8 +1228,9 @@ the supply grid and its static drop are judged at both levels. The peak
 run is the sign-off's power workload at both levels, over its load window
 (``load_start_ns`` to ``load_end_ns``). The tile takes the row, which
 covers tile (0,0) in every cycle. The top takes the shape that gives the
-higher drop on its grid, which is the row on release 1.1's grid (6.63%
-against 6.57% on ``VDD``, runs r105 and r104). ``make drop-LEVEL-SHAPE``
+higher drop on its grid: the row on release 1.1's grid (6.63% against 6.57%
+on ``VDD``, runs r105 and r104), and the sliver on release 1.2's (1.849%
+against 1.807% at the worst pin, runs r132 and r129). ``make drop-LEVEL-SHAPE``
 runs the sign-off's drop item with another shape as the workload, so that
 the shapes can be compared on one layout. The peak run has three shapes, and the peak load is the one
 that draws most:

@@ -140,3 +140,9 @@ r125,2026-12-23,rast_top,ECO,11.7,,12.5,36,0,,,"r120's flow draw built again wit
 r126,2026-12-23,rast_top,ECO,12.0,,8.8,46,0,,,"flow's draw with the fences and the sign-off's extraction (commit 431d69d): remap17346 joins the south band; -68.5 ps before the ECO, one round; 817 clock tree cells, wire 2197789 um; outline check passes, no logic cell in the channels"
 r127,2026-12-23,rast_top,ECO,7.8,,4.3,52,0,,,"PLACE_SEED 2 of r126's flow: remap15954 (INVx1) joins the south band; -80.2 ps before the ECO, one round; 803 clock tree cells, wire 2206861 um; outline check passes"
 r128,2026-12-23,rast_top,ECO,7.7,,9.0,156,0,,,"PLACE_SEED 3 of r126's flow: -91.2 ps before the ECO, one round; 780 clock tree cells, wire 2209675 um; global route overflow 156 (row channels 112, south band 27); the first detailed route left 43 corner-spacing violations on M3 and M4 in the south band, the ECO's whole reroute and the port stage routed clean; outline check passes"
+r129,2026-12-23,rast_top,sign-off run,12.3,,7.2,,0,,10311,"whole sign-off of r126 with --record, row as workload, each tile at 8.665 mW: SIGNOFF FAIL, 28 passed, ir failed only on the pending row rast_top:ir (nothing fails under it); drop worst 1.807% (12.65 mV); power 212.11 mW at TT with the tiles"
+r130,2026-12-23,rast_top,sign-off item,7.8,,8.9,,,,,"make draw-d2-row on r127 (seed 2): slack 36 of 36, electrical 13 of 13, ir pass: VDD 1.665%, VSS 1.935% (13.5 mV in a row channel)"
+r131,2026-12-23,rast_top,sign-off item,8.2,,6.9,,,,,"make draw-d3-row on r128 (seed 3): slack 36 of 36, electrical 13 of 13, ir pass: VDD 1.609%, VSS 1.772%"
+r132,2026-12-23,rast_top,sign-off item,,,,,,,,"make drop-rast_top-sliver on r126: VDD 1.849% (12.94 mV at record_cross_297_1, centre channel crossing), VSS 1.678%; higher than the row at the worst pin, so the sliver becomes the top's workload"
+r133,2026-12-23,both,project checks,12.0,,7.1,,,,,"make -k checks on r49t and r126: all pass but partial load (top 84.3%, tile 48.0%); flat func setup +11.96 ps SS, hold +16.60 SS and +7.05 FF, shift hold FF +7.05; insertion 453.9 ps; channels 11134 repeaters, 64 ties, no other cell; SLVT 0.06%; peak 92.376/114.820 mW SS/TT, full 34.948/42.465, partial 29.464/35.738, idle 2.419/1.746"
+r135,2026-12-23,rast_top,sign-off item,,,,,,,,"make drop-rast_top-row on r126: VDD 1.807% (12.65 mV at record_cross_363_1), VSS 1.760%; the same worst pin as r129"
