@@ -11,7 +11,7 @@ over APB at the west edge, and its scan ports lie at the east edge.
 
 These notes describe the layout of release 1.2: the top of run r126, the
 flow's draw of the third grid for peak load, with the tile of run r49t. The
-top is signed off whole at peak load (run r134) and judged by the project's
+top is signed off whole at peak load (run r134, SIGNOFF PASS) and judged by the project's
 checks (run r133); the tile's whole run at peak is run r103. Release 1.2 is
 made by the release call of its commit (release 1.2 record); until then the
 signed-off releases are 1.1 and 1.0, whose notes are in their commits.
@@ -448,7 +448,7 @@ command on each: the tile and the top are signed off (SIGNOFF PASS) with
 their drop at full load. Since then the sign-off judges the drop at peak
 load. On the layout of these notes the whole sign-off at peak load passes
 every item of the top but the pending list's stale drop row in run r129,
-and is run again with that row removed as run r134; the tile passes whole
+and passes whole with that row removed (run r134); the tile passes whole
 at its peak (run r103). Open:
 
 .. list-table::

@@ -442,7 +442,25 @@ under it. The row was taken out (commit 7d635fe). The sliver's drop on the
 same layout, 1.849% on ``VDD`` against the row's 1.807% at the worst pin
 (run r132), made the sliver the top's workload, as row J1 asks (commit
 6e94a6d). The whole run was then made again on the same layout with the sliver as
-workload (run r134); its result is given below once it has ended.
+workload (run r134, 2 hours 26 minutes on eight jobs):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  power        4 of 4 items passed
+           note: each rast_tile counts with the 8.665 mW of its own run
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.012323 hold_slack_ns=0.007172 power_mw=199.91 wire_length_um=2.1978e+06
+            ir_drop_pct=1.849 ir_drop_mv=12.94
+   SIGNOFF PASS rast_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With r103 for the tile, both levels are signed off at peak on this layout
+(SIGNOFF PASS). The drop equals r132's (1.849%, 12.94 mV at the centre
+channel's crossing); the sign-off's power, 199.91 mW at TT, counts each tile
+at 8.665 mW. runs/signoff.csv holds r103's and r134's figures.
 
 Project checks (r133)
 ---------------------

@@ -146,3 +146,4 @@ r131,2026-12-23,rast_top,sign-off item,8.2,,6.9,,,,,"make draw-d3-row on r128 (s
 r132,2026-12-23,rast_top,sign-off item,,,,,,,,"make drop-rast_top-sliver on r126: VDD 1.849% (12.94 mV at record_cross_297_1, centre channel crossing), VSS 1.678%; higher than the row at the worst pin, so the sliver becomes the top's workload"
 r133,2026-12-23,both,project checks,12.0,,7.1,,,,,"make -k checks on r49t and r126: all pass but partial load (top 84.3%, tile 48.0%); flat func setup +11.96 ps SS, hold +16.60 SS and +7.05 FF, shift hold FF +7.05; insertion 453.9 ps; channels 11134 repeaters, 64 ties, no other cell; SLVT 0.06%; peak 92.376/114.820 mW SS/TT, full 34.948/42.465, partial 29.464/35.738, idle 2.419/1.746"
 r135,2026-12-23,rast_top,sign-off item,,,,,,,,"make drop-rast_top-row on r126: VDD 1.807% (12.65 mV at record_cross_363_1), VSS 1.760%; the same worst pin as r129"
+r134,2026-12-23,rast_top,sign-off run,12.3,,7.2,,0,,10311,"whole sign-off of r126 with --record, the sliver as workload and the pending row rast_top:ir out: SIGNOFF PASS, 29 passed; drop 1.849% (12.94 mV, centre channel crossing); power 199.91 mW at TT with each tile at 8.665 mW; with r103 both levels signed off at peak"

@@ -17,16 +17,16 @@ rast_tile,wire_length_um,52378.5
 rast_top,bench_load_end_ns,1079.7
 rast_top,bench_load_start_ns,124.5
 rast_top,bench_throughput_pct,99.22
-rast_top,cell_area_um2,10543
+rast_top,cell_area_um2,10311.3
 rast_top,core_area_um2,116742
 rast_top,die_area_um2,118227
 rast_top,excepted_endpoints,463
 rast_top,exceptions,17
-rast_top,hold_slack_ns,0.012491
+rast_top,hold_slack_ns,0.007172
 rast_top,max_delays_ns,0.943
 rast_top,period_ns,0.943
-rast_top,power_mw,200.769
-rast_top,setup_slack_ns,0.019091
+rast_top,power_mw,199.906
+rast_top,setup_slack_ns,0.012323
 rast_top,synth_cells,28881
 rast_top,timed_endpoints,61339
-rast_top,wire_length_um,2.18204e+06
+rast_top,wire_length_um,2.19779e+06

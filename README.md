@@ -40,7 +40,7 @@ commit builds. The tile is the layout of run r49t, unchanged since release
 lists is byte-equal to this commit's (`make run-inputs-rast_tile`). The top
 is the flow's draw (run r126). Its whole sign-off at peak passed every item
 but the pending list's stale row for the drop (run r129), and was made again
-with that row out and the sliver as workload (run r134). `PLACE_SEED` 2 and 3
+with that row out and the sliver as workload: SIGNOFF PASS (run r134). `PLACE_SEED` 2 and 3
 are two more draws of the same flow (runs r127 and r128), judged by the
 sign-off's slack, electrical and drop items (runs r130 and r131). The
 project's checks ran on r126 (run r133).
@@ -50,8 +50,8 @@ project's checks ran on r126 (run r133).
 | Core clock at SS, tile | 943 ps, 28 ps uncertainty, 5% OCV | +20.6 ps, SIGNOFF PASS at peak load (r103) |
 | Hold at FF, tile | 8 ps uncertainty | +11.5 ps (r103) |
 | Flat timing of the tile | the same | setup +20.2 ps at SS, hold +11.5 ps at FF (r133) |
-| Core clock at SS, top | 943 ps, the same | +12.3 ps in the sign-off (r129); seed draws +7.8 ps (r130) and +8.2 ps (r131) |
-| Hold, top | 8 ps uncertainty, SS and FF | +7.2 ps at FF in the sign-off (r129); seed draws +8.9 ps (r130) and +6.9 ps (r131) |
+| Core clock at SS, top | 943 ps, the same | +12.3 ps, SIGNOFF PASS at peak load (r134); seed draws +7.8 ps (r130) and +8.2 ps (r131) |
+| Hold, top | 8 ps uncertainty, SS and FF | +7.2 ps at FF in the sign-off (r134); seed draws +8.9 ps (r130) and +6.9 ps (r131) |
 | Flat timing of the top, func | the same | setup +12.0 ps at SS, hold +16.6 ps at SS and +7.1 ps at FF (r133) |
 | Flat timing of the top, shift | 10 ns, the same uncertainty | setup +167.9 ps at SS, hold +16.6 ps at SS and +7.1 ps at FF (r133) |
 | Maximum slew, capacitance, fanout, top | Liberty and SDC limits | no violation in the sign-off on all three draws (r129, r130, r131) |
@@ -63,8 +63,8 @@ project's checks ran on r126 (run r133).
 | Tile utilization and outline | 58%, aspect 1.2, 3,700 um2 | 57.4% placed, 59.08 x 59.13 um, aspect 1.001 (r49t, r133) |
 | Die outline, top | aspect 1.2, 123,000 um2 | 317.30 x 372.60 um, 118,227 um2, aspect 1.174 (r129, r133) |
 | Channels between tiles | 12 um, plain | 11.93 um wide; 11,134 repeaters, 64 ties and no other cell (r133); no other cell in the seed draws either (r127, r128) |
-| Routing | tile M1 to M6, top M1 to M7 | routing, DRC and LVS pass at both levels (r103, r129) |
-| Static IR drop at peak load | 1% in the tile, 2% in the top | tile 0.329% on VDD and VSS (r103); top 1.849% on VDD and 1.678% on VSS with the sliver, the workload (r132), and 1.807% at the worst pin with the row (r129), each tile at 8.665 mW; seed draws with the row 1.665% and 1.935% (r130), 1.609% and 1.772% (r131) |
+| Routing | tile M1 to M6, top M1 to M7 | routing, DRC and LVS pass at both levels (r103, r134) |
+| Static IR drop at peak load | 1% in the tile, 2% in the top | tile 0.329% on VDD and VSS (r103); top 1.849% on VDD and 1.678% on VSS with the sliver, the workload (r132, r134), and 1.807% at the worst pin with the row (r129), each tile at 8.665 mW; seed draws with the row 1.665% and 1.935% (r130), 1.609% and 1.772% (r131) |
 | Static IR drop at full load, a figure only | none | not run |
 | Flops behind clock gates | 90% | 99.74% tile, 99.38% top (r133) |
 | Scan | every flop on a chain | 39,651 flops on 8 chains, traced and shifted (r133) |
@@ -77,7 +77,7 @@ Power is the project's power check on the routed top with the sign-off's
 extraction, each load averaged over its testbench run's load window: full
 load from 115.0 to 1123.1 ns, partial from 116.0 to 1091.1 ns, idle from
 114.2 to 2000.1 ns and peak (the sliver) from 124.5 to 1079.7 ns. The
-sign-off's own power figure at the top (212.11 mW at TT, run r129)
+sign-off's own power figure at the top (199.91 mW at TT, run r134)
 counts every tile at its own peak run (8.665 mW) and is not the block's
 power.
 
@@ -137,7 +137,7 @@ simulation and equivalence tools listed with their versions in
 of the routed top) and KLayout (the stream merge), Verilator, ImageMagick
 for the documents' pictures, and Python 3.11 or later with pytest. `build/`
 holds every generated file and is never committed. The top's whole sign-off
-took 2 hours 28 minutes on eight jobs beside other runs (run r129).
+took 2 hours 26 minutes on eight jobs (run r134).
 
 ## Documents
 
