@@ -163,7 +163,8 @@ Clocks
 
 ``clk`` (943 ps) and ``apb_pclk`` (5 ns) are asynchronous to each other.
 Inside the block every crossing passes a request and acknowledge handshake
-with two-flop synchronizers, so the chip needs no relation between them.
+with two-flop synchronizers. Their phases need no relation, but ``apb_pclk``
+must never be faster than ``clk``.
 
 The top's tree is built from the north ``clk`` pin, down a trunk to the die's
 centre and then as an H-tree through the channels to the sixteen tile clock
@@ -219,14 +220,17 @@ two-flop reset synchronizer on its own clock, and the synchronized core reset
 reaches the bands and the tiles through one register stage each.
 
 * ``rst_n`` and ``apb_presetn`` must each be held low for at least three
-  periods of ``apb_pclk`` (15 ns), with both clocks running, so that the
-  other domain's synchronizer sees the reset.
+  periods of ``apb_pclk``, the slower clock (15 ns at 5 ns), with both clocks
+  running, so that the other domain's synchronizer sees the reset.
 * Either reset may be asserted alone. A core reset drops ``tri_ready`` and
   ``lane_valid``, ignores ``lane_credit`` and returns the registers and
   counters to their reset values. An APB reset leaves the core's registers and
   traffic unchanged.
 * After a core reset, software must see an APB access end without
   ``apb_pslverr`` before it programs the block.
+* Software must be told of every core reset, because one between its writes
+  of ``CREDITS`` and ``CTRL.enable`` returns ``CREDITS`` to 8, and the
+  counters then load 8.
 
 The outcome of each reset, and of an access in the first cycle after it, is
 given in the Interface document, section "Resets". The path from each pin to
@@ -248,8 +252,9 @@ Each lane has a credit counter. A ``lane_valid`` bit uses a credit, and a
 one-cycle ``lane_credit`` pulse returns one. The shader launch must keep a
 buffer of at least the ``CREDITS`` value (reset value 8, 1 to 15) for each
 lane and return one pulse for each quad that it takes, never more than it
-has received. The counters are loaded when ``CTRL.enable`` is first written
-to 1 after a core reset.
+has received. A credit may be returned from the cycle after the edge at which
+the shader launch takes its quad. The counters are loaded when
+``CTRL.enable`` is first written to 1 after a core reset.
 
 The shader launch must empty its lane buffers while ``rst_n`` is low, because
 that is the only point at which both ends of the credit count restart. A

@@ -31,11 +31,12 @@ Top-level ports
      - in
      - async
      - Core reset, active low. Synchronized inside. Must be held low for at
-       least three periods of ``apb_pclk``.
+       least three periods of ``apb_pclk``, the slower clock (15 ns at 5 ns).
    * - ``tri_valid``
      - in
      - clk
-     - A primitive record is offered on ``tri_data``.
+     - A primitive record is offered on ``tri_data``. It may fall, and
+       ``tri_data`` may change, in any cycle in which the record is not taken.
    * - ``tri_data[671:0]``
      - in
      - clk
@@ -61,12 +62,12 @@ Top-level ports
    * - ``apb_pclk``
      - in
      - --
-     - APB clock, 5 ns, asynchronous to ``clk``.
+     - APB clock, 5 ns, asynchronous to ``clk`` and never faster than it.
    * - ``apb_presetn``
      - in
      - async
      - APB reset, active low. Synchronized inside. Must be held low for at
-       least three periods of ``apb_pclk``.
+       least three periods of ``apb_pclk``, the slower clock (15 ns at 5 ns).
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - apb_pclk
@@ -313,7 +314,9 @@ address not in the table, and a write that the table refuses end with
      - RW
      - 0x0
      - bit 0 ``enable``: the block takes primitives while 1. Clearing it
-       stops new primitives; those already taken are finished.
+       stops new primitives; those already taken are finished. A write of
+       ``enable`` acts on ``tri_ready`` by the ``clk`` edge after its
+       ``apb_pready``.
    * - 0x004
      - ``CREDITS``
      - RW
@@ -325,7 +328,8 @@ address not in the table, and a write that the table refuses end with
      - RO
      - 0x0
      - bit 0 ``loaded``: the credit counters are loaded. bit 1 ``busy``: a
-       primitive or quad is inside the block.
+       primitive, a window (with or without quads) or a quad is anywhere
+       from the link position to the lane registers, one ``clk`` cycle late.
    * - 0x010
      - ``PRIMS``
      - RO
@@ -358,7 +362,8 @@ Resets
 ------
 
 Both reset pins are sampled by synchronizers on their own clocks, so both
-clocks must run while either reset is low.
+clocks must run while either reset is low. ``apb_pclk`` may stop while no
+access is under way and neither reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -367,16 +372,19 @@ clocks must run while either reset is low.
    * - Event
      - Outcome
    * - core reset (``rst_n`` low)
-     - ``tri_ready`` and ``lane_valid`` are 0 from the first cycle in which the
-       synchronized reset is seen until after it ends. ``lane_credit`` is
+     - ``tri_ready`` and ``lane_valid`` are 0 from the third ``clk`` edge after
+       ``rst_n`` falls until after it ends. ``lane_credit`` is
        ignored. Every primitive and quad inside the block is lost. The
        registers and counters return to their reset values, with ``enable`` 0
        and the credit counters unloaded.
    * - APB access during a core reset
-     - Ends with ``apb_pslverr`` and no effect, from the time the APB side
-       sees the reset through its synchronizer until it sees the reset end.
-       An access already waiting for the core when the reset arrives ends the
-       same way.
+     - The core still takes an access until the third ``clk`` edge after
+       ``rst_n`` falls. The APB side sees the reset at the second
+       ``apb_pclk`` edge after that edge, and its end likewise after the
+       third ``clk`` edge after ``rst_n`` rises. In between it ends every
+       access that the core has not acknowledged with ``apb_pslverr`` and no
+       effect. An access acknowledged before ends normally, and the reset
+       clears what it wrote.
    * - APB access in the first cycle after the core reset ends
      - If the APB side has not yet seen the end, it ends with
        ``apb_pslverr``; otherwise it is carried out normally. Software waits
@@ -408,9 +416,9 @@ Meeting requests
      - one window per cycle, with no bubble between primitives
    * - degenerate primitives between live ones
      - dropped at the cull; no window, no quad, no walker cycle
-   * - a counter read in the cycle its event happens
-     - the read returns the value before or after the event; either is
-       correct
+   * - a counter read while its events happen
+     - the read returns a value that the register held at a ``clk`` edge
+       between the access's setup phase and its ``apb_pready``
    * - ``CTRL.enable`` cleared while primitives are inside
      - those primitives finish; ``tri_ready`` falls
 

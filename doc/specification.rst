@@ -404,8 +404,8 @@ resets that clear the walker, the window registers and the hold registers, so
 the first two cycles of its reset (Interface, "Tile reset") reach the packer
 while it is in reset and are lost there. ``test_mode`` bypasses the
 synchronizers for scan.
-Each reset must be held low for at least three periods of ``apb_pclk`` (15 ns)
-so that the other domain's synchronizer sees it. Either reset clears the
+Each reset must be held low for at least three periods of ``apb_pclk``, the
+slower clock (15 ns at 5 ns), so that the other domain's synchronizer sees it. Either reset clears the
 handshake state of both sides, the other domain's reset arriving through a
 synchronizer, so that no request survives a reset on either side.
 
@@ -414,13 +414,16 @@ A core reset alone drops ``tri_ready`` and ``lane_valid``, ignores
 the registers and counters to their reset values with ``enable`` at 0 and the
 credit counters unloaded. Software sets ``CREDITS`` and ``enable`` again
 before traffic resumes. The shader launch empties its lane buffers while
-``rst_n`` is low, so both ends of the credit link restart together. From the
-time the APB side sees the core reset through its synchronizer until it sees
-the reset end, every access ends with ``apb_pslverr`` and no effect, an access
-already waiting for the core included. An access in the first cycle after the
-core reset ends meets the same error if the APB side has not yet seen the end
-(two to three ``apb_pclk`` cycles), and is carried out otherwise. Software
-waits for an access without error before it programs the block.
+``rst_n`` is low, so both ends of the credit link restart together. The core
+still takes an access until the third ``clk`` edge after ``rst_n`` falls. The
+APB side sees the reset at the second ``apb_pclk`` edge after that edge, and
+its end likewise after the third ``clk`` edge after ``rst_n`` rises. In
+between it ends every access that the core has not acknowledged with
+``apb_pslverr`` and no effect. An access acknowledged before ends normally,
+and the reset clears what it wrote. An access in the first cycle after the
+core reset ends meets the same error if the APB side has not yet seen the
+end, and is carried out otherwise. Software waits for an access without
+error before it programs the block.
 
 An APB reset alone holds ``apb_pready`` at 0, returns the APB interface to
 idle and drops an access in progress. A write in progress has taken effect
@@ -428,7 +431,8 @@ if the core side had already taken it and not otherwise, and either outcome
 is correct. The core's registers, counters and traffic are unchanged. An
 access in the first cycle after the APB reset ends is carried out normally,
 because the core side releases its handshake state about two core cycles
-after the reset ends, well before a new request crosses.
+after the reset ends, well before a new request crosses. That holds because
+``apb_pclk`` is never faster than ``clk``.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -2066,8 +2070,9 @@ Credit link
 The shader launch keeps a buffer of at least the ``CREDITS`` value (reset
 value 8) for each lane and returns one ``lane_credit`` pulse for each quad it
 has taken from that lane, at most one per lane per cycle, never more than it
-has received. A lane never sends without a credit, so the buffer never
-overflows. The shader launch empties its buffers while ``rst_n`` is low,
+has received. A credit may be returned from the cycle after the edge at
+which the shader launch takes its quad. A lane never sends without a credit,
+so the buffer never overflows. The shader launch empties its buffers while ``rst_n`` is low,
 which is the only way the counts restart, and pulses before the counters are
 loaded are ignored.
 
