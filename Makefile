@@ -52,30 +52,36 @@ $(addprefix front-,$(LEVELS)): front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/front_$*
 
 # directed streams checked cycle by cycle against the ideal schedule, in Verilator and in the simulator
-# SCHEDULE_RTL may name another checkout, whose design list and RTL are then simulated with this bench.
+# SCHEDULE_RTL may name another checkout, whose design list and RTL are then simulated with this bench. The front
+# end's and the column heads' bound checks are compiled in, and a run passes only when both report the cycles they
+# checked.
 SCHEDULE_RTL ?= $(CURDIR)
 SCHEDULE_OUT ?= build/schedule
-SCHEDULE_STREAMS ?= p1 p2 edges random
+SCHEDULE_STREAMS ?= p1 p2 edges random shift test_mode
 SCHEDULE_PERIOD_NS := $(call clock_period,rast_top)
 SCHEDULE_FILES = $(RTL_CELL_MODELS) \
     $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
         $(SCHEDULE_RTL)/designs/rast_top.json $(SCHEDULE_RTL)) \
-    $(addprefix $(CURDIR)/tb/,rast_model_pkg.sv rast_stimulus_pkg.sv rast_shader.sv rast_schedule_tb.sv)
+    $(addprefix $(CURDIR)/tb/,rast_model_pkg.sv rast_stimulus_pkg.sv rast_shader.sv rast_column_checks.sv \
+        rast_front_checks.sv rast_schedule_tb.sv)
+schedule_checked = grep -qE '^front checks: [1-9][0-9]* cycles checked' $(1) \
+    && grep -qE '^column checks: ([1-9][0-9]* ){4}cycles checked' $(1)
 
 bench-schedule:
 	@mkdir -p $(SCHEDULE_OUT)
 	@status=0; \
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DTILE_PROBES --top-module rast_schedule_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DTILE_PROBES --top-module rast_schedule_tb \
 	    -Mdir $(SCHEDULE_OUT)/verilator $(SCHEDULE_FILES) > $(SCHEDULE_OUT)/verilator_build.log 2>&1 \
 	    || { echo "FAIL: Verilator build, see $(SCHEDULE_OUT)/verilator_build.log"; status=1; }; \
 	for stream in $(SCHEDULE_STREAMS); do \
 	    log=$(SCHEDULE_OUT)/verilator_$$stream.log; \
 	    $(SCHEDULE_OUT)/verilator/Vrast_schedule_tb +stream=$$stream +period_ns=$(SCHEDULE_PERIOD_NS) > $$log 2>&1; \
-	    if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        && $(call schedule_checked,$$log); then \
 	        echo "pass: Verilator, streams $$stream"; else echo "FAIL: Verilator, streams $$stream, see $$log"; status=1; fi; \
 	    log=$(SCHEDULE_OUT)/simulator_$$stream.log; \
 	    if tools/checks_bench.sh '$(SIM)' rast_schedule_tb $$log -DTILE_PROBES $(SCHEDULE_FILES) +stream=$$stream \
-	        +period_ns=$(SCHEDULE_PERIOD_NS) > /dev/null; then \
+	        +period_ns=$(SCHEDULE_PERIOD_NS) > /dev/null && $(call schedule_checked,$$log); then \
 	        echo "pass: simulator, streams $$stream"; else echo "FAIL: simulator, streams $$stream, see $$log"; status=1; fi; \
 	done; \
 	exit $$status

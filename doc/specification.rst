@@ -1631,8 +1631,9 @@ ECO and its power measured at full, partial and idle load. The measure is kept i
 while the routed top meets setup and hold after the ECO with no slew,
 capacitance or fanout violation, at least 90% of flops are gated and every
 flop is on a chain. A bound assertion module checks at every edge that a
-head loads the walker's operands when a tile of its column is active and
-holds its contents otherwise.
+head loads the walker's operands when a tile of its column is active without
+``hold``, or while ``test_mode`` holds its gate open, and keeps its contents
+otherwise.
 
 Result
 ^^^^^^
@@ -2156,13 +2157,15 @@ which includes the latency of 6 cycles from issue.
        of one to four windows, the same behind held windows, a degenerate
        primitive offered at each of eleven edges around one and three held
        edges and followed by a live one, degenerate primitives first after
-       reset, last, alone, in runs and between one-window primitives, and
+       reset, last, alone, in runs and between one-window primitives,
        160 random primitives with a third of them degenerate, credits never
-       short
+       short, and traffic before and after 40 cycles of ``shift`` (and of
+       ``test_mode`` alone at the rated clocks), left through both resets
      - in every cycle ``tri_ready``, ``win_active``, ``hold`` and the E
        operands at every tile's ports, and every lane, against the ideal
        schedule, with the data from the model; the counters after each
-       stream
+       stream; the front end's slot checks and the column heads' checks,
+       bound into the RTL, over every stream
    * - tile resets (the tile's own bench, ``+resets``)
      - the tile alone, reset every 150 to 450 cycles for 2 to 20 cycles,
        with covered windows in the three cycles before each reset, at random

@@ -1,5 +1,6 @@
 module rast_column_checks (
   input logic        clk,
+  input logic        test_mode,
   input logic        hold,
   input logic [15:0] active,
   input logic [41:0] edge_value [3],
@@ -43,6 +44,7 @@ module rast_column_checks (
     logic         load;
     logic         loaded;
     logic         started = 1'b0;
+    int           checked = 0;
 
     assign head = {column_edge_value[column][0], column_edge_value[column][1], column_edge_value[column][2],
                    column_edge_a[column][0], column_edge_b[column][0], column_edge_a[column][1],
@@ -51,24 +53,33 @@ module rast_column_checks (
                    column_bary[column][1], column_bary_dx[column][0], column_bary_dy[column][0],
                    column_bary_dx[column][1], column_bary_dy[column][1], column_zmin[column], column_zmax[column],
                    column_cols[column], column_rows[column]};
-    assign load = !hold && |(active & (16'h1111 << column));
+    // test_mode holds the head's gate open, whatever its enable
+    assign load = test_mode || (!hold && |(active & (16'h1111 << column)));
 
     // each edge is judged at the next one, against what the head held and saw before it
     always_ff @(posedge clk) begin
       if (started && !$isunknown(loaded)) begin
         if (loaded) begin
           assert (head === operands_before)
-            else $error("column %0d: head did not load the walker's operands with a tile of its column active", column);
+            else $error("column %0d: head did not load the walker's operands in test mode or with a tile active",
+                        column);
         end else begin
           assert (head === head_before)
-            else $error("column %0d: head changed with no tile of its column active or under hold", column);
+            else $error("column %0d: head changed out of test mode with no tile of its column active or under hold",
+                        column);
         end
+        checked <= checked + 1;
       end
       started <= 1'b1;
       loaded <= load;
       head_before <= head;
       operands_before <= operands;
     end
+  end
+
+  final begin
+    $display("column checks: %0d %0d %0d %0d cycles checked", g_column[0].checked, g_column[1].checked,
+             g_column[2].checked, g_column[3].checked);
   end
 
 endmodule

@@ -16,6 +16,9 @@ module rast_schedule_tb;
   localparam int CREDITS = 8;
   localparam int MAX_FAILURES = 30;
   localparam int MAX_WINDOWS = 64;
+  localparam int APB_PERIOD_PS = 5000;
+  localparam int SHIFT_PERIOD_PS = 10000;
+  localparam int SHIFT_CYCLES = 40;
 
   typedef struct packed {
     logic [15:0][271:0] quads;
@@ -58,6 +61,9 @@ module rast_schedule_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
   rast_top dut (
@@ -79,9 +85,9 @@ module rast_schedule_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     (8'h00),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
@@ -179,18 +185,21 @@ module rast_schedule_tb;
   longint stream_last_group;
 
   // clocks
+  // Each half period is read when it starts, so a new period takes effect within one cycle.
+  int core_rated_ps;
+  int core_period_ps;
+  int apb_period_ps = APB_PERIOD_PS;
+
   initial begin
     real period_ns;
-    int period_ps;
-    int high_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
-    period_ps = int'($floor(period_ns * 1000.0 + 0.5));
-    high_ps = period_ps / 2;
+    core_rated_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    core_period_ps = core_rated_ps;
     forever begin
-      #(0.001 * (period_ps - high_ps));
+      #(0.001 * (core_period_ps - core_period_ps / 2));
       clk = 1'b1;
-      #(0.001 * high_ps);
+      #(0.001 * (core_period_ps / 2));
       clk = 1'b0;
     end
   end
@@ -200,9 +209,9 @@ module rast_schedule_tb;
     #1.7005;
     forever begin
       apb_pclk = 1'b1;
-      #2.5;
+      #(0.001 * (apb_period_ps / 2));
       apb_pclk = 1'b0;
-      #2.5;
+      #(0.001 * (apb_period_ps - apb_period_ps / 2));
     end
   end
 
@@ -768,6 +777,57 @@ module rast_schedule_tb;
     finish_stream();
   endtask
 
+  // test mode after traffic, left through both resets, then traffic again
+  // With shift set, scan_en rises as well and both clocks run at the shift period. The RTL has no scan path, so
+  // scan_en and scan_in reach nothing, and test_mode opens every clock gate and bypasses the reset synchronizers.
+  task automatic run_test_mode(input string name, input bit shift);
+    start_stream({name, "_before"});
+    enable_block();
+    offer(covering_triangle(64, 64, 79, 79, new_tag(), random_state));
+    offer(covering_triangle(8, 8, 11, 11, new_tag(), random_state));
+    finish_stream();
+
+    // enter
+    @(negedge clk);
+    model_running = 1'b0;
+    stream_name = name;
+    test_mode = 1'b1;
+    scan_en = shift;
+    if (shift) begin
+      core_period_ps = SHIFT_PERIOD_PS;
+      apb_period_ps = SHIFT_PERIOD_PS;
+    end
+
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = 8'(next_random(random_state));
+    end
+
+    // leave with both resets low, so that the synchronizers hold reset when the bypass ends
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (4) @(negedge apb_pclk);
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    core_period_ps = core_rated_ps;
+    apb_period_ps = APB_PERIOD_PS;
+    repeat (4) @(negedge apb_pclk);
+
+    start_stream({name, "_after"});
+    enable_block();
+    offer(window_block(2, 2, 8));
+    offer(one_window(2));
+    offer(degenerate(0));
+    offer(one_window(3));
+    offer(degenerate(2));
+    offer(window_block(3, 1, 4), 2);
+    offer(degenerate(3));
+    offer(one_window(1));
+    finish_stream();
+  endtask
+
   // random primitives, degenerate ones among them, mostly back to back
   task automatic run_random();
     start_stream("random");
@@ -820,6 +880,10 @@ module rast_schedule_tb;
       run_edges();
     if (stream_choice == "random" || stream_choice == "all")
       run_random();
+    if (stream_choice == "shift" || stream_choice == "all")
+      run_test_mode("shift", 1'b1);
+    if (stream_choice == "test_mode" || stream_choice == "all")
+      run_test_mode("test_mode", 1'b0);
 
     if (streams_run == 0)
       fail($sformatf("no stream is named %s", stream_choice));
