@@ -112,7 +112,8 @@ The test command is `make ci`. It runs the reference model's unit tests,
 the RTL freeze check, the run table's form, the drop target's refusal of a
 top without its tile's run, the sign-off command's front-end checks on both
 levels (lock, design, testbench, coverage, mutants), the directed schedule
-bench, the tile's layout flow through placement with its floorplan and scan
+bench with the front end's and column heads' bound checks (traffic before
+and after shift and test mode included), the tile's layout flow through placement with its floorplan and scan
 check, the equivalence check of the placed tile against its RTL, and the
 early sign-off of both levels.
 
