@@ -382,9 +382,8 @@ access is under way and neither reset is low.
        ``rst_n`` falls. The APB side sees the reset at the second
        ``apb_pclk`` edge after that edge, and its end likewise after the
        third ``clk`` edge after ``rst_n`` rises. In between it ends every
-       access that the core has not acknowledged with ``apb_pslverr`` and no
-       effect. An access acknowledged before ends normally, and the reset
-       clears what it wrote.
+       access with ``apb_pslverr``, one that the core has already taken
+       included, and the reset clears what such a write did.
    * - APB access in the first cycle after the core reset ends
      - If the APB side has not yet seen the end, it ends with
        ``apb_pslverr``; otherwise it is carried out normally. Software waits

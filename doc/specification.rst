@@ -418,12 +418,11 @@ before traffic resumes. The shader launch empties its lane buffers while
 still takes an access until the third ``clk`` edge after ``rst_n`` falls. The
 APB side sees the reset at the second ``apb_pclk`` edge after that edge, and
 its end likewise after the third ``clk`` edge after ``rst_n`` rises. In
-between it ends every access that the core has not acknowledged with
-``apb_pslverr`` and no effect. An access acknowledged before ends normally,
-and the reset clears what it wrote. An access in the first cycle after the
-core reset ends meets the same error if the APB side has not yet seen the
-end, and is carried out otherwise. Software waits for an access without
-error before it programs the block.
+between it ends every access with ``apb_pslverr``, one that the core has
+already taken included, and the reset clears what such a write did. An
+access in the first cycle after the core reset ends meets the same error if
+the APB side has not yet seen the end, and is carried out otherwise.
+Software waits for an access without error before it programs the block.
 
 An APB reset alone holds ``apb_pready`` at 0, returns the APB interface to
 idle and drops an access in progress. A write in progress has taken effect
